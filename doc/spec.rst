@@ -1,0 +1,207 @@
+Vanilla-LMF specification
+=========================
+
+Vanilla-LMF is the long-range match finder of one DDR5-5600 channel's engine in an archive-compression ASIC. It is one flat block, ``lmf``, on ASAP7 at 1.4 GHz, with about 80,000 standard cells and 42 SRAM macros. The core clock is the memory controller's half-rate clock, so the 256-bit memory port matches the channel's peak rate.
+
+The block hashes every input byte at three window lengths (64, 256 and 1,024 bytes), turns about one position in 256, 1,024 and 4,096 into an anchor, and looks each anchor up in that scale's bucket table in DRAM. Returned buckets give candidate positions. The best two of each anchor join one pool for all scales, and verifier engines compare the best candidates with real data, extend them up to 4 KiB and emit position, offset and length. Everything that is seen at the ports and registers is in the interface document; this document gives the design behind it.
+
+Sizes
+-----
+
+``LANES`` in ``lmf_pkg`` sets the hash lanes, the verifier engines and the ingest rate. The plan is 8, and 4 to 8 are accepted after trial synthesis. The RTL supports 4 and 8, the two values that divide the 8-byte beat, because other values would need a gearbox with a remainder and bring no saving that 4 does not. Throughput is one input byte per lane per cycle.
+
+================================ ===================================
+Item                             Value
+================================ ===================================
+Clock                            714 ps (``clk``), 1,428 ps (``clk_csr``)
+Input rate                       ``LANES`` bytes a cycle
+Anchors at random data, 8 lanes  8 x (1/256 + 1/1,024 + 1/4,096), one per 24 cycles
+Contexts                         256
+Bank queues                      32 x 32 entries
+Candidate pool                   16
+Verifier engines                 ``LANES``
+Local window                     16 KiB
+Open jobs                        16
+================================ ===================================
+
+Clocks and reset
+----------------
+
+``clk`` enters at the south edge centre. ``clk_csr`` is made by ``lmf_clock_div``: a register toggles every ``clk`` cycle and enables an integrated clock gate (``u_clock_div/u_gate/u_icg``, ``ICGx1_ASAP7_75t_R``), whose output is ``clk_csr``. The gate's enable is also forced high while ``rst_n`` is low, so that the ``clk_csr`` registers see every reset edge, and its test enable is ``scan_en``, so that shift clocks every register. The SDC creates ``clk_csr`` as a generated clock on the gate's output with edges 1, 2 and 5 of ``clk``. ``csr_phase`` is a register on ``clk``.
+
+The CSR registers live on ``clk_csr`` and the event counters on ``clk``. Values cross between the two clocks as ordinary timed paths, because the two clocks come from one root and have a fixed phase: a ``clk_csr`` edge always coincides with a ``clk`` edge, so each crossing has one ``clk`` period. No synchronizer is used and none is needed.
+
+``rst_n`` is synchronous and goes straight to every register that needs a reset, in both clocks. We do not register it first, because then the registers at the ports would act on reset one cycle later than the partners, which are reset by the same signal. Its input budget leaves about 330 ps for the reset tree at the slow corner, which repair builds. Datapath registers that are always written before they are read have no reset. ASAP7's scan flops have no reset pin, so every reset is synchronous.
+
+The minimum reset is two ``clk`` edges. One edge already resets every register of both clocks. We ask for two so that a reset that is sampled in the cycle in which a handshake completes still gives a whole cycle of reset after it.
+
+Pipeline
+--------
+
+An anchor's bucket read must leave within 11 cycles of the accepted beat that completes its window. Cycle 0 is the edge that accepts the beat. At ``LANES`` = 8:
+
+===== ======================================================== ==================
+Edge  Stage                                                    Unit
+===== ======================================================== ==================
+1     beat registered in the ingest stage                      ``lmf_ingest``
+2     leaving bytes read, byte table lookups for bytes         ``lmf_delay``, ``lmf_hash``
+      entering and leaving each window
+3     lane prefix XOR, hashes registered                       ``lmf_hash``
+4     anchor flags, line address, bank and check registered    ``lmf_hash``
+5     anchor select (queue bypassed when empty), repeat test   ``lmf_admit``
+6     context allocated, context and bank queue written,       ``lmf_admit``, ``lmf_batcher``
+      occupancy incremented
+7     bank picker grants (the single-cycle loop)               ``lmf_batcher``
+8     read address captured by the chosen queue's register     ``lmf_batcher``
+      file
+9     register file data through the 8:1 and 4:1 selects       ``lmf_batcher``, ``lmf_axi``
+      into the AR register, ``m_axi_arvalid`` high
+===== ======================================================== ==================
+
+That leaves two cycles of margin at 8 lanes. At 4 lanes the gearbox holds the second half of a beat for one more edge, so the last anchor of a beat reaches AR on edge 10, and one cycle of margin remains. The register file written on edge 6 is read from edge 8, so no bypass is needed. The path into the AR register on edge 9 is about 550 ps at SS: 240 ps of read, two select levels and the wire from the farthest cluster.
+
+Hashing
+-------
+
+Each scale keeps a 61-bit cyclic-polynomial hash. A width that divides a window length (64 divides all three) would cancel equal bytes a width apart, so runs and data of a power-of-two period would hash to zero and every position would become an anchor. With 61 bits, the leaving byte's table word is rotated by the window length modulo 61 (3, 12 and 48), which is wiring only.
+
+At ``LANES`` positions per cycle, lane j's hash is the previous cycle's last hash rotated by j + 1, XORed with a prefix of the lanes' terms rotated by their distance to lane j. Each term is T[entering byte] XOR rot(T[leaving byte], L mod 61). The byte table T is one 256 x 61-bit constant table, looked up for the entering byte once per lane and for the leaving byte once per lane and scale, so 4 x ``LANES`` lookups a cycle.
+
+The delay lines give the leaving byte. For 64 bytes they are flops (eight beats); for 256, two 32 x 46 register files side by side (32 beats of 64 data bits, plus flags in the spare bits); for 1,024, the 128 x 64 register file (128 beats). A beat is written at the write pointer and the same address is read in the same cycle, which returns the beat written one lap before. After reset the delay lines hold stale words, so each scale's fill counter zeroes the leaving term until the window has filled, from reset and from the first beat after ``s_axis_tlast``; the same counter keeps a position from being eligible until its whole window lies in the job.
+
+An anchor whose check and index equal the last admitted anchor's of its scale, less than one window length after it, is dropped, because a run keeps the hash constant at any width. This keeps a run from sending one anchor a position to the same bucket.
+
+Admission and bank queues
+-------------------------
+
+The hash stage registers at most two anchors a cycle (the first two in position and scale order) with their check, index, line address and bank. The anchor queue (8 entries) is bypassed when it is empty. Admission takes one anchor a cycle: on edge 5 it selects the anchor and tests it for a repeat, on edge 6 it allocates a context, writes the context word and the bank queue entry, and the batcher increments that bank's occupancy.
+
+Word formats:
+
+* A bank queue entry (46 bits) holds the 34-bit line address (bits 45 to 12), the 8-bit context number (bits 11 to 4), the 2-bit scale (bits 3 to 2) and 2 spare bits (0).
+* A context word (64 bits) holds the anchor position's low 16 bits (bits 63 to 48), the check (bits 47 to 24) and the unmasked index (bits 23 to 0). The full position is rebuilt from the position counter, which is safe while a context lives for less than 65,536 input bytes; the testbench's memory model asserts that every bucket read returns within that time. The scale and job tag of each context are kept in flops beside the free list.
+
+The 32 bank queues are register files, one per bank, in four clusters of eight along the south edge. Occupancy counters (32 x 6 bits), the rotating priority pointer and the batch counter sit together at the south centre next to ``lmf_axi``, and only registered grants leave that cluster. A batch takes up to ``BATCH`` entries from one bank in consecutive cycles; priority then rotates to the bank after it. A grant pops its queue at once, so the picker only grants while it holds an AR credit. There are four credits, equal to the depth of the skid queue in front of AR, and one returns when an entry leaves on AR, so a verifier fetch or a low ``m_axi_arready`` never loses a granted read. The read pointers sit beside their register files and advance on the registered grant.
+
+Ranking
+-------
+
+A returned bucket (two beats, one per bucket buffer memory, at a slot taken when its first beat arrives) is filtered against its context: each entry with a non-zero position, an equal check and an offset in range is a candidate, and the two newest go to the pool. The updated bucket (the new entry in front, the oldest out) is written back. The pool holds 16 candidates of all scales, scored by the scale's window length less the bit length of the offset. That score ranks across scales: a 1,024-byte candidate far back still beats a 64-byte one close by.
+
+Verification
+------------
+
+There are ``LANES`` engines. A free engine takes the best candidate of the oldest open job. It first checks the live-match table (each engine's start, offset and current end, and the last four emitted matches) and drops a candidate whose start lies inside one of them at the same offset, so that a long repeat costs one verification per 4 KiB instead of one per anchor. It then fetches the first two beats of the candidate from the history ring. Once they agree, it streams the rest of the candidate up to 4 KiB, split at 4 KB boundaries and at the ring's end, with up to 8 bursts of 8 beats in flight to cover a 140-cycle round trip, and it stops issuing at the first mismatch. An engine's ID stays busy until all its reads have returned, and then the engine is free.
+
+Each returned beat is compared with the local window. The window is four 256 x 128 SRAMs, 16 bytes a word, interleaved so that byte position b lies in SRAM (b / 16) mod 4 at word (b / 64) mod 256. Any 32 contiguous bytes then lie in at most three words of three different SRAMs, so one read cycle gives a beat's worth of comparison. The stream writes a whole 64-byte row into all four SRAMs every 8 cycles at 8 lanes; a compare read waits while a row is written. A 4 KiB match takes about 128 + 2 x 140 cycles, well inside the window's 2,048 cycles at 8 lanes.
+
+An engine never compares past the newest byte written to the window and waits for it instead. It ends a match at the end of the job (the job-end position is broadcast when the last beat is accepted), at 4,096 bytes, at the first unequal byte, at a byte the window has overwritten (checked against the write position when the window is read), or at a ring byte that the history writer may have overwritten (checked when the beat returns).
+
+Jobs and match output
+---------------------
+
+Each job gets one of 16 job tags when its first beat is accepted. ``lmf_match_out`` keeps, for each tag, the count of work in flight: contexts, pool candidates and engine candidates of that job. A job ends when admission has passed its last beat and its count is zero; the job-end word then enters the match output queue and the tag is freed. Engines only take candidates of the oldest open job, so every match of a job enters the queue before that job's end word, and no match of the next job can overtake it. The output queue keeps one entry for the end word of each open job, so those words are never dropped. Ingest lowers ``s_axis_tready`` while all 16 tags are in use.
+
+Units
+-----
+
+One module per file, in ``rtl/``. Memories sit behind wrappers, the clock gate behind ``lmf_clock_gate``.
+
+=================== ============== =====================================================
+Module              Instance       Job
+=================== ============== =====================================================
+``lmf``             top            Ports, unit instances and wiring; scan ports
+``lmf_pkg``                        Sizes, word formats, CSR map, byte table function
+``lmf_ingest``      u_ingest       Stream skid buffer, gearbox, position counter, job tags, window write bus
+``lmf_delay``       u_delay        Leaving bytes of the three windows
+``lmf_hash``        u_hash         Byte table lookups, prefix XOR, anchor flags, fill counters
+``lmf_admit``       u_admit        Anchor queue, repeat test, contexts, bank queue writes
+``lmf_batcher``     u_batcher      Bank queues, occupancy, bank picker, credits, AR skid queue
+``lmf_axi``         u_axi          AR arbitration, R steering, AW and W, B accounting
+``lmf_rank``        u_rank         Bucket buffer, filter, score, pool, bucket update
+``lmf_verify``      u_verify       Engines, live-match table, local window, compare
+``lmf_match_out``   u_match_out    Job counts, job-end words, match output queue
+``lmf_csr``         u_csr          AXI4-Lite slave, configuration, counters
+``lmf_clock_div``   u_clock_div    ``clk_csr`` gate and ``csr_phase``
+=================== ============== =====================================================
+
+Memories:
+
+======================= ===== ===================== ========================================
+Macro                   Count Wrapper               Use
+======================= ===== ===================== ========================================
+fakeregfile_32x46       32    ``lmf_mem_rf32x46``   Bank queues, in ``u_batcher``
+fakeregfile_32x46       2     ``lmf_mem_rf32x46``   256-byte delay line, in ``u_delay``
+fakeregfile_128x64      1     ``lmf_mem_rf128x64``  1,024-byte delay line, in ``u_delay``
+fakeram_256x128         4     ``lmf_mem_sp256x128`` Local window, in ``u_verify``
+fakeram_256x64          1     ``lmf_mem_sp256x64``  Contexts, in ``u_admit``
+fakeram7_64x256         2     ``lmf_mem_sp64x256``  Returned buckets, in ``u_rank``
+======================= ===== ===================== ========================================
+
+The register files' write masks are tied high, because a whole word is always written. This leaves 3,206 driven SRAM inputs. Each macro has a simulation model of the project's own in ``tb/models``, since the platform's register-file models OR each write into the old word and some have the wrong ports or none. The models start at X. A single-port SRAM's output holds between reads and is unknown after a write; a register file read of the word being written returns the old word.
+
+Unit connections
+----------------
+
+Signals between the units, all from registers unless marked as combinational.
+
+================================ ========== ========== ==================================================
+Signal                           From       To         Meaning
+================================ ========== ========== ==================================================
+``window_valid``, ``_data[63:0]``, ingest  verify     Accepted beat and its first position, one cycle
+``_position[39:0]``                                    after acceptance, registered again on its way east
+``newest_position[39:0]``        ingest     rank,      Position after the newest accepted byte
+                                            verify
+``job_end_valid``, ``_tag``,     ingest     verify     A beat with ``s_axis_tlast`` was accepted; position
+``_position``                                          after its last byte
+``job_open_valid``, ``_tag``     ingest     match_out  First beat of a job accepted, tag in use
+``job_tag_free``                 match_out  ingest     Fewer than 16 jobs open
+``job_closed_valid``, ``_tag``   admit      match_out  Every anchor of the job has been admitted or dropped
+``ctx_alloc_valid``, ``_job``    admit      match_out  A context of that job was allocated
+``bankq_write_valid``, ``_bank``, admit     batcher    Combinational from admission's edge-5 registers;
+``_entry[45:0]``                                       written into the register file on edge 6
+``bankq_full[31:0]``             batcher    admit      The bank queue cannot take another entry
+``bucket_req_*``                 batcher    axi        Bucket read for AR (address, context), from the skid queue
+``ar_credit_return``             axi        batcher    A bucket read left on AR
+``fetch_req_valid``, ``_ready``, verify     axi        Verifier fetch; ``_ready`` is combinational
+``_addr``, ``_len``, ``_engine``
+``bucket_beat_*``                axi        rank       R beat of a bucket read, with context, last, resp
+``fetch_beat_*``                 axi        verify     R beat of a fetch, with engine, last, resp
+``bucket_ready``, ``fetch_ready`` rank,     axi        Sink can take beats; each sink takes up to two
+                                 verify                beats after it lowers ready
+``ctx_read_*``, ``ctx_free_*``   rank       admit      Context read by number (taken when admission does
+                                                       not write) and context release
+``wb_req_valid``, ``_ready``,    rank       axi        Bucket write-back, 64 bytes
+``_addr``, ``_data[511:0]``
+``candidate_*``                  rank       verify     Pool entries, best-candidate selection
+``oldest_job``                   match_out  verify     Tag of the oldest open job
+``work_done_*``, ``work_add_*``  rank,      match_out  Changes to a job's count of work in flight
+                                 verify
+``result_valid``, ``_ready``,    verify     match_out  Finished match
+``_word``
+``config_*``                     csr        units      Enable, bases, masks, shift, batch size
+``count_event[n]``               units      csr        Increment of counter n this cycle
+================================ ========== ========== ==================================================
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long side south, against the memory controller. Its core area is the cell area plus the macro area (13,186 um2) over 0.62, computed at the first full synthesis and frozen at RTL freeze. The data flow runs west to east across the north two thirds, and memory traffic drops into the south band.
+
+* West: ingest, the delay-line register files and the hash lanes, next to the stream pins.
+* Every macro has all its signal pins on one long edge, on M4, so it can only be placed R0, MY, MX or R180, with its pins facing east or west. Macros stand in mirrored pairs facing each other across a pin channel.
+* South band: the 32 bank queue register files in four clusters of eight along the south edge, two each side of the picker and AXI block at the centre. A cluster is two tiers of two facing pairs, about 28 um x 38 um, so the four take about 115 um of the edge. The context SRAM and both bucket buffers sit just north of the AXI block.
+* Centre: admission and ranking, between the hash lanes and the verifiers.
+* East: the four local window SRAMs as two facing pairs in the north-east, with the engines in and beside their pin channels, and the match queue at the east pins. Window writes travel from the west over a registered bus.
+* North centre: CSRs, ``lmf_clock_div`` and ``csr_phase``, with the scan ports.
+
+Pins: the memory port and ``clk`` south, the stream west, the match port east, and the AXI4-Lite port, ``csr_phase``, ``rst_n`` and the scan ports north. Signals route on M1 to M7, and a third of the M7 tracks, in stripes spread evenly over the block, are kept free for the ASIC's buses and shown in the LEF. M8 and M9 carry only power.
+
+Budgets
+-------
+
+* Timing: 714 ps at SS, 0.63 V, 100 C, with 20 ps setup uncertainty and 5% derates; hold at FF and SS with 8 ps. SRAM clock-to-output is 218 ps (240 ps with the derate), so an SRAM read feeds at most a register or one mux level.
+* Hold: 3,206 SRAM data, address and enable pins need about 50 ps each at FF. Two delay cells a pin come to about 3 to 5% of cell area, within the 7% limit, helped by keeping the SRAM clocks early within the 60 ps skew target.
+* SLVT: at most 32% of cells. Synthesis maps to LVT and RVT, and repair may use SLVT.
+* Skew 60 ps across flops and SRAM clock pins; insertion 380 ps on ``clk`` and 450 ps on ``clk_csr``. The SRAM clock pins are taken off the tree builder's macro tree and hung on the register tree.
+* Static IR drop 2% per rail, with 1 mW per 32 x 46 register file, 2 mW per 128 x 64 or 256 x 64, and 3 mW per 256 x 128 or 64 x 256 memory.

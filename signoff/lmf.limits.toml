@@ -1,0 +1,105 @@
+# Vanilla-LMF targets, from the specification
+kind = "block"
+kit = "asap7"
+cells = 160000                      # twice the 80,000-cell estimate
+
+[timing]
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.714
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk_csr"                    # clk divided by two inside the block
+modes = ["func"]
+period_ns = 1.428
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
+
+# PORTS IN FUNCTIONAL MODE
+[[timing.port]]
+name = "m_axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "match_*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "s_axil_*"                   # against clk_csr
+modes = ["func"]
+input_ns = [0.0, 0.785]
+output_ns = [0.0, 0.785]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"                          # clk, rst_n, csr_phase and the scan ports
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# PORTS IN SCAN SHIFT
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# SRAM power counted for the drop
+[power]
+macro_mw.fakeregfile_32x46 = 1.0
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_64x256 = 3.0
+
+# THROUGHPUT AND LATENCY FROM THE TESTBENCH
+[[goal]]
+figure = "bench_lanes"
+min = 4
+max = 8
+
+[[goal]]
+figure = "bytes_per_lane_kcycle"    # one input byte per lane per cycle
+value = "bench_bytes_per_kcycle / bench_lanes"
+min = 1000
+
+[[goal]]
+figure = "bench_anchor_latency_cycles"
+max = 11

@@ -1,0 +1,27 @@
+// Simulation model of the fakeregfile_32x46 register file: masked write, registered read.
+module fakeregfile_32x46 (
+  input  logic wclk,
+  input  logic wen_in,
+  input  logic [4:0] waddr_in,
+  input  logic [45:0] wdata_in,
+  input  logic [45:0] wmask_in,
+  input  logic rclk,
+  input  logic ren_in,
+  input  logic [4:0] raddr_in,
+  output logic [45:0] rdata_out
+);
+
+  logic [45:0] mem [32];
+
+  // A read of the word being written returns the old word.
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
