@@ -58,7 +58,7 @@ s_axis_tlast    in    1      Last beat of a job
 
 Every beat carries eight bytes; there is no TKEEP, and the source pads a job to whole beats. Byte k of a beat comes before byte k+1 in position order. A job is the run of beats up to and including one with ``s_axis_tlast`` high.
 
-``s_axis_tready`` is low during reset and while ``CTRL.enable`` is 0. With ``CTRL.enable`` set it is high at one beat per cycle at ``LANES`` = 8 (one beat every second cycle at ``LANES`` = 4), whatever happens downstream, with one exception: it is low while 16 jobs are open. A job is open from its first accepted beat until its job-end word has entered the match output queue. The match output queue always keeps room for the job-end word of every open job, so job-end words are never lost, whatever the match sink does. A long stall of the match sink therefore stops the stream only once 16 jobs have ended and are waiting, and never within one long job.
+``s_axis_tready`` is low during reset and while ``CTRL.enable`` is 0. With ``CTRL.enable`` set it is high at one beat per cycle at ``LANES`` = 8 (one beat every second cycle at ``LANES`` = 4), whatever happens downstream, with these exceptions. It is low while 16 jobs are open, or while the match output queue (32 words) could not take the job-end word of one more job. A job is open from its first accepted beat until its job-end word has entered the match output queue. The queue always keeps room for the job-end word of every open job, so job-end words are never lost, whatever the match sink does. A long stall of the match sink therefore stops the stream only between jobs, and never within one long job. A beat that opens a job is accepted at most once in four cycles, so jobs of fewer than two beats at ``LANES`` = 4 (four at 8) are taken below the full rate.
 
 Clearing ``CTRL.enable`` lowers ``s_axis_tready`` within two cycles. Work already accepted goes on to completion.
 
@@ -141,9 +141,9 @@ The hash of scale s at position p is H(p) = rot(H(p-1), 1) XOR T[byte p] XOR rot
 
 Anchors go to admission in order of position and, at one position, of scale. Admission takes them as follows.
 
-#. Positions are hashed in groups of ``LANES`` (one beat at ``LANES`` = 8, half a beat at 4). At most two anchors of one group enter the anchor queue, the first two in that order, if the queue has room; a further anchor of the group is dropped and counted in ``ANCHOR_OVERFLOW``. The queue holds 8 anchors and takes one out a cycle.
+#. Positions are hashed in groups of ``LANES`` (one beat at ``LANES`` = 8, half a beat at 4). At most two anchors of one group enter the anchor queue, the first two in that order, if the queue has room, counting the anchor that leaves it in the same cycle; a further anchor of the group is dropped and counted in ``ANCHOR_OVERFLOW``. The queue holds 8 anchors and takes one out a cycle.
 #. An anchor whose check and index equal those of the last admitted anchor of its scale, with a position less than L after that anchor's, is dropped and counted in ``REPEAT``.
-#. An anchor that finds no free context (256 contexts) is dropped and counted in ``CTX_FULL``. One that finds its bank queue full (32 entries) is dropped and counted in ``BANKQ_FULL``.
+#. An anchor that finds no free context (256 contexts) is dropped and counted in ``CTX_FULL``. A context becomes free for allocation up to three cycles after its bucket has been handled. One that finds its bank queue full (32 entries) is dropped and counted in ``BANKQ_FULL``.
 #. Otherwise it is admitted: it is counted in ``ANCHORS`` of its scale and becomes the last admitted anchor of its scale.
 
 An admitted anchor reads its bucket at line address ``TABLE_BASE[s] + 64 * (index & INDEX_MASK[s])``, with the sum taken over 40 bits. Its DDR5 bank is bits ``BANK_SHIFT + 4`` to ``BANK_SHIFT`` of that address. Reads are taken from the 32 bank queues in batches: up to ``BATCH`` reads from one bank in consecutive grants, then the next non-empty bank after it in rotating order. Within one bank, reads leave in admission order. A read leaves on ``m_axi_ar*`` at most 11 cycles after the edge that accepted the beat which completes the anchor's window, when nothing else competes: its bank queue and the anchor queue are empty, no other bucket read or fetch is waiting for AR, and ``m_axi_arready`` is high.

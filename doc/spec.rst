@@ -10,6 +10,8 @@ Sizes
 
 ``LANES`` in ``lmf_pkg`` sets the hash lanes, the verifier engines and the ingest rate. The plan is 8, and 4 to 8 are accepted after trial synthesis. The RTL supports 4 and 8, the two values that divide the 8-byte beat, because other values would need a gearbox with a remainder and bring no saving that 4 does not. Throughput is one input byte per lane per cycle.
 
+The first full synthesis gave 152,957 cells at 8 lanes and 108,239 at 4 (runs/synthesis.rst). The hash lanes alone are about 78,000 cells at 8 lanes, because each of the 32 byte table lookups a cycle costs about 2,400 cells. We set ``LANES`` to 4, the value nearest the 80,000-cell estimate. The block then takes 4 bytes a cycle, one beat every second cycle.
+
 ================================ ===================================
 Item                             Value
 ================================ ===================================
@@ -38,17 +40,19 @@ The minimum reset is two ``clk`` edges. One edge already resets every register o
 Pipeline
 --------
 
-An anchor's bucket read must leave within 11 cycles of the accepted beat that completes its window. Cycle 0 is the edge that accepts the beat. At ``LANES`` = 8:
+An anchor's bucket read must leave within 11 cycles of the accepted beat that completes its window. Cycle 0 is the edge that accepts the beat, which the ingest port register captures. At ``LANES`` = 8:
 
 ===== ======================================================== ==================
 Edge  Stage                                                    Unit
 ===== ======================================================== ==================
-1     beat registered in the ingest stage                      ``lmf_ingest``
-2     leaving bytes read, byte table lookups for bytes         ``lmf_delay``, ``lmf_hash``
-      entering and leaving each window
-3     lane prefix XOR, hashes registered                       ``lmf_hash``
-4     anchor flags, line address, bank and check registered    ``lmf_hash``
-5     anchor select (queue bypassed when empty), repeat test   ``lmf_admit``
+0     beat in the port register; the leaving beats of the      ``lmf_ingest``,
+      three windows already wait in read-ahead registers       ``lmf_delay``
+1     byte table lookups for entering and leaving bytes,       ``lmf_hash``
+      terms registered
+2     lane prefix XOR, hashes and anchor flags registered      ``lmf_hash``
+3     first two anchors of the group selected                  ``lmf_hash``
+4     line address and repeat window end registered            ``lmf_hash``
+5     anchor pick (queue bypassed when empty), repeat test     ``lmf_admit``
 6     context allocated, context and bank queue written,       ``lmf_admit``, ``lmf_batcher``
       occupancy incremented
 7     bank picker grants (the single-cycle loop)               ``lmf_batcher``
@@ -58,7 +62,7 @@ Edge  Stage                                                    Unit
       into the AR register, ``m_axi_arvalid`` high
 ===== ======================================================== ==================
 
-That leaves two cycles of margin at 8 lanes. At 4 lanes the gearbox holds the second half of a beat for one more edge, so the last anchor of a beat reaches AR on edge 10, and one cycle of margin remains. The register file written on edge 6 is read from edge 8, so no bypass is needed. The path into the AR register on edge 9 is about 550 ps at SS: 240 ps of read, two select levels and the wire from the farthest cluster.
+That leaves two cycles of margin at 8 lanes. At 4 lanes the gearbox hashes the second half of a beat one edge later, so an anchor in that half reaches AR on edge 10 and one cycle of margin remains. The register file written on edge 6 is read from edge 8, so no bypass is needed. The path into the AR register on edge 9 is about 550 ps at SS: 240 ps of read, two select levels and the wire from the farthest cluster.
 
 Hashing
 -------
@@ -165,18 +169,18 @@ Signal                           From       To         Meaning
 ``ar_credit_return``             axi        batcher    A bucket read left on AR
 ``fetch_req_valid``, ``_ready``, verify     axi        Verifier fetch; ``_ready`` is combinational
 ``_addr``, ``_len``, ``_engine``
-``bucket_beat_*``                axi        rank       R beat of a bucket read, with context, last, resp
-``fetch_beat_*``                 axi        verify     R beat of a fetch, with engine, last, resp
+``bucket_beat_*``                axi        rank       R beat of a bucket read, with context and last
+``fetch_beat_*``                 axi        verify     R beat of a fetch, with engine and last
 ``bucket_ready``, ``fetch_ready`` rank,     axi        Sink can take beats; each sink takes up to two
                                  verify                beats after it lowers ready
 ``ctx_read_*``, ``ctx_free_*``   rank       admit      Context read by number (taken when admission does
                                                        not write) and context release
 ``wb_req_valid``, ``_ready``,    rank       axi        Bucket write-back, 64 bytes
 ``_addr``, ``_data[511:0]``
-``candidate_*``                  rank       verify     Pool entries, best-candidate selection
+``cand_*``, ``cand_take``        rank       verify     Best candidate of the oldest open job; taken by verify
 ``oldest_job``                   match_out  verify     Tag of the oldest open job
-``work_done_*``, ``work_add_*``  rank,      match_out  Changes to a job's count of work in flight
-                                 verify
+``rank_done_*``,                 rank,      match_out  Changes to a job's count of work in flight
+``verify_done_*``                verify
 ``result_valid``, ``_ready``,    verify     match_out  Finished match
 ``_word``
 ``config_*``                     csr        units      Enable, bases, masks, shift, batch size

@@ -73,4 +73,191 @@ module lmf
   output logic [15:0] scan_out
 );
 
+  // CLOCKS
+  logic clk_csr;
+
+  lmf_clock_div u_clock_div (.*);
+
+  // CONFIGURATION
+  logic config_enable;
+  logic [3:0] config_batch;
+  logic [5:0] config_bank_shift;
+  logic [POS_W-1:0] config_hist_base;
+  logic [31:0] config_hist_mask;
+  logic [SCALES-1:0][LINE_W-1:0] config_table_base;
+  logic [SCALES-1:0][INDEX_W-1:0] config_index_mask;
+  logic [COUNTERS-1:0][4:0] events;
+
+  // STREAM AND JOBS
+  logic window_valid;
+  logic [63:0] window_data;
+  logic [POS_W-1:0] window_position;
+  logic [POS_W-1:0] newest_position;
+  logic job_end_valid;
+  logic [JOB_W-1:0] job_end_tag;
+  logic [POS_W-1:0] job_end_position;
+  logic job_open_valid;
+  logic [JOB_W-1:0] job_open_tag;
+  logic job_tag_free;
+  logic job_closed_valid;
+  logic [JOB_W-1:0] job_closed_tag;
+  logic [JOB_W-1:0] oldest_job;
+
+  // HASH LANES
+  logic [63:0] stream_data;
+  logic group_valid;
+  logic group_phase;
+  logic group_first;
+  logic group_last;
+  logic [POS_W-1:$clog2(LANES)] group_position;
+  logic [JOB_W-1:0] group_job;
+  logic [SCALES-1:0][63:0] leave_data;
+
+  // ANCHORS
+  logic [1:0] anchor_valid;
+  logic [1:0][1:0] anchor_scale;
+  logic [1:0][POS_W-1:0] anchor_position;
+  logic [1:0][CHECK_W-1:0] anchor_check;
+  logic [1:0][INDEX_W-1:0] anchor_index;
+  logic [1:0][LINE_W-1:0] anchor_line;
+  logic [1:0][POS_W:0] anchor_limit;
+  logic [JOB_W-1:0] anchor_job;
+  logic anchor_job_last;
+  logic [4:0] anchor_overflow;
+
+  // BANK QUEUES AND AR
+  logic bankq_write_valid;
+  logic [BANK_W-1:0] bankq_write_bank;
+  logic [45:0] bankq_write_entry;
+  logic [BANKS-1:0] bankq_full;
+  logic bucket_req_valid;
+  logic [AXI_ADDR_W-1:0] bucket_req_addr;
+  logic [CTX_W-1:0] bucket_req_ctx;
+  logic bucket_req_ready;
+  logic ar_credit_return;
+
+  // CONTEXTS
+  logic ctx_read_valid;
+  logic [CTX_W-1:0] ctx_read_id;
+  logic ctx_read_ready;
+  logic ctx_data_valid;
+  logic [63:0] ctx_data_word;
+  logic [1:0] ctx_data_scale;
+  logic [JOB_W-1:0] ctx_data_job;
+  logic ctx_free_valid;
+  logic [CTX_W-1:0] ctx_free_id;
+  logic ctx_alloc_valid;
+  logic [JOB_W-1:0] ctx_alloc_job;
+
+  // READ DATA AND WRITE-BACKS
+  logic bucket_beat_valid;
+  logic [CTX_W-1:0] bucket_beat_ctx;
+  logic bucket_beat_last;
+  logic [AXI_DATA_W-1:0] bucket_beat_data;
+  logic bucket_ready;
+  logic fetch_beat_valid;
+  logic [ENGINE_W-1:0] fetch_beat_engine;
+  logic fetch_beat_last;
+  logic [AXI_DATA_W-1:0] fetch_beat_data;
+  logic fetch_ready;
+  logic fetch_req_valid;
+  logic [AXI_ADDR_W-1:0] fetch_req_addr;
+  logic [7:0] fetch_req_len;
+  logic [ENGINE_W-1:0] fetch_req_engine;
+  logic fetch_req_ready;
+  logic wb_req_valid;
+  logic [AXI_ADDR_W-1:0] wb_req_addr;
+  logic [2*AXI_DATA_W-1:0] wb_req_data;
+  logic wb_req_ready;
+
+  // CANDIDATES AND RESULTS
+  logic cand_valid;
+  logic [POS_W-1:0] cand_start;
+  logic [POS_W-1:0] cand_offset;
+  logic [1:0] cand_scale;
+  logic [JOB_W-1:0] cand_job;
+  logic cand_take;
+  logic rank_done_valid;
+  logic [JOB_W-1:0] rank_done_job;
+  logic [1:0] rank_done_candidates;
+  logic verify_done_valid;
+  logic [JOB_W-1:0] verify_done_job;
+  logic result_valid;
+  logic [127:0] result_word;
+  logic [JOB_W-1:0] result_job;
+  logic result_ready;
+
+  // EVENTS
+  logic [4:0] event_beats;
+  logic [4:0] event_jobs;
+  logic [4:0] event_anchors0;
+  logic [4:0] event_anchors1;
+  logic [4:0] event_anchors2;
+  logic [4:0] event_anchor_overflow;
+  logic [4:0] event_repeat;
+  logic [4:0] event_ctx_full;
+  logic [4:0] event_bankq_full;
+  logic [4:0] event_bucket_reads;
+  logic [4:0] event_slot_full;
+  logic [4:0] event_candidates;
+  logic [4:0] event_pool_full;
+  logic [4:0] event_live_drop;
+  logic [4:0] event_horizon_drop;
+  logic [4:0] event_fetch_beats;
+  logic [4:0] event_matches;
+  logic [4:0] event_short;
+  logic [4:0] event_write_backs;
+  logic [4:0] event_resp_errors;
+  logic [4:0] event_match_drop;
+  logic [4:0] event_horizon_cut;
+
+  // UNITS
+  lmf_ingest u_ingest (.*);
+
+  lmf_delay u_delay (.*);
+
+  lmf_hash u_hash (.*);
+
+  lmf_admit u_admit (.*);
+
+  lmf_batcher u_batcher (.*);
+
+  lmf_axi u_axi (.*);
+
+  lmf_rank u_rank (.*);
+
+  lmf_verify u_verify (.*);
+
+  lmf_match_out u_match_out (.*);
+
+  lmf_csr u_csr (.*);
+
+  // COUNTERS
+  assign events[CNT_BEATS] = event_beats;
+  assign events[CNT_JOBS] = event_jobs;
+  assign events[CNT_ANCHORS + 0] = event_anchors0;
+  assign events[CNT_ANCHORS + 1] = event_anchors1;
+  assign events[CNT_ANCHORS + 2] = event_anchors2;
+  assign events[CNT_ANCHOR_OVERFLOW] = event_anchor_overflow;
+  assign events[CNT_REPEAT] = event_repeat;
+  assign events[CNT_CTX_FULL] = event_ctx_full;
+  assign events[CNT_BANKQ_FULL] = event_bankq_full;
+  assign events[CNT_BUCKET_READS] = event_bucket_reads;
+  assign events[CNT_SLOT_FULL] = event_slot_full;
+  assign events[CNT_CANDIDATES] = event_candidates;
+  assign events[CNT_POOL_FULL] = event_pool_full;
+  assign events[CNT_LIVE_DROP] = event_live_drop;
+  assign events[CNT_HORIZON_DROP] = event_horizon_drop;
+  assign events[CNT_FETCH_BEATS] = event_fetch_beats;
+  assign events[CNT_MATCHES] = event_matches;
+  assign events[CNT_SHORT] = event_short;
+  assign events[CNT_WRITE_BACKS] = event_write_backs;
+  assign events[CNT_RESP_ERRORS] = event_resp_errors;
+  assign events[CNT_MATCH_DROP] = event_match_drop;
+  assign events[CNT_HORIZON_CUT] = event_horizon_cut;
+
+  // SCAN
+  // The chains are stitched after placement, which replaces these ties.
+  assign scan_out = '0;
+
 endmodule

@@ -2,7 +2,7 @@
 package lmf_pkg;
 
   // SIZING
-  localparam int LANES = 8;                  // bytes hashed per cycle, 4 to 8
+  localparam int LANES = 4;                  // bytes hashed per cycle, 4 or 8
   localparam int SCALES = 3;
   localparam int POS_W = 40;                 // byte position and DRAM byte address
   localparam int HASH_W = 61;
