@@ -1,0 +1,89 @@
+# CORE CLOCK
+create_clock -name clk -period 714 [get_ports clk]
+
+# CSR CLOCK
+# clk_csr is the divider gate's output, which passes one clk high phase in
+# every two periods (edges 1, 2 and 5 of clk).
+create_generated_clock -name clk_csr -source [get_ports clk] -master_clock clk \
+    -edges {1 2 5} [get_pins u_clock_div.u_gate.u_icg/GCLK]
+
+# UNCERTAINTY AND PROPAGATION
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# SCAN ENABLE
+# In functional operation and in scan capture the top holds scan_en low; it
+# only changes while the clock is stopped between shift and capture, so no
+# mode times its edges. The layout flow (LMF_SDC_FLOW set) leaves it free
+# instead, so that repair also sees hold on the scan paths.
+if {[info exists ::env(LMF_SDC_FLOW)] && $::env(LMF_SDC_FLOW)} {
+    # Setup into the SE pins is left out for the reason above; hold stays timed.
+    set_false_path -setup -from [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM and register file views are characterized at the typical corner
+# only, so their cells take a 10% derate at every corner.
+set sram_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the block's registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set csr [at_mean_arrival clk_csr]
+
+# MEMORY PORT
+set memory_in [get_ports -filter "direction == input" m_axi_*]
+set memory_out [get_ports -filter "direction == output" m_axi_*]
+set_input_delay {*}$core -min 0 $memory_in
+set_input_delay {*}$core -max 285 $memory_in
+set_output_delay {*}$core -min 0 $memory_out
+set_output_delay {*}$core -max 285 $memory_out
+
+# STREAM IN
+set stream_in [get_ports -filter "direction == input" s_axis_*]
+set stream_out [get_ports -filter "direction == output" s_axis_*]
+set_input_delay {*}$core -min 0 $stream_in
+set_input_delay {*}$core -max 360 $stream_in
+set_output_delay {*}$core -min 0 $stream_out
+set_output_delay {*}$core -max 360 $stream_out
+
+# MATCH OUT
+set match_in [get_ports -filter "direction == input" match_*]
+set match_out [get_ports -filter "direction == output" match_*]
+set_input_delay {*}$core -min 0 $match_in
+set_input_delay {*}$core -max 320 $match_in
+set_output_delay {*}$core -min 0 $match_out
+set_output_delay {*}$core -max 320 $match_out
+
+# RESET, PHASE AND TEST
+set other_in [get_ports {rst_n scan_en scan_in*}]
+set other_out [get_ports {csr_phase scan_out*}]
+set_input_delay {*}$core -min 0 $other_in
+set_input_delay {*}$core -max 360 $other_in
+set_output_delay {*}$core -min 0 $other_out
+set_output_delay {*}$core -max 360 $other_out
+
+# CSR PORT
+set csr_in [get_ports -filter "direction == input" s_axil_*]
+set csr_out [get_ports -filter "direction == output" s_axil_*]
+set_input_delay {*}$csr -min 0 $csr_in
+set_input_delay {*}$csr -max 785 $csr_in
+set_output_delay {*}$csr -min 0 $csr_out
+set_output_delay {*}$csr -max 785 $csr_out
