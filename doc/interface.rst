@@ -23,9 +23,10 @@ scan_out   out [15:0]   Scan chain outputs. Their value in functional use has no
 
 ``rst_n`` is sampled at ``clk`` rising edges. It is also the ARESETn of all four interfaces: the top resets the memory controller's port, the stream source, the match sink and the CSR master with it.
 
-* The minimum reset is two consecutive ``clk`` edges at which ``rst_n`` is sampled low. These are also two ``clk_csr`` edges, because the divider passes every ``clk`` edge during reset. Every register of the block that holds state resets synchronously at each such edge, so two edges clear every pipeline, queue and handshake, in either clock.
-* At an edge where ``rst_n`` is sampled low, no transfer takes place on any port, whatever the valid and ready signals show. Partners must treat such a handshake as no transfer, as the block does.
-* Ready and valid outputs are low from the first edge after ``rst_n`` is sampled low until reset ends. They may still show their earlier value in the cycle in which ``rst_n`` first falls.
+* The minimum reset is two consecutive ``clk`` edges at which ``rst_n`` is sampled low. These are also two ``clk_csr`` edges, because the divider passes every ``clk`` edge during reset.
+* The divider and the CSRs reset at each edge at which ``rst_n`` is sampled low. Every other unit takes the reset one ``clk`` edge later, from a register of its own, so it resets at the edge after each such edge. Two edges of ``rst_n`` therefore reset every register of the block at two edges, and clear every pipeline, queue and handshake in either clock. The last of those edges is the first edge after ``rst_n`` rises.
+* At an edge where ``rst_n`` is sampled low, no transfer takes place on any port, whatever the valid and ready signals show. Partners must treat such a handshake as no transfer. The block may still take in a beat or a response at the first such edge, but the reset at the next edge discards it, so nothing of it is seen after reset.
+* Ready and valid outputs are low from the second edge at which ``rst_n`` is sampled low (the first for the CSR port) until the reset of their unit ends, one edge after ``rst_n`` rises. They may show their earlier value until then.
 * A reset in the middle of a burst abandons the burst on both sides. After reset, no read data, write response or stream beat from before the reset is expected or accepted.
 * After reset, every CSR holds its reset value and ``CTRL.enable`` is 0, so ``s_axis_tready`` stays low until software sets it. The CSR port accepts an access in the first ``clk_csr`` cycle after reset.
 * The block holds no state across a reset: the same input after reset gives the same anchors, bucket reads and matches as it did after the previous reset, given the same DRAM contents and memory timing.

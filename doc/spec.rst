@@ -33,9 +33,9 @@ Clocks and reset
 
 The CSR registers live on ``clk_csr`` and the event counters on ``clk``. Values cross between the two clocks as ordinary timed paths, because the two clocks come from one root and have a fixed phase: a ``clk_csr`` edge always coincides with a ``clk`` edge, so each crossing has one ``clk`` period. No synchronizer is used and none is needed.
 
-``rst_n`` is synchronous and goes straight to every register that needs a reset, in both clocks. We do not register it first, because then the registers at the ports would act on reset one cycle later than the partners, which are reset by the same signal. Its input budget leaves about 330 ps for the reset tree at the slow corner, which repair builds. Datapath registers that are always written before they are read have no reset. ASAP7's scan flops have no reset pin, so every reset is synchronous.
+``rst_n`` is synchronous. The divider and the CSRs, which sit at the north edge next to the ``rst_n`` pin, take it as it is, so that the divider's gate opens at the first reset edge. Every other unit takes it from a register of its own in the top, one edge later. With the 360 ps input budget, a reset tree straight from the pin to some 25,000 registers across the die missed the period by about 20 ps at placement; from nine registers, each unit's tree has a whole period. Datapath registers that are always written before they are read have no reset. ASAP7's scan flops have no reset pin, so every reset is synchronous.
 
-The minimum reset is two ``clk`` edges. One edge already resets every register of both clocks. We ask for two so that a reset that is sampled in the cycle in which a handshake completes still gives a whole cycle of reset after it.
+The minimum reset is two ``clk`` edges. Each unit then resets at two edges, the divider and the CSRs at the two edges of ``rst_n`` and the rest one edge later, which clears every register, since every pipeline and handshake resets in one edge. A handshake that completes at the first reset edge is discarded by the units' reset at the next one.
 
 Pipeline
 --------

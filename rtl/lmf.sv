@@ -78,6 +78,33 @@ module lmf
 
   lmf_clock_div u_clock_div (.*);
 
+  // RESET
+  // The units of the clk domain take rst_n one edge late, each from a
+  // register of its own, so that each reset tree starts at a register and
+  // has a whole period. The divider and the CSRs take rst_n as it is,
+  // because the divider's gate must open at once.
+  logic reset_ingest_n;
+  logic reset_delay_n;
+  logic reset_hash_n;
+  logic reset_admit_n;
+  logic reset_batcher_n;
+  logic reset_axi_n;
+  logic reset_rank_n;
+  logic reset_verify_n;
+  logic reset_match_n;
+
+  always_ff @(posedge clk) begin
+    reset_ingest_n <= rst_n;
+    reset_delay_n <= rst_n;
+    reset_hash_n <= rst_n;
+    reset_admit_n <= rst_n;
+    reset_batcher_n <= rst_n;
+    reset_axi_n <= rst_n;
+    reset_rank_n <= rst_n;
+    reset_verify_n <= rst_n;
+    reset_match_n <= rst_n;
+  end
+
   // CONFIGURATION
   logic config_enable;
   logic [3:0] config_batch;
@@ -212,23 +239,50 @@ module lmf
   logic [4:0] event_horizon_cut;
 
   // UNITS
-  lmf_ingest u_ingest (.*);
+  lmf_ingest u_ingest (
+    .rst_n(reset_ingest_n),
+    .*
+  );
 
-  lmf_delay u_delay (.*);
+  lmf_delay u_delay (
+    .rst_n(reset_delay_n),
+    .*
+  );
 
-  lmf_hash u_hash (.*);
+  lmf_hash u_hash (
+    .rst_n(reset_hash_n),
+    .*
+  );
 
-  lmf_admit u_admit (.*);
+  lmf_admit u_admit (
+    .rst_n(reset_admit_n),
+    .*
+  );
 
-  lmf_batcher u_batcher (.*);
+  lmf_batcher u_batcher (
+    .rst_n(reset_batcher_n),
+    .*
+  );
 
-  lmf_axi u_axi (.*);
+  lmf_axi u_axi (
+    .rst_n(reset_axi_n),
+    .*
+  );
 
-  lmf_rank u_rank (.*);
+  lmf_rank u_rank (
+    .rst_n(reset_rank_n),
+    .*
+  );
 
-  lmf_verify u_verify (.*);
+  lmf_verify u_verify (
+    .rst_n(reset_verify_n),
+    .*
+  );
 
-  lmf_match_out u_match_out (.*);
+  lmf_match_out u_match_out (
+    .rst_n(reset_match_n),
+    .*
+  );
 
   lmf_csr u_csr (.*);
 

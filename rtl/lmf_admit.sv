@@ -59,17 +59,23 @@ module lmf_admit
     logic [LINE_W-1:0] line;
     logic [POS_W:0] limit;               // first position past the repeat window
     logic [JOB_W-1:0] job;
+    logic [BANK_W-1:0] bank;
   } anchor_t;
 
   localparam int SEQ_W = 6;
   localparam int CLOSE_DEPTH = JOB_TAGS;
 
   // INCOMING PAIR
+  // The bank is byte address bits shift + 4 to shift, taken as the anchors
+  // arrive so that the bank queue state is looked up by a one-hot bank. The
+  // padding keeps the select inside the vector for any register value.
   anchor_t [1:0] incoming;
   logic [1:0] incoming_count;
+  logic [1:0][71:0] padded_address;
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
+      padded_address[a] = {32'd0, anchor_line[a], 6'd0};
       incoming[a].scale = anchor_scale[a];
       incoming[a].position = anchor_position[a];
       incoming[a].check = anchor_check[a];
@@ -77,6 +83,7 @@ module lmf_admit
       incoming[a].line = anchor_line[a];
       incoming[a].limit = anchor_limit[a];
       incoming[a].job = anchor_job;
+      incoming[a].bank = padded_address[a][{1'b0, config_bank_shift} +: BANK_W];
     end
   end
 
@@ -143,7 +150,8 @@ module lmf_admit
   logic admit_valid;
   anchor_t admit;
   logic admit_repeat;
-  logic [BANK_W-1:0] admit_bank;
+  logic [BANKS-1:0] admit_bank_hot;
+  logic admit_full;                      // bank queue of the anchor is full
   logic admit_write;                     // context memory written this cycle
   logic admitted;
 
@@ -185,46 +193,68 @@ module lmf_admit
   endfunction
 
   anchor_t [1:0] option;                 // queue head, first new anchor
-  logic [1:0] option_repeat;
+  logic [1:0] older_repeat;              // against the recent or filed anchor
+  logic [1:0] if_admitted;               // as if the admission register is admitted
   logic pick_repeat;
 
   assign option[0] = queue[0];
   assign option[1] = incoming[0];
 
+  // The filed anchor is chosen by the option's scale before one compare,
+  // which keeps the fanout of the new anchor's fields small.
   always_comb begin
     for (int o = 0; o < 2; o++) begin
       logic [CHECK_W+INDEX_W-1:0] key;
       logic [POS_W:0] position;
+      logic filed_valid;
+      logic [CHECK_W+INDEX_W-1:0] filed_key;
+      logic [POS_W:0] filed_limit;
       logic last_hit;
-      logic admit_hit;
       logic recent_hit;
+      logic admit_hit;
       key = {option[o].check, option[o].index};
       position = {1'b0, option[o].position};
       case (option[o].scale)
-        2'd1: last_hit = last_valid[1] && key == last_key[1] && position_less(position, last_limit[1]);
-        2'd2: last_hit = last_valid[2] && key == last_key[2] && position_less(position, last_limit[2]);
-        default: last_hit = last_valid[0] && key == last_key[0] && position_less(position, last_limit[0]);
+        2'd1: begin
+          filed_valid = last_valid[1];
+          filed_key = last_key[1];
+          filed_limit = last_limit[1];
+        end
+        2'd2: begin
+          filed_valid = last_valid[2];
+          filed_key = last_key[2];
+          filed_limit = last_limit[2];
+        end
+        default: begin
+          filed_valid = last_valid[0];
+          filed_key = last_key[0];
+          filed_limit = last_limit[0];
+        end
       endcase
-      admit_hit = key == {admit.check, admit.index} && position_less(position, admit.limit);
+      last_hit = filed_valid && key == filed_key && position_less(position, filed_limit);
       recent_hit = key == recent_key && position_less(position, recent_limit);
-      if (admitted && option[o].scale == admit.scale)
-        option_repeat[o] = admit_hit;
-      else if (recent_valid && option[o].scale == recent_scale)
-        option_repeat[o] = recent_hit;
+      admit_hit = key == {admit.check, admit.index} && position_less(position, admit.limit);
+      if (recent_valid && option[o].scale == recent_scale)
+        older_repeat[o] = recent_hit;
       else
-        option_repeat[o] = last_hit;
+        older_repeat[o] = last_hit;
+      if (option[o].scale == admit.scale)
+        if_admitted[o] = admit_hit;
+      else
+        if_admitted[o] = older_repeat[o];
     end
   end
 
-  assign pick_repeat = queue_filled ? option_repeat[0] : option_repeat[1];
+  // The bank queue state arrives late, so the admission decision only picks
+  // between the two precomputed answers.
+  logic repeat_when_admitted;
+  logic repeat_when_held;
 
-  // BANK
-  // The bank is byte address bits shift + 4 to shift. The padding keeps the
-  // select inside the vector for any register value.
-  logic [71:0] padded_address;
+  assign repeat_when_admitted = queue_filled ? if_admitted[0] : if_admitted[1];
+  assign repeat_when_held = queue_filled ? older_repeat[0] : older_repeat[1];
+  assign pick_repeat = admitted ? repeat_when_admitted : repeat_when_held;
 
-  assign padded_address = {32'd0, pick.line, 6'd0};
-
+  // ADMISSION REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n)
       admit_valid <= 1'b0;
@@ -236,7 +266,8 @@ module lmf_admit
     if (pick_valid) begin
       admit <= pick;
       admit_repeat <= pick_repeat;
-      admit_bank <= padded_address[{1'b0, config_bank_shift} +: BANK_W];
+      for (int b = 0; b < BANKS; b++)
+        admit_bank_hot[b] <= pick.bank == BANK_W'(b);
     end
   end
 
@@ -292,7 +323,8 @@ module lmf_admit
   assign candidate_load = candidate_open && |group_any;
   assign ready_valid = ready_count != 2'd0;
   assign admit_write = admit_valid && !admit_repeat && ready_valid;
-  assign admitted = admit_write && !bankq_full[admit_bank];
+  assign admit_full = |(admit_bank_hot & bankq_full);
+  assign admitted = admit_write && !admit_full;
   assign take = admitted;
 
   // The first free context leaves the map whenever the candidate is open.
@@ -330,7 +362,7 @@ module lmf_admit
 
   // BANK QUEUE WRITE
   assign bankq_write_valid = admitted;
-  assign bankq_write_bank = admit_bank;
+  assign bankq_write_bank = admit.bank;
   assign bankq_write_entry = {admit.line, ready_ctx[0], admit.scale, 2'b00};
 
   // CONTEXT MEMORY
@@ -468,7 +500,7 @@ module lmf_admit
         admitted_scale[s] <= admitted && admit.scale == 2'(s);
       repeat_event <= admit_valid && admit_repeat;
       ctx_full_event <= admit_valid && !admit_repeat && !ready_valid;
-      bankq_full_event <= admit_write && bankq_full[admit_bank];
+      bankq_full_event <= admit_write && admit_full;
       overflow_event <= anchor_overflow + 5'(queue_drop);
     end
   end

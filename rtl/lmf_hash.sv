@@ -10,7 +10,10 @@ module lmf_hash
   // GROUPS FROM INGEST AND THE DELAY LINES
   input  logic [63:0] stream_data,
   input  logic group_valid,
+  // The phase is always low at eight lanes.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic group_phase,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic group_first,
   input  logic group_last,
   input  logic [POS_W-1:LANE_W] group_position,   // byte 0 of the group
@@ -53,21 +56,35 @@ module lmf_hash
   logic [SCALES-1:0][LANES-1:0][7:0] leaving;
 
   // At four lanes the phase picks the upper half of the beat. At eight it
-  // is always low.
-  logic [6:0] half_shift;
-  logic [63:0] entering_beat;
-  logic [SCALES-1:0][63:0] leaving_beat;
+  // is always low. Each lane and window keeps its own copy of the phase, so
+  // the 128 byte selects do not wait for a buffer tree from the gearbox. The
+  // copies follow the gearbox, whose second half always comes the cycle
+  // after a first half.
+  if (LANES < 8) begin : g_phase
+    logic [SCALES:0][LANES-1:0] lane_phase;   // entering, then the leaving bytes
 
-  assign half_shift = group_phase ? 7'(8 * LANES) : 7'd0;
-  assign entering_beat = stream_data >> half_shift;
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        lane_phase <= '0;
+      else
+        lane_phase <= {(SCALES + 1) * LANES{group_valid && !group_phase}};
+    end
 
-  always_comb begin
-    for (int s = 0; s < SCALES; s++)
-      leaving_beat[s] = leave_data[s] >> half_shift;
-    for (int j = 0; j < LANES; j++) begin
-      entering[j] = entering_beat[8 * j +: 8];
-      for (int s = 0; s < SCALES; s++)
-        leaving[s][j] = leaving_beat[s][8 * j +: 8];
+    always_comb begin
+      for (int j = 0; j < LANES; j++) begin
+        entering[j] = lane_phase[0][j] ? stream_data[8 * (j + LANES) +: 8] : stream_data[8 * j +: 8];
+        for (int s = 0; s < SCALES; s++)
+          leaving[s][j] = lane_phase[s + 1][j] ? leave_data[s][8 * (j + LANES) +: 8] : leave_data[s][8 * j +: 8];
+      end
+    end
+  end
+  else begin : g_whole_beat
+    always_comb begin
+      for (int j = 0; j < LANES; j++) begin
+        entering[j] = stream_data[8 * j +: 8];
+        for (int s = 0; s < SCALES; s++)
+          leaving[s][j] = leave_data[s][8 * j +: 8];
+      end
     end
   end
 

@@ -250,7 +250,8 @@ module lmf_rank
   logic c2_keep;
   logic [POS_W-1:0] c2_position;
   logic [CHECK_W-1:0] c2_check;
-  logic [LINE_W-1:0] c2_line;
+  logic [LINE_W-1:0] c2_base;
+  logic [INDEX_W-1:0] c2_index;             // masked
   logic [1:0] c2_scale;
   logic [JOB_W-1:0] c2_job;
   logic [CTX_W-1:0] c2_ctx;
@@ -263,6 +264,7 @@ module lmf_rank
   logic [CHECK_W-1:0] c3_check;
   logic [LINE_W-1:0] c3_line;
   logic [POS_W-1:0] c3_lower;                // oldest position in range
+  logic c3_lower_none;                       // range reaches below position 0
   logic [POS_W-1:0] c3_start;
   logic [1:0] c3_scale;
   logic [JOB_W-1:0] c3_job;
@@ -333,7 +335,8 @@ module lmf_rank
     if (c1_move) begin
       c2_position <= {c1_position_high, c1_position_low};
       c2_check <= c1_check;
-      c2_line <= c1_base + LINE_W'(c1_index & c1_mask);
+      c2_base <= c1_base;
+      c2_index <= c1_index & c1_mask;
       c2_scale <= c1_scale;
       c2_job <= c1_job;
       c2_ctx <= c1_ctx;
@@ -341,9 +344,10 @@ module lmf_rank
     end
   end
 
-  // OFFSET RANGE
+  // LINE AND OFFSET RANGE
   // HIST_MASK is 2^n - 1 with n of 16 or more, so HIST_MASK + 1 - 4,096 is
-  // the mask with its low 12 bits cleared.
+  // the mask with its low 12 bits cleared. A lower limit below 0 is kept as
+  // a flag rather than clamped, to keep a 40-bit select off the subtract.
   logic [31:0] hist_limit;
   logic [POS_W:0] c2_lower_raw;
 
@@ -354,8 +358,9 @@ module lmf_rank
     if (c2_move) begin
       c3_position <= c2_position;
       c3_check <= c2_check;
-      c3_line <= c2_line;
-      c3_lower <= c2_lower_raw[POS_W] ? '0 : c2_lower_raw[POS_W-1:0];
+      c3_line <= c2_base + LINE_W'(c2_index);
+      c3_lower <= c2_lower_raw[POS_W-1:0];
+      c3_lower_none <= c2_lower_raw[POS_W];
       c3_start <= c2_position - POS_W'(window_length(c2_scale) - 1'b1);
       c3_scale <= c2_scale;
       c3_job <= c2_job;
@@ -444,6 +449,7 @@ module lmf_rank
   logic [CHECK_W-1:0] wb_check;
   logic [POS_W-1:0] wb_position;
   logic [POS_W-1:0] wb_lower;
+  logic wb_lower_none;
   logic [POS_W-1:0] wb_start;
   logic [1:0] wb_scale;
   logic [JOB_W-1:0] wb_job;
@@ -461,6 +467,7 @@ module lmf_rank
       wb_req_data[ENTRY_W-1:0] <= {c3_check, c3_position};
       wb_req_addr <= {c3_line, 6'b0};
       wb_lower <= c3_lower;
+      wb_lower_none <= c3_lower_none;
       wb_start <= c3_start;
       wb_scale <= c3_scale;
       wb_job <= c3_job;
@@ -472,10 +479,28 @@ module lmf_rank
   assign wb_position = wb_req_data[POS_W-1:0];
 
   // FILTER STAGE 1
-  // A dropped bucket enters in a cycle without a read one.
+  // The 40-bit range tests are split at bit 20, and the halves are joined
+  // in stage 2, because one 40-bit compare each way after the check compare
+  // did not fit the cycle. A dropped bucket enters in a cycle without a read
+  // one.
+  localparam int SPLIT = 20;
+
   logic [ENTRY_W-1:0] read_entry [ENTRIES];
-  logic [ENTRIES-1:0] entry_pass;
+  logic [ENTRIES-1:0] entry_match;
+  logic [ENTRIES-1:0] below_high;
+  logic [ENTRIES-1:0] below_level;
+  logic [ENTRIES-1:0] below_low;
+  logic [ENTRIES-1:0] above_high;
+  logic [ENTRIES-1:0] above_level;
+  logic [ENTRIES-1:0] above_low;
   logic f1_valid;
+  logic [ENTRIES-1:0] f1_match;              // non-zero with an equal check
+  logic [ENTRIES-1:0] f1_below_high;         // position below the anchor
+  logic [ENTRIES-1:0] f1_below_level;
+  logic [ENTRIES-1:0] f1_below_low;
+  logic [ENTRIES-1:0] f1_above_high;         // position at or above the lower limit
+  logic [ENTRIES-1:0] f1_above_level;
+  logic [ENTRIES-1:0] f1_above_low;
   logic [ENTRIES-1:0] f1_pass;
   logic [POS_W-1:0] f1_position;
   logic [POS_W-1:0] f1_start;
@@ -492,7 +517,13 @@ module lmf_rank
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_pass[e] = (read_entry[e][POS_W-1:0] != '0) & (read_entry[e][ENTRY_W-1:POS_W] == wb_check) & (read_entry[e][POS_W-1:0] < wb_position) & (read_entry[e][POS_W-1:0] >= wb_lower);
+      entry_match[e] = (read_entry[e][POS_W-1:0] != '0) & (read_entry[e][ENTRY_W-1:POS_W] == wb_check);
+      below_high[e] = read_entry[e][POS_W-1:SPLIT] < wb_position[POS_W-1:SPLIT];
+      below_level[e] = read_entry[e][POS_W-1:SPLIT] == wb_position[POS_W-1:SPLIT];
+      below_low[e] = read_entry[e][SPLIT-1:0] < wb_position[SPLIT-1:0];
+      above_high[e] = wb_lower_none | (read_entry[e][POS_W-1:SPLIT] > wb_lower[POS_W-1:SPLIT]);
+      above_level[e] = read_entry[e][POS_W-1:SPLIT] == wb_lower[POS_W-1:SPLIT];
+      above_low[e] = read_entry[e][SPLIT-1:0] >= wb_lower[SPLIT-1:0];
     end
   end
 
@@ -506,8 +537,14 @@ module lmf_rank
   end
 
   always_ff @(posedge clk) begin
+    f1_below_high <= below_high;
+    f1_below_level <= below_level;
+    f1_below_low <= below_low;
+    f1_above_high <= above_high;
+    f1_above_level <= above_level;
+    f1_above_low <= above_low;
     if (wb_fresh) begin
-      f1_pass <= entry_pass;
+      f1_match <= entry_match;
       f1_position <= wb_position;
       f1_start <= wb_start;
       f1_scale <= wb_scale;
@@ -515,11 +552,13 @@ module lmf_rank
       f1_ctx <= wb_ctx;
     end
     else begin
-      f1_pass <= '0;
+      f1_match <= '0;
       f1_job <= c3_job;
       f1_ctx <= c3_ctx;
     end
   end
+
+  assign f1_pass = f1_match & (f1_below_high | (f1_below_level & f1_below_low)) & (f1_above_high | (f1_above_level & f1_above_low));
 
   // FILTER STAGE 2
   // The picked positions are read from the write-back register once more.

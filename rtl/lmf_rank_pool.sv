@@ -29,7 +29,7 @@ module lmf_rank_pool
   localparam int N = POOL_DEPTH;
   localparam int PAIRS = N * (N - 1) / 2;
 
-  // Bit of the pair (i, j), i < j, in the age and order vectors.
+  // Bit of the pair (i, j), i < j, in the order vector.
   function automatic int pair(input int i, input int j);
     return i * N - i * (i + 1) / 2 + (j - i - 1);
   endfunction
@@ -41,7 +41,7 @@ module lmf_rank_pool
   logic [1:0] entry_scale [N];
   logic [JOB_W-1:0] entry_job [N];
   logic [SCORE_W-1:0] entry_score [N];
-  logic [PAIRS-1:0] entry_older;             // pair (i, j): entry i came in before entry j
+  logic [PAIRS-1:0] entry_better;            // pair (i, j): entry i ranks before entry j
 
   // FREE ENTRIES
   logic [N-1:0] free;
@@ -114,34 +114,67 @@ module lmf_rank_pool
     end
   end
 
-  // AGE ORDER
-  // Of two entries written together, the first holds the newer bucket entry
-  // and counts as the older, so it wins a tie.
+  // RANK ORDER
+  // A newcomer's score is compared with each entry once, as it enters, and
+  // the result kept per pair, instead of comparing all pairs every cycle.
+  // An entry already present is the older, so it wins a tie. Of two entries
+  // written together, the first holds the newer bucket entry and counts as
+  // the older. The pair bits are written one edge after the entries, which
+  // keeps the free-entry search off their path. A new entry becomes eligible
+  // one edge later still, so no stale bit is ever read.
+  logic [N-1:0] first_above;                 // first newcomer scores above entry i
+  logic [N-1:0] second_above;
+  logic [N-1:0] order_first;                 // registered copies for the pair update
+  logic [N-1:0] order_second;
+  logic [N-1:0] order_first_above;
+  logic [N-1:0] order_second_above;
+  logic order_first_wins;
+  logic [N-1:0] order_new;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      first_above[i] = insert_first_score > entry_score[i];
+      second_above[i] = insert_second_score > entry_score[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_first <= '0;
+      order_second <= '0;
+    end
+    else begin
+      order_first <= insert_first;
+      order_second <= insert_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_first_above <= first_above;
+    order_second_above <= second_above;
+    order_first_wins <= insert_first_score >= insert_second_score;
+  end
+
+  assign order_new = order_first | order_second;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
       for (int j = i + 1; j < N; j++) begin
-        if (inserted[j]) begin
-          entry_older[pair(i, j)] <= 1'b1;
+        if (order_new[i] & order_new[j]) begin
+          entry_better[pair(i, j)] <= order_first[i] ? order_first_wins : ~order_first_wins;
         end
-        else if (inserted[i]) begin
-          entry_older[pair(i, j)] <= 1'b0;
+        else if (order_new[j]) begin
+          entry_better[pair(i, j)] <= order_first[j] ? ~order_first_above[i] : ~order_second_above[i];
+        end
+        else if (order_new[i]) begin
+          entry_better[pair(i, j)] <= order_first[i] ? order_first_above[j] : order_second_above[j];
         end
       end
     end
   end
 
   // SELECTION STAGE 1
-  // Pairs ordered by score, then age
-  logic [PAIRS-1:0] select_better;           // pair (i, j): entry i ranks before entry j
   logic [N-1:0] select_eligible;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
-      for (int j = i + 1; j < N; j++) begin
-        select_better[pair(i, j)] <= (entry_score[i] > entry_score[j]) | ((entry_score[i] == entry_score[j]) & entry_older[pair(i, j)]);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,64 +188,54 @@ module lmf_rank_pool
   end
 
   // SELECTION STAGE 2
-  // One winner is found over all eligible entries and one without the shown
-  // entry, for the case that it is taken at this edge. An entry eligible at
-  // stage 1 is unchanged here, since only free entries are written.
-  logic [N-1:0] remaining;
-  logic [N-1:0] win_all;
-  logic [N-1:0] win_rest;
-  logic [N-1:0] winner;
-
-  assign remaining = select_eligible & ~shown;
+  // An entry eligible at stage 1 is unchanged here, since only free entries
+  // are written. A take drops the pick in flight, because it may be the
+  // entry just taken.
+  logic [N-1:0] win;
+  logic [N-1:0] pick;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      win_all[i] = select_eligible[i];
-      win_rest[i] = remaining[i];
+      win[i] = select_eligible[i];
       for (int j = 0; j < N; j++) begin
         if (j < i) begin
-          win_all[i] = win_all[i] & (~select_better[pair(j, i)] | ~select_eligible[j]);
-          win_rest[i] = win_rest[i] & (~select_better[pair(j, i)] | ~remaining[j]);
+          win[i] = win[i] & (~entry_better[pair(j, i)] | ~select_eligible[j]);
         end
         else if (j > i) begin
-          win_all[i] = win_all[i] & (select_better[pair(i, j)] | ~select_eligible[j]);
-          win_rest[i] = win_rest[i] & (select_better[pair(i, j)] | ~remaining[j]);
+          win[i] = win[i] & (entry_better[pair(i, j)] | ~select_eligible[j]);
         end
       end
     end
   end
 
-  assign winner = take ? win_rest : win_all;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick <= '0;
+    end
+    else begin
+      pick <= take ? '0 : win;
+    end
+  end
 
   // SHOWN CANDIDATE
-  // cand_take arrives late, so it only drives the last multiplexer.
-  logic [POS_W-1:0] all_start;
-  logic [POS_W-1:0] all_offset;
-  logic [1:0] all_scale;
-  logic [JOB_W-1:0] all_job;
-  logic [POS_W-1:0] rest_start;
-  logic [POS_W-1:0] rest_offset;
-  logic [1:0] rest_scale;
-  logic [JOB_W-1:0] rest_job;
+  // After a take the outputs stay invalid for two cycles, until a pick made
+  // without the taken entry arrives. The engines' intake takes at most one
+  // candidate in three cycles, so this costs no rate.
+  logic [POS_W-1:0] pick_start;
+  logic [POS_W-1:0] pick_offset;
+  logic [1:0] pick_scale;
+  logic [JOB_W-1:0] pick_job;
 
   always_comb begin
-    all_start = '0;
-    all_offset = '0;
-    all_scale = '0;
-    all_job = '0;
-    rest_start = '0;
-    rest_offset = '0;
-    rest_scale = '0;
-    rest_job = '0;
+    pick_start = '0;
+    pick_offset = '0;
+    pick_scale = '0;
+    pick_job = '0;
     for (int i = 0; i < N; i++) begin
-      all_start = all_start | (win_all[i] ? entry_start[i] : '0);
-      all_offset = all_offset | (win_all[i] ? entry_offset[i] : '0);
-      all_scale = all_scale | (win_all[i] ? entry_scale[i] : '0);
-      all_job = all_job | (win_all[i] ? entry_job[i] : '0);
-      rest_start = rest_start | (win_rest[i] ? entry_start[i] : '0);
-      rest_offset = rest_offset | (win_rest[i] ? entry_offset[i] : '0);
-      rest_scale = rest_scale | (win_rest[i] ? entry_scale[i] : '0);
-      rest_job = rest_job | (win_rest[i] ? entry_job[i] : '0);
+      pick_start = pick_start | (pick[i] ? entry_start[i] : '0);
+      pick_offset = pick_offset | (pick[i] ? entry_offset[i] : '0);
+      pick_scale = pick_scale | (pick[i] ? entry_scale[i] : '0);
+      pick_job = pick_job | (pick[i] ? entry_job[i] : '0);
     end
   end
 
@@ -222,16 +245,16 @@ module lmf_rank_pool
       shown <= '0;
     end
     else begin
-      cand_valid <= |winner;
-      shown <= winner;
+      cand_valid <= (|pick) & ~take;
+      shown <= pick;
     end
   end
 
   always_ff @(posedge clk) begin
-    cand_start <= take ? rest_start : all_start;
-    cand_offset <= take ? rest_offset : all_offset;
-    cand_scale <= take ? rest_scale : all_scale;
-    cand_job <= take ? rest_job : all_job;
+    cand_start <= pick_start;
+    cand_offset <= pick_offset;
+    cand_scale <= pick_scale;
+    cand_job <= pick_job;
   end
 
 endmodule
