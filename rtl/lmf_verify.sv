@@ -57,6 +57,7 @@ module lmf_verify
 
   localparam int ENTRIES = ENGINES + RECENT_MATCHES;
   localparam int HORIZON = WINDOW_BYTES - HORIZON_GUARD;
+  localparam int LOW_W = 7;                 // lower half of a live-match distance
 
   // ENGINE STATE
   logic [ENGINES-1:0] engine_busy;
@@ -177,22 +178,45 @@ module lmf_verify
 
   // CANDIDATE INTAKE
   // One candidate is checked at a time: taken, compared with the live-match
-  // table (stage A), then dropped or loaded into a free engine (stage B).
+  // table over stages A and B, then dropped or loaded into a free engine
+  // (stage C).
   logic a_valid;
   logic [POS_W-1:0] a_start;
+  logic [POS_W-1:LEN_W] a_start_less;
   logic [POS_W-1:0] a_offset;
   logic [1:0] a_scale;
   logic [JOB_W-1:0] a_job;
   logic b_valid;
   logic [POS_W-1:0] b_start;
+  logic [POS_W-1:LEN_W] b_start_less;
   logic [POS_W-1:0] b_offset;
   logic [1:0] b_scale;
   logic [JOB_W-1:0] b_job;
-  logic b_old;
-  logic [31:0] b_ring;
-  logic [15:0] b_distance;
-  logic [ENTRIES-1:0] b_cover;
-  logic [ENTRIES-1:0][LEN_W-1:0] b_into;
+  logic [20:10] b_behind_low;
+  logic [POS_W-1:20] b_behind_high;
+  logic [16:0] b_ring_low;
+  logic [ENTRIES-1:0] b_entry;
+  logic [ENTRIES-1:0] b_same_offset;
+  logic [ENTRIES-1:0] b_same_high;
+  logic [ENTRIES-1:0] b_next_high;
+  logic [ENTRIES-1:0][LOW_W:0] b_into_low;
+  logic [ENTRIES-1:0][LEN_W-LOW_W:0] b_into_high;
+  logic [ENTRIES-1:0][LEN_W-LOW_W:0] b_into_high_less;
+  logic c_valid;
+  logic [POS_W-1:0] c_start;
+  logic [POS_W-1:LEN_W] c_start_less;
+  logic [POS_W-1:0] c_offset;
+  logic [1:0] c_scale;
+  logic [JOB_W-1:0] c_job;
+  logic c_old;
+  logic [31:0] c_ring;
+  logic [16:0] c_lead;
+  logic [13:0] c_current;
+  logic [ENTRIES-1:0] c_cover;
+  logic [ENTRIES-1:0][LEN_W-1:0] c_into;
+  logic [15:0] window_distance;
+  logic behind_far;
+  logic [15:0] ring_high;
   logic [ENGINES-1:0] free_engine;
   logic intake_wait;
 
@@ -204,31 +228,37 @@ module lmf_verify
     end
   end
 
-  assign cand_take = cand_valid && cand_job == oldest_job && !a_valid && !b_valid;
+  assign cand_take = cand_valid && cand_job == oldest_job && !a_valid && !b_valid && !c_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;
+      c_valid <= 1'b0;
     end
     else begin
       a_valid <= cand_take || intake_wait;
       b_valid <= a_valid;
+      c_valid <= b_valid;
     end
   end
 
+  // The start less one 8 KiB step is formed at the take, for the live-match
+  // test of stage A.
   always_ff @(posedge clk) begin
     if (cand_take) begin
       a_start <= cand_start;
+      a_start_less <= cand_start[POS_W-1:LEN_W] - 1'b1;
       a_offset <= cand_offset;
       a_scale <= cand_scale;
       a_job <= cand_job;
     end
     else if (intake_wait) begin
-      a_start <= b_start;
-      a_offset <= b_offset;
-      a_scale <= b_scale;
-      a_job <= b_job;
+      a_start <= c_start;
+      a_start_less <= c_start_less;
+      a_offset <= c_offset;
+      a_scale <= c_scale;
+      a_job <= c_job;
     end
   end
 
@@ -242,6 +272,9 @@ module lmf_verify
   logic [ENTRIES-1:0][POS_W-1:0] entry_start;
   logic [ENTRIES-1:0][POS_W-1:0] entry_offset;
   logic [ENTRIES-1:0][LEN_W-1:0] entry_length;
+  logic [ENTRIES-1:0] entry_replaced;
+  logic [RECENT_MATCHES-1:0] recent_replaced;
+  logic report_result;
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
@@ -249,59 +282,92 @@ module lmf_verify
       entry_start[e] = engine_start[e];
       entry_offset[e] = engine_offset[e];
       entry_length[e] = engine_live_length[e];
+      entry_replaced[e] = 1'b0;
     end
     for (int r = 0; r < RECENT_MATCHES; r++) begin
       entry_valid[ENGINES + r] = recent_valid[r];
       entry_start[ENGINES + r] = recent_start[r];
       entry_offset[ENGINES + r] = recent_offset[r];
       entry_length[ENGINES + r] = recent_length[r];
+      entry_replaced[ENGINES + r] = recent_replaced[r];
     end
   end
 
-  // Stage A keeps the distance from each entry's start; stage B compares it
-  // with that entry's end as it stands then. The high bits of the distance
-  // are only tested for zero, by equality against the start or the start
-  // less one, to keep a 40-bit subtraction per entry out of the stage.
+  // Stage A takes the distance from each entry's start in two halves, the
+  // upper one with and without the borrow. Stage B joins them and tells
+  // whether the distance lies below 8 KiB, and stage C compares it with
+  // that entry's end as it stands then. The high bits of the distance are
+  // only tested for zero, by equality against the start or the start less
+  // one. A recent match that is replaced on the way is taken out of the
+  // test in stage B or C, by a flag of the cycle after the replacement,
+  // because its end would no longer belong to the start that was compared.
   logic [ENTRIES-1:0][LEN_W:0] into_entry;
-  logic [ENTRIES-1:0] entry_near;
-  logic [POS_W-1:LEN_W] start_less;
-  logic [POS_W-1:0] behind_newest;
-  logic [POS_W-1:0] window_distance;
-  logic [31:0] ring_start;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [20:0] behind_low;
+  // verilator lint_on UNUSEDSIGNAL
 
-  assign behind_newest = newest_position - a_start;
-  assign window_distance = window_end_next - a_start;
-  assign ring_start = a_start[31:0] - a_offset[31:0];
+  // The horizon test reads a local copy of the newest position, which comes
+  // from the far side of the block. A copy one cycle old only lets a
+  // candidate through that is a few bytes older, which the compare still
+  // cuts at the window's horizon.
+  logic [POS_W-1:0] newest_copy;
 
-  assign start_less = a_start[POS_W-1:LEN_W] - 1'b1;
+  always_ff @(posedge clk) begin
+    newest_copy <= newest_position;
+  end
+
+  assign behind_low = {1'b0, newest_copy[19:0]} - {1'b0, a_start[19:0]};
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      into_entry[i] = {1'b0, a_start[LEN_W-1:0]} - {1'b0, entry_start[i][LEN_W-1:0]};
-      if (into_entry[i][LEN_W])
-        entry_near[i] = start_less == entry_start[i][POS_W-1:LEN_W];
-      else
-        entry_near[i] = a_start[POS_W-1:LEN_W] == entry_start[i][POS_W-1:LEN_W];
-    end
+    for (int i = 0; i < ENTRIES; i++)
+      into_entry[i] = {b_into_low[i][LOW_W] ? b_into_high_less[i] : b_into_high[i], b_into_low[i][LOW_W-1:0]};
   end
 
   always_ff @(posedge clk) begin
     if (a_valid) begin
       b_start <= a_start;
+      b_start_less <= a_start_less;
       b_offset <= a_offset;
       b_scale <= a_scale;
       b_job <= a_job;
-      b_old <= behind_newest >= POS_W'(HORIZON);
-      b_ring <= ring_start;
-      if (window_distance[POS_W-1] && window_distance[POS_W-2:15] != '1)
-        b_distance <= 16'h8000;
-      else if (!window_distance[POS_W-1] && window_distance[POS_W-2:15] != '0)
-        b_distance <= 16'h7FFF;
-      else
-        b_distance <= window_distance[15:0];
+      b_behind_low <= behind_low[20:10];
+      b_behind_high <= newest_copy[POS_W-1:20] - a_start[POS_W-1:20];
+      b_ring_low <= {1'b0, a_start[15:0]} - {1'b0, a_offset[15:0]};
       for (int i = 0; i < ENTRIES; i++) begin
-        b_cover[i] <= entry_valid[i] && entry_offset[i] == a_offset && entry_near[i];
-        b_into[i] <= into_entry[i][LEN_W-1:0];
+        b_entry[i] <= entry_valid[i];
+        b_same_offset[i] <= entry_offset[i] == a_offset;
+        b_same_high[i] <= entry_start[i][POS_W-1:LEN_W] == a_start[POS_W-1:LEN_W];
+        b_next_high[i] <= entry_start[i][POS_W-1:LEN_W] == a_start_less;
+        b_into_low[i] <= {1'b0, a_start[LOW_W-1:0]} - {1'b0, entry_start[i][LOW_W-1:0]};
+        b_into_high[i] <= {1'b0, a_start[LEN_W-1:LOW_W]} - {1'b0, entry_start[i][LEN_W-1:LOW_W]};
+        b_into_high_less[i] <= {1'b0, a_start[LEN_W-1:LOW_W]} - {1'b0, entry_start[i][LEN_W-1:LOW_W]} - 1'b1;
+      end
+    end
+  end
+
+  // The distance behind the newest byte and the ring address are split over
+  // stages A and B. The lead is taken from the window end of the next
+  // cycle, like that of a working engine. Sixteen bits hold it exactly,
+  // because a candidate that is loaded lies less than the horizon behind
+  // the newest byte.
+  assign window_distance = window_end_next[15:0] - b_start[15:0];
+  assign behind_far = b_behind_low[20] ? b_behind_high != (POS_W-20)'(1) : b_behind_high != '0;
+  assign ring_high = b_start[31:16] - b_offset[31:16] - {15'd0, b_ring_low[16]};
+
+  always_ff @(posedge clk) begin
+    if (b_valid) begin
+      c_start <= b_start;
+      c_start_less <= b_start_less;
+      c_offset <= b_offset;
+      c_scale <= b_scale;
+      c_job <= b_job;
+      c_old <= behind_far || b_behind_low[19:10] >= 10'(HORIZON / 1024);
+      c_ring <= {ring_high, b_ring_low[15:0]};
+      c_lead <= {window_distance[15], window_distance} + {12'd0, b_ring_low[4:0]};
+      c_current <= b_start[13:0] - {9'd0, b_ring_low[4:0]};
+      for (int i = 0; i < ENTRIES; i++) begin
+        c_cover[i] <= b_entry[i] && !entry_replaced[i] && b_same_offset[i] && (into_entry[i][LEN_W] ? b_next_high[i] : b_same_high[i]);
+        c_into[i] <= into_entry[i][LEN_W-1:0];
       end
     end
   end
@@ -310,28 +376,25 @@ module lmf_verify
   logic live_hit;
   logic intake_drop;
   logic intake_load;
-  logic [4:0] load_phase;
-  logic [13:0] load_current;
   logic [16:0] load_lead;
 
   always_comb begin
     live_hit = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (b_cover[i] && b_into[i] < entry_length[i])
+      if (c_cover[i] && !entry_replaced[i] && c_into[i] < entry_length[i])
         live_hit = 1'b1;
     end
   end
 
-  // A candidate that passes while every engine is busy goes round stage A
-  // again, so that it is checked afresh when an engine frees. Candidates of
-  // a long repeat are then dropped without waiting for an engine.
-  assign intake_drop = b_valid && (live_hit || b_old);
-  assign intake_load = b_valid && !live_hit && !b_old && free_engine != '0;
-  assign intake_wait = b_valid && !live_hit && !b_old && free_engine == '0;
+  // A candidate that passes while every engine is busy goes round the
+  // stages again, so that it is checked afresh when an engine frees.
+  // Candidates of a long repeat are then dropped without waiting for an
+  // engine.
+  assign intake_drop = c_valid && (live_hit || c_old);
+  assign intake_load = c_valid && !live_hit && !c_old && free_engine != '0;
+  assign intake_wait = c_valid && !live_hit && !c_old && free_engine == '0;
   assign engine_load = intake_load ? free_engine : '0;
-  assign load_phase = b_ring[4:0];
-  assign load_current = b_start[13:0] - {9'd0, load_phase};
-  assign load_lead = {b_distance[15], b_distance} + {12'd0, load_phase} + {10'd0, window_advance};
+  assign load_lead = c_lead + {10'd0, window_advance};
 
   // ENGINES
   logic push_valid;
@@ -353,14 +416,14 @@ module lmf_verify
       .clk(clk),
       .rst_n(rst_n),
       .load(engine_load[e]),
-      .load_start(b_start),
-      .load_offset(b_offset),
-      .load_scale(b_scale),
-      .load_job(b_job),
-      .load_phase(load_phase),
-      .load_current(load_current),
+      .load_start(c_start),
+      .load_offset(c_offset),
+      .load_scale(c_scale),
+      .load_job(c_job),
+      .load_phase(c_ring[4:0]),
+      .load_current(c_current),
       .load_lead((!load_lead[16] && load_lead[15]) ? 16'h7FFF : load_lead[15:0]),
-      .load_ring(b_ring[31:5]),
+      .load_ring(c_ring[31:5]),
       .window_advance(window_advance),
       .job_written(job_written),
       .job_gap(job_gap),
@@ -503,7 +566,6 @@ module lmf_verify
   // verify_done port first, and a short waits for it.
   logic [$clog2(ENGINES)-1:0] report_engine;
   logic report_found;
-  logic report_result;
   logic report_short;
 
   always_comb begin
@@ -526,6 +588,7 @@ module lmf_verify
       result_valid <= 1'b0;
       verify_done_valid <= 1'b0;
       recent_valid <= '0;
+      recent_replaced <= '0;
       recent_pointer <= '0;
       event_live_drop <= 5'd0;
       event_horizon_drop <= 5'd0;
@@ -538,12 +601,14 @@ module lmf_verify
       else if (result_ready)
         result_valid <= 1'b0;
       verify_done_valid <= intake_drop || report_short;
+      for (int r = 0; r < RECENT_MATCHES; r++)
+        recent_replaced[r] <= report_result && recent_pointer == $clog2(RECENT_MATCHES)'(r);
       if (report_result) begin
         recent_valid[recent_pointer] <= 1'b1;
         recent_pointer <= recent_pointer + 1'b1;
       end
-      event_live_drop <= {4'd0, b_valid && live_hit};
-      event_horizon_drop <= {4'd0, b_valid && !live_hit && b_old};
+      event_live_drop <= {4'd0, c_valid && live_hit};
+      event_horizon_drop <= {4'd0, c_valid && !live_hit && c_old};
       event_short <= {4'd0, report_short};
       event_horizon_cut <= {4'd0, (report_result || report_short) && engine_horizon[report_engine]};
     end
@@ -558,7 +623,7 @@ module lmf_verify
       recent_length[recent_pointer] <= engine_length[report_engine];
     end
     if (intake_drop)
-      verify_done_job <= b_job;
+      verify_done_job <= c_job;
     else if (report_short)
       verify_done_job <= engine_job[report_engine];
   end

@@ -76,43 +76,91 @@ module lmf_verify_window
   // written once when it holds the end of the oldest job, so that the job's
   // last bytes can be compared before the next job fills the row.
   logic [POS_W-1:0] window_end;
+  logic write_start;
   logic write_previous;
-  logic flush_want;
+  logic write_earlier;
   logic flush_start;
   logic [7:0] write_row;
-  logic [POS_W-1:0] write_target;
   logic [POS_W-1:0] target_next;
-  logic [6:0] write_step;
 
-  assign window_end_next = write_busy ? write_target : window_end;
-  assign flush_start = flush_want && !write_busy && !write_previous && !row_complete;
+  assign write_start = row_complete || flush_start;
   assign target_next = row_complete ? beat_end : assembled_next;
 
+  // The end after the current write is kept as a register of its own, so
+  // that the engines and the distance checks read it without the write mux.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_busy <= 1'b0;
       write_previous <= 1'b0;
-      flush_want <= 1'b0;
+      write_earlier <= 1'b0;
+      window_end_next <= '0;
       window_end <= '0;
+      window_advance <= 7'd0;
     end
     else begin
-      write_busy <= row_complete || flush_start;
+      write_busy <= write_start;
       write_previous <= write_busy;
-      flush_want <= flush_valid && flush_end > window_end && flush_end <= assembled_end && assembled_end[5:0] != 6'd0;
+      write_earlier <= write_previous;
+      if (write_start)
+        window_end_next <= target_next;
       window_end <= window_end_next;
+      window_advance <= write_start ? target_next[6:0] - window_end_next[6:0] : 7'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_complete || flush_start) begin
+    if (write_start)
       write_row <= row_complete ? beat_position[13:6] : assembled_end[13:6];
-      write_target <= target_next;
-      write_step <= target_next[6:0] - window_end_next[6:0];
+  end
+
+  assign window_low = window_end[5:0];
+
+  // FLUSH TEST
+  // Both 40-bit compares are taken in 10-bit pieces, which are registered
+  // and then joined. The test then lags the write end by two cycles, so a
+  // flush also waits for two cycles after every write, which keeps a row
+  // from being flushed twice.
+  localparam int PIECES = POS_W / 10;
+
+  logic flush_check;
+  logic [PIECES-1:0] above_window;
+  logic [PIECES-1:0] equal_window;
+  logic [PIECES-1:0] above_assembled;
+  logic [PIECES-1:0] equal_assembled;
+  logic end_above_window;
+  logic end_above_assembled;
+  logic flush_want;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PIECES; k++) begin
+      above_window[k] <= flush_end[10*k +: 10] > window_end[10*k +: 10];
+      equal_window[k] <= flush_end[10*k +: 10] == window_end[10*k +: 10];
+      above_assembled[k] <= flush_end[10*k +: 10] > assembled_end[10*k +: 10];
+      equal_assembled[k] <= flush_end[10*k +: 10] == assembled_end[10*k +: 10];
     end
   end
 
-  assign window_advance = write_busy ? write_step : 7'd0;
-  assign window_low = window_end[5:0];
+  always_comb begin
+    end_above_window = 1'b0;
+    end_above_assembled = 1'b0;
+    for (int k = 0; k < PIECES; k++) begin
+      end_above_window = above_window[k] || (equal_window[k] && end_above_window);
+      end_above_assembled = above_assembled[k] || (equal_assembled[k] && end_above_assembled);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_check <= 1'b0;
+      flush_want <= 1'b0;
+    end
+    else begin
+      flush_check <= flush_valid && assembled_end[5:0] != 6'd0;
+      flush_want <= flush_check && end_above_window && !end_above_assembled;
+    end
+  end
+
+  assign flush_start = flush_want && !write_busy && !write_previous && !write_earlier && !row_complete;
 
   // SRAMS
   // SRAM i holds bytes 16i to 16i+15 of every 64-byte row. A compare read
