@@ -42,7 +42,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
 # Port budgets count from the mean clock arrival at the registers, so the
 # tree's depth cancels at the ports and is left out of the estimate.
-set_layout_estimate -figures {latency 0}
+# The build aims at 90% of the period, since the estimate has come out 60 to
+# 90 ps better than placement on the deep paths.
+set_layout_estimate -figures {latency 0 aim 0.9}
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # BUILD
