@@ -1,0 +1,3 @@
+tb/lmf_model.sv
+tb/lmf_axi_mem.sv
+tb/lmf_tb.sv
