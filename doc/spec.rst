@@ -165,7 +165,8 @@ Signal                           From       To         Meaning
 ``bankq_write_valid``, ``_bank``, admit     batcher    Combinational from admission's edge-5 registers;
 ``_entry[45:0]``                                       written into the register file on edge 6
 ``bankq_full[31:0]``             batcher    admit      The bank queue cannot take another entry
-``bucket_req_*``                 batcher    axi        Bucket read for AR (address, context), from the skid queue
+``bucket_req_*``                 batcher    axi        Bucket read for AR (address, context); combinational, since the selects bypass an empty skid queue
+``bucket_req_ready``             axi        batcher    Combinational from ``m_axi_arready`` and the waiting fetch
 ``ar_credit_return``             axi        batcher    A bucket read left on AR
 ``fetch_req_valid``, ``_ready``, verify     axi        Verifier fetch; ``_ready`` is combinational
 ``_addr``, ``_len``, ``_engine``

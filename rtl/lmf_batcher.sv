@@ -35,7 +35,7 @@ module lmf_batcher
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic read_valid;
-  logic [BANK_W-1:0] read_bank;
+  logic [BANKS-1:0] read_select;               // bank read on the last edge
   logic [REQUEST_W-1:0] cluster_data [CLUSTERS];
   logic [REQUEST_W-1:0] read_request;
 
@@ -62,8 +62,8 @@ module lmf_batcher
   );
 
   // BANK QUEUES
-  // Each queue keeps its pointers beside its register file. The read
-  // address is captured on the edge after the grant.
+  // Each queue keeps its pointers and its read select beside its register
+  // file. The read address is captured on the edge after the grant.
   for (genvar i = 0; i < BANKS; i++) begin : g_queue
     logic write_enable;
     logic read_enable;
@@ -85,6 +85,10 @@ module lmf_batcher
       end
     end
 
+    always_ff @(posedge clk) begin
+      read_select[i] <= read_enable;
+    end
+
     lmf_mem_rf32x46 u_queue (
       .clk(clk),
       .write_enable(write_enable),
@@ -104,18 +108,25 @@ module lmf_batcher
       read_valid <= grant_valid;
   end
 
-  always_ff @(posedge clk) begin
-    read_bank <= grant_bank;
-  end
-
   // Register file output goes through the 8:1 select of its cluster and
-  // the 4:1 select at the centre, then straight to the AR register.
+  // the 4:1 select at the centre, then straight to the AR register. The
+  // selects are one-hot, so each is an AND-OR and a cluster that was not
+  // read gives zero.
   always_comb begin
-    for (int c = 0; c < CLUSTERS; c++)
-      cluster_data[c] = queue_data[c * CLUSTER_BANKS + int'(read_bank[2:0])][45:4];
+    for (int c = 0; c < CLUSTERS; c++) begin
+      cluster_data[c] = '0;
+      for (int k = 0; k < CLUSTER_BANKS; k++) begin
+        if (read_select[c * CLUSTER_BANKS + k])
+          cluster_data[c] = cluster_data[c] | queue_data[c * CLUSTER_BANKS + k][45:4];
+      end
+    end
   end
 
-  assign read_request = cluster_data[read_bank[4:3]];
+  always_comb begin
+    read_request = '0;
+    for (int c = 0; c < CLUSTERS; c++)
+      read_request = read_request | cluster_data[c];
+  end
 
   // SKID QUEUE
   // A read that AR cannot take at once waits here. The picker's credits
