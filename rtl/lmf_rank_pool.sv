@@ -220,7 +220,7 @@ module lmf_rank_pool
   // SHOWN CANDIDATE
   // After a take the outputs stay invalid for two cycles, until a pick made
   // without the taken entry arrives. The engines' intake takes at most one
-  // candidate in three cycles, so this costs no rate.
+  // candidate in four cycles, so this costs no rate.
   logic [POS_W-1:0] pick_start;
   logic [POS_W-1:0] pick_offset;
   logic [1:0] pick_scale;

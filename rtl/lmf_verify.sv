@@ -179,7 +179,9 @@ module lmf_verify
   // CANDIDATE INTAKE
   // One candidate is checked at a time: taken, compared with the live-match
   // table over stages A and B, then dropped or loaded into a free engine
-  // (stage C).
+  // (stage C). A candidate is only taken while an engine is free for it, so
+  // that the pool keeps ranking the waiting ones. Only the intake loads an
+  // engine, so the free engine seen at the take is still free at stage C.
   logic a_valid;
   logic [POS_W-1:0] a_start;
   logic [POS_W-1:LEN_W] a_start_less;
@@ -188,7 +190,6 @@ module lmf_verify
   logic [JOB_W-1:0] a_job;
   logic b_valid;
   logic [POS_W-1:0] b_start;
-  logic [POS_W-1:LEN_W] b_start_less;
   logic [POS_W-1:0] b_offset;
   logic [1:0] b_scale;
   logic [JOB_W-1:0] b_job;
@@ -204,7 +205,6 @@ module lmf_verify
   logic [ENTRIES-1:0][LEN_W-LOW_W:0] b_into_high_less;
   logic c_valid;
   logic [POS_W-1:0] c_start;
-  logic [POS_W-1:LEN_W] c_start_less;
   logic [POS_W-1:0] c_offset;
   logic [1:0] c_scale;
   logic [JOB_W-1:0] c_job;
@@ -218,7 +218,8 @@ module lmf_verify
   logic behind_far;
   logic [15:0] ring_high;
   logic [ENGINES-1:0] free_engine;
-  logic intake_wait;
+  logic [ENGINES-1:0] free_after;
+  logic engine_ready;
 
   always_comb begin
     free_engine = '0;
@@ -228,7 +229,20 @@ module lmf_verify
     end
   end
 
-  assign cand_take = cand_valid && cand_job == oldest_job && !a_valid && !b_valid && !c_valid;
+  // Free engines of the next cycle, from registers only. The engine that
+  // stage C may load is left out before the live-match result is known,
+  // which keeps that compare off the take. A live-match drop then delays
+  // the next take by one cycle when a single engine is free.
+  assign free_after = ~engine_busy & ~((c_valid && !c_old) ? free_engine : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      engine_ready <= 1'b0;
+    else
+      engine_ready <= free_after != '0;
+  end
+
+  assign cand_take = cand_valid && cand_job == oldest_job && engine_ready && !a_valid && !b_valid && !c_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,7 +251,7 @@ module lmf_verify
       c_valid <= 1'b0;
     end
     else begin
-      a_valid <= cand_take || intake_wait;
+      a_valid <= cand_take;
       b_valid <= a_valid;
       c_valid <= b_valid;
     end
@@ -252,13 +266,6 @@ module lmf_verify
       a_offset <= cand_offset;
       a_scale <= cand_scale;
       a_job <= cand_job;
-    end
-    else if (intake_wait) begin
-      a_start <= c_start;
-      a_start_less <= c_start_less;
-      a_offset <= c_offset;
-      a_scale <= c_scale;
-      a_job <= c_job;
     end
   end
 
@@ -326,7 +333,6 @@ module lmf_verify
   always_ff @(posedge clk) begin
     if (a_valid) begin
       b_start <= a_start;
-      b_start_less <= a_start_less;
       b_offset <= a_offset;
       b_scale <= a_scale;
       b_job <= a_job;
@@ -357,7 +363,6 @@ module lmf_verify
   always_ff @(posedge clk) begin
     if (b_valid) begin
       c_start <= b_start;
-      c_start_less <= b_start_less;
       c_offset <= b_offset;
       c_scale <= b_scale;
       c_job <= b_job;
@@ -386,15 +391,12 @@ module lmf_verify
     end
   end
 
-  // A candidate that passes while every engine is busy goes round the
-  // stages again, so that it is checked afresh when an engine frees.
-  // Candidates of a long repeat are then dropped without waiting for an
-  // engine.
   assign intake_drop = c_valid && (live_hit || c_old);
-  assign intake_load = c_valid && !live_hit && !c_old && free_engine != '0;
-  assign intake_wait = c_valid && !live_hit && !c_old && free_engine == '0;
+  assign intake_load = c_valid && !live_hit && !c_old;
   assign engine_load = intake_load ? free_engine : '0;
   assign load_lead = c_lead + {10'd0, window_advance};
+
+  a_engine_free : assert property (@(posedge clk) disable iff (!rst_n) intake_load |-> free_engine != '0);
 
   // ENGINES
   logic push_valid;

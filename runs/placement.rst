@@ -14,6 +14,8 @@ place-2  syn-1        setup repair after detailed placement         -139.2   -22
 place-3  syn-1        repair's area price raised                    -123.3   -241.3
 place-4  syn-2, 4 lanes as place-3                                  -85.1    -58.4
 place-5  syn-3        scan_en by case analysis; gates of 16 bits+   -48.8    -0.74
+place-6  syn-4        shallower RTL (b04937c, verifier split);      +31.2    0.0
+                      synthesis aims at 90% of the period
 ======== ============ ============================================= ======== ========
 
 place-1 to place-3
@@ -48,3 +50,20 @@ place-5
    u_verify.b_old           -16.8
 
 The scan and clock-gate changes removed most of the TNS. The remaining paths are the same logic-depth paths, which the RTL changes of commits b04937c and the verifier's split shorten. Trial global routing after place-5 still overflowed (61 gcell edges after the last pass), concentrated on M6 at the south edge where the inner bank-queue clusters meet the AXI block.
+
+place-6
+-------
+
+Synthesis run syn-4 (commit 2f3b054, after the verifier split, with the 90% aim) gave 109,511 cells, 25,448 registers, 1,157 clock gates and 15,914 um2 of cell area. Placement met the period with 31.2 ps to spare and no negative slack, which meets the milestone's -36 ps. The worst endpoints are spread over units, none deeper than 15 levels:
+
+.. code-block:: text
+
+   u_rank.f1_below_high[3]    31.2 (MET)
+   u_verify.job_gap[5]        33.1 (MET)
+   u_admit.ctx_data_job[0]    33.3 (MET)
+   u_admit.admit_repeat       34.2 (MET)
+   u_hash.term[723]           38.4 (MET)
+
+Design area after placement was 31,782 um2, 68% of the core. The trial global route still ended with 193 overflowed gcell edges, which the routing stage must clear before detailed routing. The picture is runs/place-6.png.
+
+Not done at placement: hold (judged after the clock tree), the fast corner, and routing.

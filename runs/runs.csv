@@ -1,3 +1,8 @@
 run,commit,lanes,stage,cells,cell_area_um2,util_pct,wns_ps,tns_ps,hold_ps,overflow,drc,note
 syn-1,c014c42,8,synthesis,152677,21377,,2,,,,,slack by layout estimate
 syn-2,c014c42,4,synthesis,108239,16271,,8,,,,,slack by layout estimate
+syn-3,42bc2ad,4,synthesis,111593,16098,,17,,,,,slack by layout estimate; scan_en case analysis; gates of 16 bits and more
+place-4,c014c42,4,placement,108239,,68,-85.1,-58.4,,242,,trial global route overflow edges
+place-5,42bc2ad,4,placement,111593,,68,-48.8,-0.74,,61,,
+syn-4,2f3b054,4,synthesis,109511,15914,,,,,,,aim 0.9
+place-6,2f3b054,4,placement,109511,,68,31.2,0.0,,193,,milestone met at placement
