@@ -1,0 +1,80 @@
+proc give_up {message} {
+  puts "FAIL $message"
+  puts "check_hold_area: FAIL"
+  exit 1
+}
+
+# INPUTS
+foreach name {LMF_LEFS LMF_DEF LMF_HOLD_LIMIT_PCT} {
+  if {![info exists ::env($name)] || $::env($name) == ""} {
+    give_up "$name is not set"
+  }
+}
+foreach path [concat $::env(LMF_LEFS) $::env(LMF_DEF)] {
+  if {![file readable $path]} {
+    give_up "cannot read $path"
+  }
+}
+set limit $::env(LMF_HOLD_LIMIT_PCT)
+
+foreach lef $::env(LMF_LEFS) {
+  read_lef $lef
+}
+if {[catch {read_def $::env(LMF_DEF)} message]} {
+  give_up "cannot read $::env(LMF_DEF): $message"
+}
+set block [ord::get_db_block]
+if {$block == "NULL"} {
+  give_up "no design in $::env(LMF_DEF)"
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# AREAS
+# Hold repair names each cell it inserts hold<N>. A cell counts when it has
+# that name and is a buffer or a delay cell, whatever size it was given later.
+set cell_area 0.0
+set hold_area 0.0
+set hold_cells 0
+set by_master {}
+set other_hold {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set name [$master getName]
+  if {[regexp {^(BUF|HB)} $name]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
+    dict incr by_master $name
+  } else {
+    dict incr other_hold $name
+  }
+}
+if {$cell_area == 0.0} {
+  give_up "no standard cells in $::env(LMF_DEF)"
+}
+
+# REPORT
+foreach name [lsort [dict keys $by_master]] {
+  puts [format "  %-24s %6d" $name [dict get $by_master $name]]
+}
+foreach name [lsort [dict keys $other_hold]] {
+  puts [format "note: %d cells named hold* are %s, neither buffer nor delay cell, and are not counted" \
+    [dict get $other_hold $name] $name]
+}
+set share [expr {100.0 * $hold_area / $cell_area}]
+set message [format "hold buffers: %d cells, %.1f um2 of %.1f um2 standard-cell area (%.2f%%), limit under %s%%" \
+  $hold_cells $hold_area $cell_area $share $limit]
+if {$share >= $limit} {
+  puts "FAIL $message"
+  puts "check_hold_area: FAIL"
+  exit 1
+}
+puts "pass $message"
+puts "check_hold_area: PASS"
