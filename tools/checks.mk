@@ -1,0 +1,186 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_DIR ?= $(CHECKS_ROOT)/build/lmf/checks
+CHECKS_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+CHECKS_OPENROAD ?= openroad
+CHECKS_LAYPNR ?= laypnr
+CHECKS_POPPY ?= poppy
+CHECKS_TIMEOUT ?= 3600
+CHECKS_SIM_TIMEOUT ?= 1200
+
+# FINAL LAYOUT
+FINAL_DIR ?= $(CHECKS_ROOT)/build/lmf/final
+FINAL_DEF ?= $(FINAL_DIR)/lmf.def
+FINAL_NETLIST ?= $(FINAL_DIR)/lmf.v
+
+# KIT VIEWS
+CHECKS_PLATFORM = $(CHECKS_FLOW_HOME)/platforms/asap7
+CHECKS_MACROS = fakeregfile_32x46 fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x256
+CHECKS_LEFS = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(CHECKS_MACROS),$(CHECKS_PLATFORM)/lef/$(macro).lef)
+
+# Standard cells come first, because the first library sets the time unit
+# (ps). The SRAMs have a typical view only, which serves every corner.
+CHECKS_LIB_DIR = $(CHECKS_PLATFORM)/lib/NLDM
+checks_libs = $(foreach vt,RVT LVT SLVT, \
+    $(CHECKS_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(CHECKS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(CHECKS_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(CHECKS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(CHECKS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(foreach macro,$(CHECKS_MACROS),$(CHECKS_LIB_DIR)/$(macro).lib)
+
+.PHONY: check-own check-clock check-hold-area check-slvt check-scan check-xprop checks-place-netlist
+
+check-own:
+	@status=0; \
+	for target in check-clock check-hold-area check-slvt check-scan check-xprop; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-own: FAIL"; else echo "check-own: PASS"; fi; \
+	exit $$status
+
+# CLOCK TREE
+# Each corner is timed in a session of its own. The functional mode carries
+# the skew and insertion targets and the SRAM table for the hand-off report.
+# The tree is the same in shift, so that mode only gives its slews.
+CLOCK_DEF ?= $(FINAL_DEF)
+CLOCK_CORNERS ?= ss ff tt
+# Shift uses the same tree, but with scan_en held at 1 the timer disables the
+# clock gates' CLK to GCLK arcs and leaves most clock pins without a clock,
+# so skew and insertion are measured in the functional mode.
+CLOCK_MODES ?= func
+CLOCK_LIBS_ss ?= $(call checks_libs,SS)
+CLOCK_LIBS_ff ?= $(call checks_libs,FF)
+CLOCK_LIBS_tt ?= $(call checks_libs,TT)
+
+# The kit's extraction rules hold one set of RC, so the typical corner
+# reads the slow corner's SPEF. A value of placement times the placed
+# layout on estimates instead.
+CLOCK_PARASITICS_ss ?= $(FINAL_DIR)/lmf_slow.spef
+CLOCK_PARASITICS_ff ?= $(FINAL_DIR)/lmf_fast.spef
+CLOCK_PARASITICS_tt ?= $(FINAL_DIR)/lmf_slow.spef
+CLOCK_MACROS = 42
+CLOCK_SKEW_PS = 60
+CLOCK_INSERTION_PS = clk 380 clk_csr 450
+CLOCK_REPORT ?= $(CHECKS_DIR)/lmf_clock_insertion.rpt
+CLOCK_TARGETS_func = LMF_SKEW_PS="$(CLOCK_SKEW_PS)" LMF_INSERTION_PS="$(CLOCK_INSERTION_PS)"
+
+define clock_command
+{ env LMF_LEFS="$(CHECKS_LEFS)" LMF_LIBS="$(CLOCK_LIBS_$(2))" LMF_DEF=$(CLOCK_DEF) \
+  LMF_SDC=$(CHECKS_ROOT)/constraints/lmf_$(1).sdc LMF_MODE=$(1) LMF_CORNER=$(2) \
+  LMF_PARASITICS=$(CLOCK_PARASITICS_$(2)) LMF_RC_TCL=$(CHECKS_PLATFORM)/setRC.tcl \
+  LMF_TABLE=$(CHECKS_DIR)/clock/$(1)_$(2).tsv LMF_MACROS=$(CLOCK_MACROS) $(CLOCK_TARGETS_$(1)) \
+  timeout $(CHECKS_TIMEOUT) $(CHECKS_OPENROAD) -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/check_clock.tcl \
+  > $(CHECKS_DIR)/clock/$(1)_$(2).log 2>&1; echo $$? > $(CHECKS_DIR)/clock/$(1)_$(2).exit; } &
+endef
+
+# The corners of one mode run side by side, one thread and about 2 GB each.
+define clock_mode
+	@echo "check-clock: $(1) at $(CLOCK_CORNERS)"
+	@$(foreach corner,$(CLOCK_CORNERS),$(call clock_command,$(1),$(corner))) wait
+	@for corner in $(CLOCK_CORNERS); do \
+	  log=$(CHECKS_DIR)/clock/$(1)_$$corner.log; \
+	  grep -E '^(pass|FAIL|note)' $$log; \
+	  code=$$(cat $(CHECKS_DIR)/clock/$(1)_$$corner.exit); \
+	  if [ "$$code" != 0 ]; then echo "check-clock: $(1) at $$corner failed (exit $$code), see $$log"; \
+	    echo $(1)_$$corner >> $(CHECKS_DIR)/clock/failed; fi; \
+	done
+
+endef
+
+check-clock:
+	@rm -rf $(CHECKS_DIR)/clock
+	@mkdir -p $(CHECKS_DIR)/clock
+	$(foreach mode,$(CLOCK_MODES),$(call clock_mode,$(mode)))
+	@tclsh $(CHECKS_ROOT)/scripts/clock_insertion_report.tcl $(CLOCK_REPORT) $(CLOCK_MACROS) \
+	  "$(if $(filter placement,$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_PARASITICS_$(corner)))),estimated from placement,extracted)" \
+	  $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(CHECKS_DIR)/clock/func_$(corner).tsv) \
+	  || echo report >> $(CHECKS_DIR)/clock/failed
+	@if [ -f $(CHECKS_DIR)/clock/failed ]; then echo "check-clock: FAIL ($$(tr '\n' ' ' < $(CHECKS_DIR)/clock/failed))"; exit 1; fi
+	@echo "check-clock: PASS"
+
+# HOLD BUFFERS AND THRESHOLDS
+HOLD_DEF ?= $(FINAL_DEF)
+SLVT_DEF ?= $(FINAL_DEF)
+
+check-hold-area:
+	@mkdir -p $(CHECKS_DIR)
+	@env LMF_LEFS="$(CHECKS_LEFS)" LMF_DEF=$(HOLD_DEF) LMF_HOLD_LIMIT_PCT=7 \
+	  timeout $(CHECKS_TIMEOUT) $(CHECKS_OPENROAD) -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/check_hold_area.tcl \
+	  > $(CHECKS_DIR)/check_hold_area.log 2>&1; \
+	  code=$$?; grep -v '^\[INFO ODB' $(CHECKS_DIR)/check_hold_area.log; \
+	  if [ $$code -ne 0 ]; then echo "check-hold-area: FAIL (exit $$code)"; exit 1; fi
+
+check-slvt:
+	@mkdir -p $(CHECKS_DIR)
+	@env LMF_LEFS="$(CHECKS_LEFS)" LMF_DEF=$(SLVT_DEF) LMF_SLVT_LIMIT_PCT=32 \
+	  timeout $(CHECKS_TIMEOUT) $(CHECKS_OPENROAD) -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/check_slvt.tcl \
+	  > $(CHECKS_DIR)/check_slvt.log 2>&1; \
+	  code=$$?; grep -v '^\[INFO ODB' $(CHECKS_DIR)/check_slvt.log; \
+	  if [ $$code -ne 0 ]; then echo "check-slvt: FAIL (exit $$code)"; exit 1; fi
+
+# CELL MODELS FOR GATE-LEVEL RUNS
+# The kit models only its RVT cells. The LVT and SLVT cells behave the
+# same, so each gets a copy under its own suffix, without the primitives
+# that the RVT files already define.
+CHECKS_CELL_MODELS = $(CHECKS_PLATFORM)/verilog/stdcell
+CHECKS_CELL_FILES = $(wildcard $(CHECKS_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(CHECKS_CELL_MODELS)/empty.v
+
+$(CHECKS_DIR)/cells/cells.f: $(CHECKS_CELL_FILES) $(CHECKS_ROOT)/tools/checks.mk
+	@test -n "$(filter %SEQ_RVT_TT_220101.v,$(CHECKS_CELL_FILES))" || { echo "no cell models in $(CHECKS_CELL_MODELS)"; exit 1; }
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for file in $(CHECKS_CELL_FILES); do \
+	  name=$$(basename $$file .v); \
+	  cp $$file $(@D)/$$name.v; \
+	  for vt in L SL; do \
+	    sed -E -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(@D)/$${name}_$$vt.v; \
+	  done; \
+	done
+	@ls $(@D)/*.v > $@
+
+# SCAN SHIFT
+# laypnr writes the netlist of the placed database, the first with
+# stitched chains, for runs before the final layout exists.
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAINS ?= $(CHECKS_ROOT)/build/lmf/place/scan_chains.rpt
+PLACE_ODB ?= $(CHECKS_ROOT)/build/lmf/place/lmf_place.odb
+
+checks-place-netlist:
+	@test -f $(PLACE_ODB) || { echo "checks-place-netlist: no $(PLACE_ODB)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@printf 'read_db %s\nwrite_verilog %s\n' $(PLACE_ODB) $(CHECKS_DIR)/lmf_place.v > $(CHECKS_DIR)/write_netlist.tcl
+	$(CHECKS_LAYPNR) -no_init -no_splash -exit $(CHECKS_DIR)/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1 \
+	  || { cat $(CHECKS_DIR)/write_netlist.log; exit 1; }
+
+check-scan: $(CHECKS_DIR)/cells/cells.f
+	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS); do test -f $$file || { echo "check-scan: no $$file"; exit 1; }; done
+	@mkdir -p $(CHECKS_DIR)/scan
+	@cd $(CHECKS_DIR)/scan && timeout $(CHECKS_SIM_TIMEOUT) $(CHECKS_POPPY) sim -nospecify --threads 4 \
+	  -F $(CHECKS_DIR)/cells/cells.f $(CHECKS_ROOT)/tb/models/*.sv $(abspath $(SCAN_NETLIST)) \
+	  $(CHECKS_ROOT)/scripts/scan_shift_tb.sv --top scan_shift_tb +chains=$(abspath $(SCAN_CHAINS)) > run.log 2>&1; \
+	  code=$$?; grep -v '^\s*$$' run.log | tail -n 40; \
+	  if [ $$code -ne 0 ] || ! grep -q '^SCAN PASS' run.log; then echo "check-scan: FAIL (exit $$code)"; exit 1; fi
+	@echo "check-scan: PASS"
+
+# UNKNOWNS AFTER RESET
+# The RTL's clock gate is the kit's cell, so the cell models come in here too.
+XPROP_RTL ?= $(addprefix $(CHECKS_ROOT)/,$(filter-out +% -%,$(shell sed -e 's,//.*,,' $(CHECKS_ROOT)/rtl/rtl.f)))
+XPROP_NETLIST ?= $(FINAL_NETLIST)
+
+define xprop_run
+	@test -f $(firstword $(2)) || { echo "check-xprop: no $(firstword $(2))"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/xprop/$(1)
+	@cd $(CHECKS_DIR)/xprop/$(1) && timeout $(CHECKS_SIM_TIMEOUT) $(CHECKS_POPPY) sim -nospecify --threads 4 \
+	  -F $(CHECKS_DIR)/cells/cells.f $(CHECKS_ROOT)/tb/models/*.sv $(abspath $(2)) \
+	  $(CHECKS_ROOT)/scripts/xprop_tb.sv --top xprop_tb > run.log 2>&1; \
+	  code=$$?; grep -v -e '^\s*$$' -e 'has no time unit' run.log | tail -n 30 | sed 's/^/$(1): /'; \
+	  if [ $$code -ne 0 ] || ! grep -q '^XPROP PASS' run.log; then echo "check-xprop: $(1) FAIL (exit $$code)"; exit 1; fi
+
+endef
+
+check-xprop: $(CHECKS_DIR)/cells/cells.f
+	$(call xprop_run,rtl,$(XPROP_RTL))
+	$(call xprop_run,netlist,$(XPROP_NETLIST))
+	@echo "check-xprop: PASS"
