@@ -57,5 +57,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(LMF_FLOW)/place_repair.tcl
 
+# CLOCK TREE, ROUTING AND FINAL
+# Their settings stand apart, so that a change there leaves the placement.
+include $(LMF_FLOW)/route.mk
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LMF_FLOW)/supply_rc.tcl

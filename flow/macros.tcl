@@ -25,10 +25,11 @@ proc lmf_macros {master_name pattern count} {
   return $sorted
 }
 
+# place_macro moves a macro by less than a track where that puts its pins
+# on the routing tracks; pins off the tracks give the router no access.
 proc lmf_place {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "lmf macro %-6s %8.3f %8.3f  %s" $orient \
@@ -135,3 +136,28 @@ set bucket0_x [expr {$rank_x - $rank_channel / 2.0 - $bucket_w}]
 lmf_place [lindex $buckets 0] $bucket0_x $group_y MY
 lmf_place [lindex $buckets 1] [expr {$rank_x + $rank_channel / 2.0}] $group_y R0
 lmf_place [lindex $contexts 0] [expr {$bucket0_x - $context_w}] $group_y R0
+
+# CHANNEL MOUTHS
+# Whole macro buses leave through a few mouths: the ranker's channel opens
+# south towards the AXI block, and the channel of each inner bank queue
+# cluster next to the AXI block opens into its tier gap. Logic placed there
+# took the tracks that the buses need, so soft blockages keep the global
+# placer out; repair and clock buffers may still go in.
+proc lmf_soft_blockage {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+  puts [format "lmf soft blockage %.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
+}
+
+set mouth_depth 5.0
+lmf_soft_blockage [expr {$bucket0_x + $bucket_w}] [expr {$group_y - $mouth_depth}] \
+  [expr {$rank_x + $rank_channel / 2.0}] [expr {$group_y + $mouth_depth}]
+set gap_y0 [expr {$core_y0 + $queue_h}]
+set gap_y1 [expr {$gap_y0 + $tier_gap}]
+lmf_soft_blockage [expr {[lindex $cluster_x0 1] + [lindex $column_dx 2] + $queue_w}] $gap_y0 \
+  [expr {[lindex $cluster_x0 1] + $cluster_w}] $gap_y1
+lmf_soft_blockage [lindex $cluster_x0 2] $gap_y0 \
+  [expr {[lindex $cluster_x0 2] + [lindex $column_dx 1]}] $gap_y1
