@@ -34,14 +34,27 @@ PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_ROOT)/flow/config.mk \
   $(PNR_ROOT)/tools/pnr.mk
 PNR_PLACE_INPUTS = $(PNR_BUILD)/floorplan/inputs.sha256 $(PNR_ROOT)/flow/scan_stitch.tcl \
   $(PNR_ROOT)/flow/place_repair.tcl $(PNR_ROOT)/flow/report_place.tcl
+PNR_CTS_INPUTS = $(PNR_BUILD)/place/inputs.sha256 \
+  $(addprefix $(PNR_ROOT)/flow/,route.mk cts_prepare.tcl cts_finish.tcl report_stage.tcl)
 
-.PHONY: floorplan place picture check-floorplan pnr-force
+PNR_GRT_INPUTS = $(PNR_BUILD)/cts/inputs.sha256 $(PNR_ROOT)/flow/grt_layers.tcl
+PNR_ROUTE_INPUTS = $(PNR_BUILD)/grt/inputs.sha256 $(PNR_ROOT)/flow/check_m7.tcl
+PNR_FINAL_INPUTS = $(PNR_BUILD)/route/inputs.sha256 $(PNR_ROOT)/flow/supply_rc.tcl
+PNR_VIEWS_INPUTS = $(PNR_BUILD)/final/inputs.sha256 $(PNR_ROOT)/flow/write_views.tcl
+
+# laypnr's tree builder spends skew on data paths unless it is bounded, and
+# with a bound its timing repair keeps the tree within it.
+PNR_CTS_ARGS ?= -max_skew 40
+
+.PHONY: floorplan place cts grt route final views picture check-floorplan pnr-force
 
 # An input hash file is rewritten only when its content changes, so its
-# date tells make whether the stage is out of date.
+# date tells make whether the stage is out of date. A third argument adds
+# the stage's own tool settings.
 define pnr_hash
 	@mkdir -p $(dir $(1))
-	@{ $(LAYPNR) -version 2>&1 | head -1; echo area per period $(PNR_AREA_PER_PERIOD); sha256sum $(2); } > $(1).new
+	@{ $(LAYPNR) -version 2>&1 | head -1; echo area per period $(PNR_AREA_PER_PERIOD); \
+	  $(if $(3),echo '$(3)';) sha256sum $(2); } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -82,6 +95,109 @@ $(PNR_BUILD)/place/lmf_place.odb: $(PNR_BUILD)/place/inputs.sha256 $(PNR_BUILD)/
 
 $(PNR_BUILD)/place/lmf_place.def: $(PNR_BUILD)/place/lmf_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -no_init -exit $(PNR_FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log
+
+# CLOCK TREE
+cts: $(PNR_BUILD)/cts/lmf_cts.odb
+
+$(PNR_BUILD)/cts/inputs.sha256: pnr-force $(PNR_BUILD)/place/inputs.sha256
+	$(call pnr_hash,$@,$(PNR_CTS_INPUTS),cts $(PNR_CTS_ARGS))
+
+$(PNR_BUILD)/cts/lmf_cts.odb: $(PNR_BUILD)/cts/inputs.sha256 $(PNR_BUILD)/place/lmf_place.odb
+	mkdir -p $(PNR_RESULTS)
+	cp $(PNR_BUILD)/place/lmf_place.odb $(PNR_RESULTS)/3_place.odb
+	cp $(PNR_BUILD)/place/lmf_place.sdc $(PNR_RESULTS)/3_place.sdc
+	$(PNR_ORFS) LMF_CTS_TOOL_ARGS="$(PNR_CTS_ARGS)" do-cts
+	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=4_report LMF_STAGE=4_cts
+	cp $(PNR_LOGS)/4_1_cts.log $(PNR_LOGS)/4_report.log $(PNR_REPORTS)/lmf_4_cts_*.rpt $(@D)/
+	cp $(PNR_RESULTS)/4_cts.sdc $(@D)/lmf_cts.sdc
+	cp $(PNR_RESULTS)/4_cts.odb $@
+
+# GLOBAL ROUTE
+# The router stops on overflow, so a database here has none.
+grt: $(PNR_BUILD)/grt/lmf_grt.odb
+
+$(PNR_BUILD)/grt/inputs.sha256: pnr-force $(PNR_BUILD)/cts/inputs.sha256
+	$(call pnr_hash,$@,$(PNR_GRT_INPUTS))
+
+$(PNR_BUILD)/grt/lmf_grt.odb: $(PNR_BUILD)/grt/inputs.sha256 $(PNR_BUILD)/cts/lmf_cts.odb
+	mkdir -p $(PNR_RESULTS)
+	cp $(PNR_BUILD)/cts/lmf_cts.odb $(PNR_RESULTS)/4_cts.odb
+	cp $(PNR_BUILD)/cts/lmf_cts.sdc $(PNR_RESULTS)/4_cts.sdc
+	$(PNR_ORFS) do-grt
+	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=5_1_report LMF_STAGE=5_1_grt
+	cp $(PNR_LOGS)/5_1_grt.log $(PNR_LOGS)/5_1_report.log $(PNR_REPORTS)/congestion*.rpt \
+	  $(PNR_REPORTS)/lmf_5_1_grt_*.rpt $(@D)/
+	@{ grep -h 'GRT-9010' $(PNR_LOGS)/5_1_grt.log | tail -n 1 || echo 'no gcell edge over capacity'; } \
+	  | tee $(@D)/lmf_5_1_grt_overflow.rpt
+	cp $(PNR_RESULTS)/5_1_grt.sdc $(@D)/lmf_grt.sdc
+	cp $(PNR_RESULTS)/5_1_grt.odb $@
+
+# DETAILED ROUTE
+route: $(PNR_BUILD)/route/lmf_route.odb
+
+$(PNR_BUILD)/route/inputs.sha256: pnr-force $(PNR_BUILD)/grt/inputs.sha256
+	$(call pnr_hash,$@,$(PNR_ROUTE_INPUTS))
+
+$(PNR_BUILD)/route/lmf_route.odb: $(PNR_BUILD)/route/inputs.sha256 $(PNR_BUILD)/grt/lmf_grt.odb
+	mkdir -p $(PNR_RESULTS)
+	cp $(PNR_BUILD)/grt/lmf_grt.odb $(PNR_RESULTS)/5_1_grt.odb
+	cp $(PNR_BUILD)/grt/lmf_grt.sdc $(PNR_RESULTS)/5_1_grt.sdc
+	$(PNR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/check_m7.tcl RUN_LOG_NAME_STEM=5_check_m7 LMF_STAGE=5_route
+	cp $(PNR_LOGS)/5_2_route.log $(PNR_LOGS)/5_3_fillcell.log $(PNR_REPORTS)/5_route_drc.rpt \
+	  $(PNR_REPORTS)/lmf_5_route_m7.rpt $(@D)/
+	cp $(PNR_RESULTS)/5_route.sdc $(@D)/lmf_route.sdc
+	cp $(PNR_RESULTS)/5_route.odb $@
+
+# FINAL
+# The extraction rules of the kit hold one corner, so both corners' SPEF
+# files come from the same extraction. The DEF keeps the M7 stripes.
+PNR_FINAL = $(addprefix $(PNR_BUILD)/final/lmf,.odb .def .gds .v .sdc _slow.spef _fast.spef)
+
+final: $(PNR_FINAL)
+
+$(PNR_BUILD)/final/inputs.sha256: pnr-force $(PNR_BUILD)/route/inputs.sha256
+	$(call pnr_hash,$@,$(PNR_FINAL_INPUTS))
+
+$(PNR_FINAL) &: $(PNR_BUILD)/final/inputs.sha256 $(PNR_BUILD)/route/lmf_route.odb
+	mkdir -p $(PNR_RESULTS)
+	cp $(PNR_BUILD)/route/lmf_route.odb $(PNR_RESULTS)/5_route.odb
+	cp $(PNR_BUILD)/route/lmf_route.sdc $(PNR_RESULTS)/5_route.sdc
+	$(PNR_ORFS) do-finish
+	$(PNR_ORFS) do-gds
+	for corner in slow fast; do cp $(PNR_RESULTS)/6_final.spef $(PNR_RESULTS)/6_final_$$corner.spef; done
+	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=6_report_stage LMF_STAGE=6_final
+	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/check_m7.tcl RUN_LOG_NAME_STEM=6_check_m7 LMF_STAGE=6_final
+	ODB_FILE=$(PNR_RESULTS)/6_final.odb DEF_FILE=$(@D)/lmf.def $(LAYPNR) -no_init -exit \
+	  $(PNR_FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log
+	cp $(PNR_LOGS)/6_report.log $(PNR_LOGS)/6_report_stage.log $(PNR_REPORTS)/lmf_6_final_*.rpt $(@D)/
+	cp $(PNR_RESULTS)/6_final.gds $(@D)/lmf.gds
+	cp $(PNR_RESULTS)/6_final.v $(@D)/lmf.v
+	cp $(PNR_RESULTS)/6_final.sdc $(@D)/lmf.sdc
+	cp $(PNR_RESULTS)/6_final_slow.spef $(@D)/lmf_slow.spef
+	cp $(PNR_RESULTS)/6_final_fast.spef $(@D)/lmf_fast.spef
+	cp $(PNR_RESULTS)/6_final.odb $(@D)/lmf.odb
+
+# HAND-OFF VIEWS
+# The timing views are written from the constraints without the driving
+# cells, which would count the clock port's driver into every arc.
+PNR_VIEWS = $(addprefix $(PNR_BUILD)/views/lmf,.lef _slow.lib _fast.lib .gds .v .sdc _slow.spef _fast.spef)
+
+views: $(PNR_VIEWS)
+
+$(PNR_BUILD)/views/inputs.sha256: pnr-force $(PNR_BUILD)/final/inputs.sha256
+	$(call pnr_hash,$@,$(PNR_VIEWS_INPUTS))
+
+$(PNR_VIEWS) &: $(PNR_BUILD)/views/inputs.sha256 $(PNR_FINAL)
+	mkdir -p $(@D) $(PNR_RESULTS)
+	cp $(PNR_BUILD)/final/lmf.odb $(PNR_RESULTS)/6_final.odb
+	grep -v '^set_driving_cell' $(PNR_BUILD)/final/lmf.sdc > $(PNR_RESULTS)/6_views.sdc
+	for corner in slow fast; do \
+	  cp $(PNR_BUILD)/final/lmf_$$corner.spef $(PNR_RESULTS)/6_final_$$corner.spef; \
+	  $(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    CORNERS=$$corner LMF_VIEWS=$(@D) || exit 1; \
+	done
+	cp $(addprefix $(PNR_BUILD)/final/lmf,.gds .v .sdc _slow.spef _fast.spef) $(@D)/
 
 # PICTURE AND CHECK
 picture: $(PNR_BUILD)/place/lmf_place.png
