@@ -18,10 +18,10 @@ lint:
 
 # SIGN-OFF SUBSETS
 ci-signoff:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci
 
-early: place
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/$(DESIGN)/place/$(DESIGN)_place.def
+early: synth
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/$(DESIGN)/synth/$(DESIGN).v -j 4 --out $(BUILD)/signoff/early
 
 # CI
 test: ci-signoff synth place check-floorplan early equiv
