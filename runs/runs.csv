@@ -6,3 +6,4 @@ place-4,c014c42,4,placement,108239,,68,-85.1,-58.4,,242,,trial global route over
 place-5,42bc2ad,4,placement,111593,,68,-48.8,-0.74,,61,,
 syn-4,2f3b054,4,synthesis,109511,15914,,,,,,,aim 0.9
 place-6,2f3b054,4,placement,109511,,68,31.2,0.0,,193,,milestone met at placement
+route-1,77ecfa2,4,final,131302,19997,71,18.7,0.0,5.2,0,0,flow report with extracted SPEF; skew 50.1 ps; hold cells 3.55%; SLVT 25.6%

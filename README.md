@@ -4,32 +4,34 @@ Vanilla-LMF is the long-range match finder of one DDR5 channel's engine in an ar
 
 ![Placed layout, run place-6](runs/place-6.png)
 
-The block is **not signed off**. It is placed at its target period; clock tree, routing and the sign-off run are open.
+The block is **not signed off**. It is routed at its target period with no router violations (run route-1); the sign-off command's whole run on that layout is open.
 
 ## Targets and results
 
-Figures come from commit 2f3b054 unless a row says otherwise; runs are recorded in `runs/`.
+Figures name their run; `runs/` records each run with its commit. route-1 is the RTL and flow of commit 77ecfa2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 714 ps, 20 ps uncertainty, 5% derates | +31.2 ps WNS at placement, estimated parasitics | place-6 |
-| Hold at FF and SS | 8 ps uncertainty | not yet measured (needs the clock tree) | |
+| Setup at SS, 0.63 V, 100 C | 714 ps, 20 ps uncertainty, 5% derates | +18.7 ps WNS after routing, flow's report | route-1 |
+| Hold at FF and SS | 8 ps uncertainty | +5.2 ps WNS after routing, flow's report | route-1 |
 | Port budgets from the mean clock arrival | memory 285, stream 360, match 320, CSR 785 of 1,428 ps | SDC checked by the early sign-off run: lock, sdc, constrained, exceptions pass | early run on syn-2 |
-| Skew across flops and SRAM clock pins | 60 ps | not yet measured | |
-| Insertion delay | 380 ps on `clk`, 450 ps on `clk_csr` | not yet measured | |
-| Hold buffers | under 7% of cell area | not yet measured | |
-| SLVT share | at most 32% of cells | 10.8% at placement | place-5 |
+| Skew across flops and SRAM clock pins | 60 ps | 50.1 ps on `clk`, 4.6 ps on `clk_csr` | route-1 |
+| Insertion delay | 380 ps on `clk`, 450 ps on `clk_csr` | 348 ps at most on `clk`, 318 ps on `clk_csr` | route-1 |
+| Hold buffers | under 7% of cell area | 3.55% | route-1 |
+| SLVT share | at most 32% of cells | 25.6% | route-1 |
 | Static IR drop per rail | 2% | not yet measured | |
 | Starting utilization | 62% | 61.97% at floorplan (core 308.34 x 154.17 um) | place-4 |
 | Throughput | 1,000 bytes per lane per 1,000 cycles | 4,000 bytes per 1,000 cycles at 4 lanes | bench, workload |
 | Anchor latency | at most 11 cycles | 10 cycles | bench, latency |
-| Bench | every run passes | 11 of 12 pass; `scales` fails (listed in signoff/pending) | signoff bench |
+| Bench | every run passes | 12 of 12 pass | signoff bench |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 80% (16 of 20) | signoff mutants |
+| Coverage | 90% of lines and branches | passes | signoff coverage |
 
 ## Closed and open
 
-Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the RTL of every unit at full size with all 42 macros, the self-checking bench and reference model, constraints for the `func` and `shift` modes, synthesis, the floorplan, power grid, scan swap and stitching of 16 chains, and placement at 714 ps.
+Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the RTL of every unit at full size with all 42 macros, the self-checking bench and reference model, constraints for the `func` and `shift` modes, synthesis, the floorplan, power grid, scan swap and stitching of 16 chains, placement at 714 ps, and a first routed layout with clock tree, repair and GDS that meets setup and hold in the flow's report.
 
-Open: the `scales` bench run, mutants and coverage, clock tree, routing, GDS, the sign-off run, the project's own checks on the final layout, and RTL freeze. `signoff/pending` lists each miss with its figure.
+Open: five surviving mutants (one short of the bar), the sign-off command's whole run in both modes on the routed layout, the IR drop with bump feed points, the own checks (`make check-own`) on the final layout, and RTL freeze with the outline. `signoff/pending` lists each miss with its figure. At `LANES` = 8, which is not the chosen size, the bench's workload and repeat runs miss some findable matches because the 16-entry pool fills; that size is not built.
 
 ## Building
 
@@ -42,5 +44,7 @@ The project needs the installed `signoff` command (the sign-off), the ASAP7 plat
 | `make floorplan`, `make place`, `make picture` | layout stages into `build/lmf/`, each restarting from the saved database of the one before |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves the synthesized netlist equal to the RTL |
+| `make cts`, `make route`, `make final`, `make views` | clock tree, routing, the final layout and the hand-off views |
+| `make check-own` | the project's own checks of clock, hold-buffer share, SLVT share, scan shift and four-state reset |
 
 `build/` may be a link to a cache folder; every result rebuilds from the committed files.
