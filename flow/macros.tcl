@@ -93,9 +93,14 @@ if {[lsort -integer -unique $numbers] != $expected} {
   utl::error FLW 903 "bank queue numbers are not 0 to 31: $numbers"
 }
 
+# NORTH EDGE
+# Macros at the north edge stand 0.2 um below it, because placing a macro
+# on the routing tracks can move it up by part of a track.
+set north_y [expr {$core_y1 - 0.2}]
+
 # DELAY LINES
-# One column flush with the west and north edges, pins facing east
-set delay_y $core_y1
+# One column at the west and north edges, pins facing east
+set delay_y $north_y
 foreach master {fakeregfile_128x64 fakeregfile_32x46} count {1 2} {
   foreach inst [lmf_macros $master {u_delay} $count] {
     lassign [lmf_size $inst] width height
@@ -105,13 +110,13 @@ foreach master {fakeregfile_128x64 fakeregfile_32x46} count {1 2} {
 }
 
 # LOCAL WINDOW
-# Two facing pairs flush with the north and east edges; the verifier
+# Two facing pairs at the north and east edges; the verifier
 # engines sit in the two channels.
 set windows [lmf_macros fakeram_256x128 {u_verify} 4]
 lassign [lmf_size [lindex $windows 0]] window_w window_h
 set window_channel 17.28
 set window_x0 [expr {$core_x1 - 4 * $window_w - 2 * $window_channel}]
-set window_y [expr {$core_y1 - $window_h}]
+set window_y [expr {$north_y - $window_h}]
 foreach inst $windows \
     dx [list 0.0 [expr {$window_w + $window_channel}] [expr {2 * $window_w + $window_channel}] \
       [expr {3 * $window_w + 2 * $window_channel}]] \
