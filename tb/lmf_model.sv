@@ -374,8 +374,8 @@ package lmf_model_pkg;
     bit exact;
     string inexact_reason;
     int expect_count [COUNTERS];
-    int context_limit_from;
-    int context_limit_to;
+    longint context_limit_from [$];            // stretches in which no bucket returns
+    longint context_limit_to [$];
     lmf_anchor admitted [$];
 
     // observations
@@ -397,11 +397,14 @@ package lmf_model_pkg;
     int job_words_seen;
     int excused_cuts;
     longint match_edge [$];
+    longint job_word_edge [$];
     longint match_start [$];
     longint match_offset [$];
     longint match_length [$];
     int match_scale [$];
     int long_matches;
+    int expected_checked;
+    int surely_covered;
 
     function new(lmf_config cfg_in, bit [63:0] seed, string name_in);
       cfg = cfg_in;
@@ -415,8 +418,6 @@ package lmf_model_pkg;
       last_accept_edge = -1;
       exact = 1;
       inexact_reason = "";
-      context_limit_from = -1;
-      context_limit_to = -1;
       candidates_expected = 0;
       seen_bucket_reads = 0;
       seen_write_backs = 0;
@@ -427,6 +428,8 @@ package lmf_model_pkg;
       job_words_seen = 0;
       excused_cuts = 0;
       long_matches = 0;
+      expected_checked = 0;
+      surely_covered = 0;
       foreach (reads_per_scale[s])
         reads_per_scale[s] = 0;
       job_start.push_back(0);
@@ -584,6 +587,23 @@ package lmf_model_pkg;
       last_accept_edge = edge_index;
     endfunction
 
+    // Bytes accepted up to and including an edge.
+    function longint newest_at(longint edge_index);
+      int low;
+      int high;
+      int middle;
+      low = 0;
+      high = beat_edge.size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (beat_edge[middle] <= edge_index)
+          low = middle + 1;
+        else
+          high = middle;
+      end
+      return 8 * longint'(low);
+    endfunction
+
     function lmf_anchor find_anchor(int scale, longint position);
       if (anchor_by_key.exists(position * 4 + scale))
         return anchor_by_key[position * 4 + scale];
@@ -607,6 +627,8 @@ package lmf_model_pkg;
       lmf_anchor live [$];
       int bank_load [32];
       int held_contexts;
+      int held_window;
+      int held_last;
 
       foreach (expect_count[n])
         expect_count[n] = 0;
@@ -617,6 +639,7 @@ package lmf_model_pkg;
       previous_group = -1;
       group_entries = 0;
       held_contexts = 0;
+      held_last = -1;
       foreach (last[s])
         last[s] = null;
 
@@ -665,8 +688,15 @@ package lmf_model_pkg;
           anchor.fate = FATE_REPEAT;
           continue;
         end
-        if (context_limit_from >= 0 && anchor.position >= context_limit_from &&
-            anchor.position < context_limit_to) begin
+        held_window = -1;
+        foreach (context_limit_from[w])
+          if (anchor.position >= context_limit_from[w] && anchor.position < context_limit_to[w])
+            held_window = w;
+        if (held_window >= 0) begin
+          if (held_window != held_last) begin
+            held_contexts = 0;
+            held_last = held_window;
+          end
           if (held_contexts >= CONTEXTS) begin
             anchor.fate = FATE_CONTEXT;
             continue;
@@ -681,7 +711,7 @@ package lmf_model_pkg;
         while (live.size() > 0 && live[0].arrival + context_life < anchor.arrival)
           void'(live.pop_front());
         live.push_back(anchor);
-        if (context_limit_from < 0 && live.size() > CONTEXTS - 32) begin
+        if (context_limit_from.size() == 0 && live.size() > CONTEXTS - 32) begin
           exact = 0;
           inexact_reason = $sformatf("%0d contexts may be in use at position %0d", live.size(), anchor.position);
         end
@@ -729,6 +759,20 @@ package lmf_model_pkg;
     endfunction
 
     // MATCH CHECKS
+    // Equal bytes from the start, up to 4,096 and the end of the start's job.
+    function int agreement(longint start, longint offset);
+      int job;
+      int length;
+      job = job_of(start);
+      if (job < 0 || start < offset)
+        return 0;
+      length = 0;
+      while (length < MAX_LENGTH && start + length < job_end[job] && start + length < data.size() &&
+             data[start + length] == data[start - offset + length])
+        length++;
+      return length;
+    endfunction
+
     // Returns an empty string for a good match word, else the reason.
     function string check_match(longint start, longint offset, longint length, int scale,
                                 longint newest, int expected_job, output bit excused);

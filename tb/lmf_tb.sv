@@ -367,6 +367,7 @@ module lmf_tb;
                                 job_words, epoch.job_end[job_words], start));
         job_words++;
         epoch.job_words_seen++;
+        epoch.job_word_edge.push_back(cycle);
       end
       else begin
         reason = epoch.check_match(start, offset, length, scale, epoch.accepted_bytes, job_words, excused);
@@ -852,6 +853,7 @@ module lmf_tb;
                      "filtered bucket entries less POOL_FULL");
     expect_counter(values, COUNT_CANDIDATES, values[COUNT_LIVE_DROP] + values[COUNT_HORIZON_DROP] + values[COUNT_SHORT] +
                    values[COUNT_MATCHES] + values[COUNT_MATCH_DROP], "LIVE_DROP + HORIZON_DROP + SHORT + MATCHES + MATCH_DROP");
+    check_expected_matches(values);
     if (values[COUNT_HORIZON_CUT] < epoch.excused_cuts)
       bench_error($sformatf("%s: %0d matches stop short of a byte pair that still agrees, but HORIZON_CUT is %0d",
                             epoch.name, epoch.excused_cuts, values[COUNT_HORIZON_CUT]));
@@ -946,10 +948,135 @@ module lmf_tb;
           bench_error($sformatf("%s: match start %0d offset %0d verified although its bucket returned with the start 15360 or more bytes behind",
                                 epoch.name, epoch.match_start[m], epoch.match_offset[m]));
     end
-    $display("%s: beats %0d jobs %0d anchors %0d/%0d/%0d overflow %0d repeat %0d ctx_full %0d bankq_full %0d reads %0d slot_full %0d candidates %0d pool_full %0d live_drop %0d horizon_drop %0d fetch_beats %0d matches %0d short %0d errors %0d match_drop %0d horizon_cut %0d%s",
+    $display("%s: beats %0d jobs %0d anchors %0d/%0d/%0d overflow %0d repeat %0d ctx_full %0d bankq_full %0d reads %0d slot_full %0d candidates %0d pool_full %0d live_drop %0d horizon_drop %0d fetch_beats %0d matches %0d short %0d errors %0d match_drop %0d horizon_cut %0d, sure to match %0d, surely covered %0d%s",
              epoch.name, values[0], values[1], values[2], values[3], values[4], values[5], values[6], values[7], values[8], values[9],
              values[10], values[11], values[12], values[13], values[14], values[15], values[16], values[17], values[19], values[20],
-             values[21], epoch.exact ? "" : " (inexact)");
+             values[21], epoch.expected_checked, epoch.surely_covered, epoch.exact ? "" : " (inexact)");
+  endtask
+
+  // A candidate can only be dropped as live when another candidate of the
+  // same offset starts at or before it. While that one's engine works it may
+  // claim up to 4,096 bytes, so its own agreement does not bound it. Once its
+  // match has left before the later bucket came back, or its job is older
+  // than the later one's, only the match counts.
+  function automatic bit may_be_covered(lmf_candidate c, lmf_candidate others [$], int agree [$], longint loaded_edge [$]);
+    longint left_edge;
+    lmf_candidate d;
+    foreach (others[i]) begin
+      d = others[i];
+      if (d == c || d.start > c.start)
+        continue;
+      left_edge = -1;
+      foreach (epoch.match_start[m])
+        if (epoch.match_start[m] == d.start && epoch.match_offset[m] == d.offset && epoch.match_scale[m] == d.scale)
+          left_edge = epoch.match_edge[m];
+      if (left_edge >= 0 && c.start < d.start + longint'(agree[i]))
+        return 1;
+      if ((left_edge >= 0 && left_edge < c.pool_edge) || epoch.job_of(d.start) < epoch.job_of(c.start))
+        continue;
+      if (loaded_edge[i] >= 0 && c.start < d.start + MAX_LENGTH)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Every job's candidates are done before its job-end word, so the newest
+  // position at that word bounds how far behind any of them could have been.
+  function automatic longint newest_by_job_end(longint start);
+    int job;
+    job = epoch.job_of(start);
+    if (job < 0 || job >= epoch.job_word_edge.size())
+      return epoch.accepted_bytes;
+    return epoch.newest_at(epoch.job_word_edge[job]);
+  endfunction
+
+  // A match that left before a candidate's bucket came back, with at most
+  // three others out before that candidate's job ended, is still one of the
+  // last four when the candidate reaches an engine.
+  function automatic bit surely_covered(lmf_candidate c);
+    int later;
+    foreach (epoch.match_start[m]) begin
+      if (epoch.match_offset[m] != c.offset || epoch.match_start[m] > c.start ||
+          c.start >= epoch.match_start[m] + epoch.match_length[m] || epoch.match_edge[m] >= c.pool_edge)
+        continue;
+      later = 0;
+      foreach (epoch.match_edge[n])
+        if (epoch.match_edge[n] > epoch.match_edge[m] && epoch.match_edge[n] < epoch.job_word_edge[epoch.job_of(c.start)])
+          later++;
+      if (later < RECENT)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Every candidate that no other can cover, whose bytes agree for 64 or more
+  // and that stays clear of both horizons, must give its match. LIVE_DROP
+  // lies between the candidates that a recent match surely covers and those
+  // that any other candidate could cover.
+  task automatic check_expected_matches(int values [COUNTERS]);
+    lmf_candidate by_offset [longint][$];
+    int agree_of [longint][$];
+    longint loaded_of [longint][$];
+    bit emitted [string];
+    longint first;
+    bit [39:0] address;
+    longint loaded;
+    longint newest;
+    int coverable;
+    int covered;
+    int missing;
+    bit gated;
+    bit clear;
+    lmf_candidate c;
+
+    foreach (epoch.match_start[m])
+      emitted[$sformatf("%0d/%0d/%0d", epoch.match_start[m], epoch.match_offset[m], epoch.match_scale[m])] = 1;
+    foreach (epoch.candidates[i]) begin
+      c = epoch.candidates[i];
+      first = (c.start - c.offset) & longint'(epoch.cfg.hist_mask);
+      address = (epoch.cfg.hist_base + 40'(first)) & ~40'h1F;
+      loaded = -1;
+      foreach (epoch.fetch_address[f])
+        if (loaded < 0 && epoch.fetch_address[f] == address && epoch.fetch_edge[f] >= c.pool_edge)
+          loaded = epoch.fetch_edge[f];
+      by_offset[c.offset].push_back(c);
+      agree_of[c.offset].push_back(epoch.agreement(c.start, c.offset));
+      loaded_of[c.offset].push_back(loaded);
+    end
+
+    gated = values[COUNT_POOL_FULL] == 0 && values[COUNT_MATCH_DROP] == 0 && epoch.job_word_edge.size() == epoch.jobs();
+    coverable = 0;
+    covered = 0;
+    missing = 0;
+    foreach (by_offset[o]) begin
+      foreach (by_offset[o][i]) begin
+        c = by_offset[o][i];
+        newest = newest_by_job_end(c.start);
+        clear = newest - c.start < TAKE_HORIZON - 1024 && newest + WRITER_LEAD + 1024 < c.start - c.offset + epoch.cfg.ring_size();
+        if (may_be_covered(c, by_offset[o], agree_of[o], loaded_of[o])) begin
+          coverable++;
+          if (gated && clear && surely_covered(c))
+            covered++;
+          continue;
+        end
+        if (!gated || !clear || agree_of[o][i] < MIN_LENGTH)
+          continue;
+        epoch.expected_checked++;
+        if (!emitted.exists($sformatf("%0d/%0d/%0d", c.start, c.offset, c.scale))) begin
+          missing++;
+          if (missing <= 8)
+            bench_error($sformatf("%s: candidate start %0d offset %0d scale %0d (bucket back at edge %0d) agrees for %0d bytes and no other candidate of that offset covers it, but no match of that start and offset came out",
+                                  epoch.name, c.start, c.offset, c.scale, c.pool_edge, agree_of[o][i]));
+        end
+      end
+    end
+    epoch.surely_covered = covered;
+    if (values[COUNT_LIVE_DROP] > coverable)
+      bench_error($sformatf("%s: LIVE_DROP is %0d, but only %0d candidates had another of the same offset that could cover them",
+                            epoch.name, values[COUNT_LIVE_DROP], coverable));
+    if (values[COUNT_LIVE_DROP] < covered)
+      bench_error($sformatf("%s: LIVE_DROP is %0d, but %0d candidates start inside a match of their offset that was one of the last four when their bucket came back",
+                            epoch.name, values[COUNT_LIVE_DROP], covered));
   endtask
 
   // Candidates of a higher score go to an engine first. A candidate is taken
@@ -1207,6 +1334,9 @@ module lmf_tb;
     wait_drain(12000, "scales drain");
     check_epoch(500);
     check_ranking_order();
+    // the pool holds many candidates at once here, and each must come out
+    if (e.expected_checked < 16)
+      bench_error($sformatf("scales: only %0d candidates were sure to match, expected 16 or more", e.expected_checked));
   endtask
 
   // The same stream after each reset gives the same traffic, edge for edge.
@@ -1283,11 +1413,13 @@ module lmf_tb;
       bench_error($sformatf("%s: %0d events after reset, the first pass had %0d", seen.name, seen.trace.size(), expected.trace.size()));
   endfunction
 
-  // Random stalls on every channel, then every context held, then normal work.
+  // Random stalls on every channel, then every context held twice, then
+  // normal work. The release of the first hold drops buckets for want of a
+  // slot, and the second hold shows that their contexts came back.
   task automatic run_stalls();
     lmf_config cfg;
     lmf_epoch e;
-    longint phase_b;
+    longint phase_start [2];
     longint phase_c;
     int reads_before;
     int held_reads;
@@ -1300,19 +1432,21 @@ module lmf_tb;
         e.add_random(e.random.span(256, 1024));
     end
     e.end_job(0);
-    phase_b = e.data.size();
-    for (int i = 0; i < 300; i++) begin
-      e.add_random(e.random.span(8, 16), 1);
-      void'(e.add_anchor(0));
+    for (int hold = 0; hold < 2; hold++) begin
+      phase_start[hold] = e.data.size();
+      for (int i = 0; i < 300; i++) begin
+        e.add_random(e.random.span(8, 16), 1);
+        void'(e.add_anchor(0));
+      end
+      e.add_random(64, 1);
+      e.end_job();
+      e.context_limit_from.push_back(phase_start[hold]);
+      e.context_limit_to.push_back(e.data.size());
     end
-    e.add_random(64, 1);
-    e.end_job();
     phase_c = e.data.size();
     e.add_random(2048);
     e.add_copy(1500, 1024);
     e.end_job(0);
-    e.context_limit_from = int'(phase_b);
-    e.context_limit_to = int'(phase_c);
 
     memory_settings.bucket_latency_min = 20;
     memory_settings.bucket_latency_max = 200;
@@ -1328,23 +1462,25 @@ module lmf_tb;
     sink_ready_percent = 60;
     sink_always_ready = 0;
     start_epoch(e, 1, seed);
-    source_limit = int'(phase_b / 8);
+    source_limit = int'(phase_start[0] / 8);
     wait_stream(4000, "stalls stream");
     wait_drain(8000, "stalls drain with stalls");
 
     // every context must be free again: exactly 256 reads leave while no bucket returns
     memory_settings.arready_percent = 100;
-    memory_settings.hold_bucket_data = 1;
-    reads_before = e.seen_bucket_reads;
-    source_limit = int'(phase_c / 8);
-    wait_stream(4000, "stalls held stream");
-    wait_edges(200);
-    held_reads = e.seen_bucket_reads - reads_before;
-    if (held_reads != CONTEXTS)
-      bench_error($sformatf("stalls: with no bucket returned, expected exactly %0d bucket reads (every context free), saw %0d",
-                            CONTEXTS, held_reads));
-    memory_settings.hold_bucket_data = 0;
-    wait_drain(8000, "stalls drain after held reads");
+    for (int hold = 0; hold < 2; hold++) begin
+      memory_settings.hold_bucket_data = 1;
+      reads_before = e.seen_bucket_reads;
+      source_limit = int'(e.context_limit_to[hold] / 8);
+      wait_stream(4000, "stalls held stream");
+      wait_edges(200);
+      held_reads = e.seen_bucket_reads - reads_before;
+      if (held_reads != CONTEXTS)
+        bench_error($sformatf("stalls: with no bucket returned, expected exactly %0d bucket reads (every context free) in hold %0d, saw %0d",
+                              CONTEXTS, hold, held_reads));
+      memory_settings.hold_bucket_data = 0;
+      wait_drain(8000, "stalls drain after held reads");
+    end
     memory_settings.arready_percent = 100;
     memory_settings.awready_percent = 100;
     memory_settings.wready_percent = 100;
@@ -1491,6 +1627,148 @@ module lmf_tb;
     wait_stream(4000, "jobs stalled sink stream");
     wait_drain(4000, "jobs stalled sink drain");
     check_epoch(100);
+    sink_always_ready = 1;
+    run_job_boundaries();
+  endtask
+
+  // A repeat that runs past the end of a job gives one match cut at the job
+  // end and, from an anchor 63 bytes into the next job, one that starts on
+  // the byte where the first stopped. The third job holds one more repeat,
+  // so that the cut matches take every place among the last four emitted.
+  task automatic run_job_boundaries();
+    lmf_config cfg;
+    lmf_epoch e;
+    longint anchors [4][$];
+    int pick [4];
+    longint offsets [4];
+    longint cut_start [4];
+    longint job_end_at [4];
+    longint extra_anchor;
+    longint copy_from;
+    longint long_source;
+    longint long_first;
+    longint long_live;
+    longint long_inner;
+    longint long_far;
+    longint long_offset;
+    bit found_cut;
+    bit found_next;
+    bit found_first;
+    bit found_far;
+
+    cfg = default_config();
+    e = new_epoch(cfg, seed + 2, "jobs boundaries");
+    e.add_random(256, 1);
+
+    // Each source holds scale-0 anchors until two after the first lie 2 or 3
+    // modulo 4 apart, which gives cut lengths that are not whole words.
+    for (int k = 0; k < 4; k++) begin
+      e.add_random(100, 1);
+      pick[k] = -1;
+      while (pick[k] < 0 && anchors[k].size() < 16) begin
+        e.add_random(e.random.span(80, 160), 1);
+        anchors[k].push_back(e.add_anchor(0));
+        if (anchors[k].size() >= 3 && (anchors[k][$] - anchors[k][$ - 1]) % 4 >= 2)
+          pick[k] = anchors[k].size() - 2;
+      end
+      if (pick[k] < 0)
+        bench_error($sformatf("jobs boundaries: source %0d has no anchor pair whose distance is 2 or 3 modulo 4", k));
+    end
+    e.add_random(100, 1);
+    extra_anchor = e.add_anchor(0);
+    e.add_random(200, 1);
+
+    // four job ends inside repeats
+    for (int k = 0; k < 4; k++) begin
+      e.add_random(300, 1);
+      if (k == 2) begin
+        e.add_copy(e.data.size() - (extra_anchor - 100), 250);
+        e.add_random(300, 1);
+      end
+      copy_from = anchors[k][pick[k]] - 71;
+      while ((e.data.size() + anchors[k][pick[k] + 1] - 63 - copy_from) % 8 != 0)
+        e.add_random(1, 1);
+      offsets[k] = e.data.size() - copy_from;
+      e.add_copy(offsets[k], int'(anchors[k][pick[k] + 1] - 63 - copy_from));
+      e.end_job();
+      job_end_at[k] = e.data.size();
+      cut_start[k] = anchors[k][pick[k]] + offsets[k] - 63;
+      e.add_copy(offsets[k], 63 + 71);
+      if (e.find_anchor(0, cut_start[k] + 63) == null || e.find_anchor(0, job_end_at[k] + 63) == null)
+        bench_error($sformatf("jobs boundaries: the copy across job end %0d lost an anchor", job_end_at[k]));
+    end
+
+    e.add_random(300, 1);
+    e.end_job();
+
+    // One long repeat at one offset. The scale-2 anchor starts inside the
+    // first 4,096-byte match but comes back after it left; the last anchor
+    // starts 8 KiB or more after the first, with the low 13 bits of the
+    // distance inside that match's length.
+    e.add_random(300, 1);
+    long_source = e.data.size();
+    e.add_random(200, 1);
+    long_first = e.add_anchor(0);
+    e.add_random(1500 - int'(e.data.size() - long_first), 1);
+    long_live = e.add_anchor(0);
+    e.add_random(4300 - int'(e.data.size() - long_first), 1);
+    long_inner = e.add_anchor(2);
+    e.add_random(8500 - int'(e.data.size() - long_first), 1);
+    long_far = e.add_anchor(0);
+    e.add_random(300, 1);
+    long_offset = e.data.size() - long_source;
+    e.add_copy(long_offset, int'(long_offset));
+    e.end_job();
+    if (long_far - long_first < 8500 || long_far - long_first >= 8192 + MAX_LENGTH - 256 ||
+        long_inner - 1023 - (long_first - 63) >= MAX_LENGTH - 256)
+      bench_error($sformatf("jobs boundaries: long repeat anchors at %0d, %0d, %0d and %0d do not lie as planned",
+                            long_first, long_live, long_inner, long_far));
+
+    start_epoch(e, 1, seed + 2);
+    wait_stream(2000, "jobs boundaries stream");
+    wait_drain(4000, "jobs boundaries drain");
+    check_epoch(100);
+
+    for (int k = 0; k < 4; k++) begin
+      found_cut = 0;
+      found_next = 0;
+      foreach (e.match_start[m]) begin
+        if (e.match_offset[m] != offsets[k])
+          continue;
+        if (e.match_start[m] == cut_start[k] && e.match_start[m] + e.match_length[m] == job_end_at[k])
+          found_cut = 1;
+        if (e.match_start[m] == job_end_at[k])
+          found_next = 1;
+      end
+      if (!found_cut)
+        bench_error($sformatf("jobs boundaries: expected a match from %0d at offset %0d cut at the job end %0d, saw none",
+                              cut_start[k], offsets[k], job_end_at[k]));
+      if (!found_next)
+        bench_error($sformatf("jobs boundaries: expected a match from the job start %0d at offset %0d, where the previous match of that offset stopped, saw none",
+                              job_end_at[k], offsets[k]));
+    end
+    found_first = 0;
+    found_far = 0;
+    foreach (e.match_start[m]) begin
+      if (e.match_offset[m] != long_offset)
+        continue;
+      if (e.match_start[m] == long_first + long_offset - 63 && e.match_length[m] == MAX_LENGTH)
+        found_first = 1;
+      if (e.match_start[m] == long_far + long_offset - 63)
+        found_far = 1;
+      if (e.match_start[m] == long_inner + long_offset - 1023)
+        bench_error($sformatf("jobs boundaries: match from %0d at offset %0d, inside the recent match from %0d",
+                              e.match_start[m], long_offset, long_first + long_offset - 63));
+    end
+    if (!found_first)
+      bench_error($sformatf("jobs boundaries: expected a match of 4096 bytes from %0d at offset %0d", long_first + long_offset - 63, long_offset));
+    if (!found_far)
+      bench_error($sformatf("jobs boundaries: expected a match from %0d at offset %0d, %0d bytes after the first of that offset",
+                            long_far + long_offset - 63, long_offset, long_far - long_first));
+    if (e.surely_covered < 1)
+      bench_error("jobs boundaries: the scale-2 candidate inside the first long match was not recognised as covered by a recent match");
+    if (e.expected_checked < 10)
+      bench_error($sformatf("jobs boundaries: only %0d candidates were sure to match, expected 10 or more", e.expected_checked));
   endtask
 
   task automatic run_history();
@@ -1671,7 +1949,14 @@ module lmf_tb;
     csr_reset_access = null;
 
     // enable and disable while streaming; counters read on the way
+    // Every table lies in bank 16 with BANK_SHIFT 20, and the line address
+    // bits below the bank number change from anchor to anchor.
     cfg = default_config();
+    cfg.bank_shift = 20;
+    for (int s = 0; s < SCALES; s++) begin
+      cfg.table_base[s] = 40'h11_0100_0000 + 40'h01_0000_0000 * s;
+      cfg.index_mask[s] = 24'h003FFF;
+    end
     e = new_epoch(cfg, seed, "csr traffic");
     e.add_random(3000);
     e.add_copy(2000, 1500);
@@ -1728,7 +2013,13 @@ module lmf_tb;
     int next_bank;
     bit checking;
 
+    // whole indexes in tables far apart, banks from the lowest bits
     cfg = default_config();
+    cfg.bank_shift = 6;
+    for (int s = 0; s < SCALES; s++) begin
+      cfg.table_base[s] = 40'h40_0000_0000 * (s + 1);
+      cfg.index_mask[s] = 24'hFFFFFF;
+    end
     e = new_epoch(cfg, seed, "contention overflow");
     e.add_random(512, 1);
     for (int i = 0; i < 40; i++) begin
