@@ -24,14 +24,14 @@ Figures name their run; `runs/` records each run with its commit. route-1 is the
 | Throughput | 1,000 bytes per lane per 1,000 cycles | 4,000 bytes per 1,000 cycles at 4 lanes | bench, workload |
 | Anchor latency | at most 11 cycles | 10 cycles | bench, latency |
 | Bench | every run passes | 12 of 12 pass | signoff bench |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 80% (16 of 20) | signoff mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% (17 of 20) | signoff mutants |
 | Coverage | 90% of lines and branches | passes | signoff coverage |
 
 ## Closed and open
 
 Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the review table (`doc/design_review.rst`), the RTL of every unit at full size with all 42 macros, the self-checking bench and reference model, constraints for the `func` and `shift` modes, synthesis, the floorplan, power grid, scan swap and stitching of 16 chains, placement at 714 ps, and a first routed layout with clock tree, repair and GDS that meets setup and hold in the flow's report.
 
-Open: five surviving mutants (one short of the bar), the sign-off command's whole run in both modes on the routed layout, the IR drop with bump feed points, the own checks (`make check-own`) on the final layout, and RTL freeze with the outline. `signoff/pending` lists each miss with its figure. At `LANES` = 8, which is not the chosen size, the bench's workload and repeat runs miss some findable matches because the 16-entry pool fills; that size is not built.
+Open: the sign-off command's whole run in both modes on the routed layout, the IR drop with bump feed points, the own checks (`make check-own`) on the final layout, and RTL freeze with the outline. `signoff/pending` lists each miss with its figure. At `LANES` = 8, which is not the chosen size, the bench's workload and repeat runs miss some findable matches because the 16-entry pool fills; that size is not built.
 
 ## Building
 
