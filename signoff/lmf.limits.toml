@@ -81,13 +81,20 @@ ir_drop_pct = 2
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power counted for the drop
+# SRAM POWER FOR THE DROP
+# The drop counts 1 mW for each 32x46, 2 mW for each 128x64 or 256x64 and
+# 3 mW for each 256x128 or 64x256. The command adds these figures to each
+# instance's Liberty power, and the kit's placeholder views charge every
+# size 1.345 pJ on each clock edge, 3.77 mW a clock pin at 714 ps. Each
+# figure below is therefore the SRAM's power less its clock pins' placeholder
+# power, so that an SRAM counts its own figure plus its few signal toggles.
+# This holds while every SRAM clock runs on the workload.
 [power]
-macro_mw.fakeregfile_32x46 = 1.0
-macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeregfile_32x46 = -6.53   # 1 mW less two clock pins
+macro_mw.fakeregfile_128x64 = -5.53  # 2 mW less two clock pins
+macro_mw.fakeram_256x64 = -1.76      # 2 mW less one clock pin
+macro_mw.fakeram_256x128 = -0.76     # 3 mW less one clock pin
+macro_mw.fakeram7_64x256 = -0.76     # 3 mW less one clock pin
 
 # THROUGHPUT AND LATENCY FROM THE TESTBENCH
 [[goal]]
@@ -103,3 +110,17 @@ min = 1000
 [[goal]]
 figure = "bench_anchor_latency_cycles"
 max = 11
+
+# OUTLINE
+# Fixed at RTL freeze by 62% starting utilization: a 2:1 core of
+# 306.18 x 153.09 um, long side south, and a die of 308.34 x 155.25 um.
+[[goal]]
+figure = "die_area_um2"
+min = 47860
+max = 47870
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.99
+max = 2.01
