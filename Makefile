@@ -10,8 +10,8 @@ include $(sort $(wildcard tools/*.mk))
 .PHONY: help lint test ci-signoff ci-flow ci-layout early signoff
 
 help:
-	@echo "make lint | synth | floorplan | place | cts | grt | route | final | views | picture"
-	@echo "make check-floorplan | equiv | early | check-own | test | signoff"
+	@echo "make lint | synth | floorplan | place | cts | grt | route | final | views | picture | picture-layout"
+	@echo "make check-floorplan | check-lef | equiv | early | check-own | test | signoff"
 
 # STAGE ORDER
 # The floorplan hashes the synthesized netlist, so a layout stage asked for
@@ -63,3 +63,35 @@ signoff: synth place cts grt route final views
 	$(MAKE) --no-print-directory check-own; own_status=$$?; \
 	echo "signoff: command exit $$signoff_status, own checks exit $$own_status"; \
 	test $$signoff_status -eq 0 -a $$own_status -eq 0
+
+# LEF ABSTRACT
+# The abstract is read beside the technology LEF alone, as the chip's top
+# reads it, and held to the pin plan, the open M7 stripes and the supply on
+# M8 and M9.
+VIEWS_DIR ?= $(CHECKS_ROOT)/build/lmf/views
+LEF_ABSTRACT ?= $(VIEWS_DIR)/lmf.lef
+LEF_NETLIST ?= $(VIEWS_DIR)/lmf.v
+
+.PHONY: check-lef picture-layout
+
+check-lef:
+	@mkdir -p $(CHECKS_DIR)
+	@env LMF_TECH_LEF=$(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef LMF_LEF=$(LEF_ABSTRACT) \
+	  LMF_NETLIST=$(LEF_NETLIST) LMF_CONFIG=$(CHECKS_ROOT)/flow/config.mk \
+	  LMF_TRACKS=$(CHECKS_PLATFORM)/openRoad/make_tracks.tcl \
+	  timeout $(CHECKS_TIMEOUT) $(CHECKS_OPENROAD) -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/check_lef.tcl \
+	  > $(CHECKS_DIR)/check_lef.log 2>&1; \
+	  code=$$?; grep -v '^\[INFO ODB' $(CHECKS_DIR)/check_lef.log; \
+	  if [ $$code -ne 0 ] || ! grep -q '^check_lef: PASS' $(CHECKS_DIR)/check_lef.log; then \
+	    echo "check-lef: FAIL (exit $$code)"; exit 1; fi
+
+# LAYOUT PICTURE
+# The README's picture of the routed layout, drawn from its DEF.
+PYTHON_EXE ?= python3
+LAYOUT_DEF ?= $(PNR_BUILD)/final/lmf.def
+LAYOUT_PICTURE ?= $(PNR_BUILD)/final/lmf_layout.png
+
+picture-layout: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(LAYOUT_DEF) scripts/draw_layout.py
+	$(PYTHON_EXE) scripts/draw_layout.py $(LAYOUT_DEF) $@
