@@ -11,7 +11,7 @@ include $(sort $(wildcard tools/*.mk))
 
 help:
 	@echo "make lint | synth | floorplan | place | cts | grt | route | final | views | picture | picture-layout"
-	@echo "make check-floorplan | check-lef | equiv | early | check-own | test | signoff"
+	@echo "make check-floorplan | check-lef | check-model | equiv | early | check-own | test | signoff"
 
 # STAGE ORDER
 # The floorplan hashes the synthesized netlist, so a layout stage asked for
@@ -95,3 +95,49 @@ picture-layout: $(LAYOUT_PICTURE)
 
 $(LAYOUT_PICTURE): $(LAYOUT_DEF) scripts/draw_layout.py
 	$(PYTHON_EXE) scripts/draw_layout.py $(LAYOUT_DEF) $@
+
+# TIMING MODELS
+# Each corner's model is timed in a wrapper of its own and compared port by
+# port with flat timing of the final netlist under the functional SDC. The
+# flat sessions run side by side, two threads and about 2.3 GB each.
+MODEL_VIEWS ?= $(CHECKS_ROOT)/build/lmf/views
+MODEL_CORNERS ?= ss ff
+MODEL_KIT_ss = SS
+MODEL_KIT_ff = FF
+MODEL_LIB_ss ?= $(MODEL_VIEWS)/lmf_slow.lib
+MODEL_LIB_ff ?= $(MODEL_VIEWS)/lmf_fast.lib
+MODEL_PARASITICS_ss ?= $(MODEL_VIEWS)/lmf_slow.spef
+MODEL_PARASITICS_ff ?= $(MODEL_VIEWS)/lmf_fast.spef
+MODEL_LIMIT_PS = 5
+MODEL_REPORT ?= $(CHECKS_DIR)/lmf_model_timing.rpt
+
+# The model's session reads the abstract, for the wrapper's link, and the
+# buffer that the SDC drives every input with.
+define model_session
+env LMF_SESSION=$(1) LMF_CORNER=$(2) LMF_SDC=$(CHECKS_ROOT)/constraints/lmf_func.sdc LMF_OUT=$(CHECKS_DIR)/model \
+  $(if $(filter flat,$(1)),LMF_LEFS="$(CHECKS_LEFS)" LMF_LIBS="$(call checks_libs,$(MODEL_KIT_$(2)))" \
+    LMF_NETLIST=$(MODEL_VIEWS)/lmf.v LMF_PARASITICS=$(MODEL_PARASITICS_$(2)),\
+    LMF_LEFS="$(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(MODEL_VIEWS)/lmf.lef" \
+    LMF_LIBS=$(CHECKS_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(MODEL_KIT_$(2))_nldm_220122.lib.gz LMF_MODEL=$(MODEL_LIB_$(2))) \
+  timeout $(CHECKS_TIMEOUT) $(CHECKS_OPENROAD) -threads 2 -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/compare_model.tcl \
+  > $(CHECKS_DIR)/model/$(1)_$(2).log 2>&1; echo $$? > $(CHECKS_DIR)/model/$(1)_$(2).exit
+endef
+
+.PHONY: check-model
+check-model:
+	@rm -rf $(CHECKS_DIR)/model
+	@mkdir -p $(CHECKS_DIR)/model
+	@echo "check-model: flat timing at $(MODEL_CORNERS)"
+	@$(foreach corner,$(MODEL_CORNERS),{ $(call model_session,flat,$(corner)); } &) wait
+	@$(foreach corner,$(MODEL_CORNERS),$(call model_session,model,$(corner));)
+	@status=0; \
+	for session in $(foreach corner,$(MODEL_CORNERS),flat_$(corner) model_$(corner)); do \
+	  log=$(CHECKS_DIR)/model/$$session.log; grep -E '^(flat|model|FAIL)' $$log; \
+	  code=$$(cat $(CHECKS_DIR)/model/$$session.exit); \
+	  if [ "$$code" != 0 ]; then echo "check-model: $$session failed (exit $$code), see $$log"; status=1; fi; \
+	done; \
+	python3 $(CHECKS_ROOT)/scripts/compare_model.py --limit $(MODEL_LIMIT_PS) --summary $(MODEL_REPORT) \
+	  $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(CHECKS_DIR)/model/flat_$(corner).tsv $(CHECKS_DIR)/model/model_$(corner).tsv) \
+	  || status=1; \
+	if [ $$status -ne 0 ]; then echo "check-model: FAIL"; exit 1; fi
+	@echo "check-model: PASS"

@@ -1,0 +1,100 @@
+Timing models against flat timing
+=================================
+
+The chip times ``lmf`` from ``lmf_slow.lib`` and ``lmf_fast.lib``, so ``make check-model`` compares the boundary timing of each model with flat timing of the final netlist. For each corner it times the netlist with its SPEF, the kit's three threshold flavours and the SRAM views under the functional SDC, and it times a wrapper ``lmf_top``, whose ports are the model's pins, with the model alone and the same SDC. Each port's worst setup and hold slack is taken in both sessions. The check fails where the model's slack is more than 5 ps above the flat slack, where a port is missing from one session or timed in the flat session only, and where a session or its table is missing. The table goes to ``build/lmf/checks/lmf_model_timing.rpt``.
+
+Run model-1 took the hand-off views of route-4 with the files of commit 4a5d2bf and this check's scripts, in 2 min 9 s, the two flat sessions side by side at two threads and about 2.3 GB each.
+
+Port budgets on the model
+-------------------------
+
+The SDC counts every port budget from the mean clock arrival, through the sign-off helper's ``at_mean_arrival``, which names a reference register. The model has no registers to measure, so the flat session writes down the late and early clock arrival at each reference register, and the model session adds them to the SDC's port delays. OpenSTA counts a reference pin late on max paths and early on min paths, at the launch of an input and at the capture of an output, so the late arrival is added to every ``-max`` input delay and taken off every ``-max`` output delay, and the early arrival likewise for ``-min``.
+
+======== ======= ============================================== ====== ======
+Corner   Clock   Reference register                             Late   Early
+======== ======= ============================================== ====== ======
+SS       clk     ``u_verify.fetch_req_addr[38]$_DFFE_PP_``      327.7  276.9
+SS       clk_csr ``u_csr.table_base_hi[3]$_SDFFE_PP0P_``        337.6  289.9
+FF       clk     ``u_verify.u_compare.s3_window[69]$_DFFE_PP_`` 189.7  162.5
+FF       clk_csr ``u_csr.hist_mask[8]$_SDFFE_PP1P_``            196.7  170.6
+======== ======= ============================================== ====== ======
+
+The model gives every arc, the AXI4-Lite port's included, from ``clk``. The model session therefore puts ``clk_csr`` on the ``clk`` port beside ``clk``, with the SDC's edges, and cuts the paths between the two clocks, so that each port is timed against the clock of its budget as in the flat design. The SRAM derates of the SDC find no cell in the model session. The cell and net derates apply to the model's instance as to every cell of the flat design. A port held by case analysis (``scan_en``) and the clock port are only marked, in both sessions.
+
+Results
+-------
+
+Model slack less flat slack, in ps, the largest of each group. A positive figure means the model is optimistic.
+
+====== ========== ===== ====== ========================= =========================
+Corner Ports      Timed Check  Largest                   Smallest
+====== ========== ===== ====== ========================= =========================
+SS     m_axi_*    619   setup  +1.8 ``m_axi_rdata[18]``  -2.7 (outputs)
+SS     m_axi_*    619   hold   +1.8 ``m_axi_araddr[35]`` -14.2 (inputs)
+SS     s_axis_*   67    setup  +1.7 ``s_axis_tdata[57]`` -3.1
+SS     s_axis_*   67    hold   +2.7 ``s_axis_tlast``     -2.0
+SS     match_*    97    setup  +1.2 ``match_ready``      -2.5
+SS     match_*    97    hold   +1.8 ``match_data[10]``   -8.0 (``match_ready``)
+SS     s_axil_*   98    setup  -2.0 ``s_axil_rdata[15]`` -42.6 (inputs)
+SS     s_axil_*   98    hold   +1.8 ``s_axil_rdata[27]`` -52.4 (inputs)
+SS     rst_n      1     setup  +1.5                      
+SS     rst_n      1     hold   -1.9                      
+SS     others     33    setup  +1.7 ``scan_in[11]``      -2.5
+SS     others     33    hold   +2.1 ``scan_in[14]``      -2.0
+FF     m_axi_*    619   setup  +1.9 ``m_axi_rdata[247]`` -2.7 (outputs)
+FF     m_axi_*    619   hold   +1.9 ``m_axi_arvalid``    -5.9 (inputs)
+FF     s_axis_*   67    setup  +1.8 ``s_axis_tdata[57]`` -2.7
+FF     s_axis_*   67    hold   +1.8 ``s_axis_tready``    -2.2
+FF     match_*    97    setup  +1.4 ``match_ready``      -2.6
+FF     match_*    97    hold   +1.8 ``match_data[34]``   -2.6
+FF     s_axil_*   98    setup  -2.4 ``s_axil_rdata[6]``  -23.7 (inputs)
+FF     s_axil_*   98    hold   +1.8 ``s_axil_rdata[14]`` -28.7 (inputs)
+FF     rst_n      1     setup  +1.7                      
+FF     rst_n      1     hold   -2.1                      
+FF     others     33    setup  +1.8 ``scan_in[11]``      -2.7
+FF     others     33    hold   +1.8 ``csr_phase``        -2.2
+====== ========== ===== ====== ========================= =========================
+
+Every port of the model is in the netlist and the other way round, and no port is timed in the flat design alone. The 128 ports untimed in both are the 114 constant outputs and 14 unread inputs that the interface defines. The report of the SS run begins::
+
+   ss     m_axi_*  706   619   setup +1.8    m_axi_rdata[18]  157.7 155.9
+   ss     m_axi_*  706   619   hold  +1.8    m_axi_araddr[35] 137.2 135.4
+   ss     s_axis_* 67    67    setup +1.7    s_axis_tdata[57] 101.9 100.3
+   ss     s_axis_* 67    67    hold  +2.7    s_axis_tlast     91.9  89.2
+
+The model is within 2.7 ps of flat timing on the optimistic side. Most signs follow the clock: setup into the block and hold out of it read 1.1 to 1.9 ps better in the model, and hold into it and setup out of it about 2 ps worse, as if the model's clock arrived about 2 ps later. A few stream and scan inputs read up to 2.7 ps better in hold. The SDC's buffer on the clock port alone gives the opposite sign, since it drives the model's lumped 11.9 fF in 23.9 ps (late, SS) against 28.4 ps into the extracted clock net. The remaining shift lies in the model's own arcs, and it is well inside the limit, so it was not traced further.
+
+The AXI4-Lite inputs read 32 to 52 ps worse in the model at SS and 17 to 29 ps worse at FF. In the path examined (``s_axil_wdata[0]`` at SS), the flat timing credits 34 ps of clock reconvergence pessimism for the clock path that the ``clk_csr`` reference register and the capturing register share up to the divider gate, which a model can't hold. This errs on the safe side.
+
+Derates
+-------
+
+The model's clock-to-output arcs carry no derate, while its setup and hold arcs already hold the block's derated paths. With the SDC's 5% cell and net derates taken off after the SDC in the model session, every output read optimistic, so the check would fail:
+
+====== ================= ================= ============
+Corner Outputs, setup    Outputs, hold     Inputs
+====== ================= ================= ============
+SS     +19.6 to +26.2    +22.5 to +27.6    +4.9 at most
+FF     +9.6 to +13.5     +13.5 to +16.6    +2.8 at most
+====== ================= ================= ============
+
+A chip that times the block from its model must therefore apply the same early and late derates of 5% to the block's instance and must put no check derate on it.
+
+Bad input
+---------
+
+``scripts/bad_model.py`` writes a copy of ``lmf_slow.lib`` in which every setup table of the 66 stream inputs (``s_axis_*``) is 20 ps smaller. The check at SS on that copy fails::
+
+   bad_model: 132 setup tables on 66 pins matching s_axis_* changed by -20 ps
+   ss     s_axis_* 67    67    setup +21.7   s_axis_tdata[57] 121.9 100.3
+   FAIL ss setup: the model is optimistic by +21.0 ps at s_axis_tdata[0] (model 134.9 ps, flat 113.8 ps), limit 5 ps
+   check-model: FAIL
+
+A model table with one port left out failed with ``port match_valid is in the flat netlist but not in the model``, a table line cut short with ``unparsed line``, and a model session without the flat session's arrivals with ``no clock arrivals from the flat session``.
+
+Not checked
+-----------
+
+* The typical corner, for which no model is written, and the ``shift`` mode.
+* Both SPEF files hold the same extraction, so the fast corner checks the model's cells at FF on the slow corner's RC, as the flat design is timed.
+* The model's minimum period and pulse width, its clock tree path arcs and the abstract's pins against the model's.
