@@ -34,7 +34,7 @@ checks_libs = $(foreach vt,RVT LVT SLVT, \
 
 check-own:
 	@status=0; \
-	for target in check-clock check-hold-area check-slvt check-scan check-xprop check-ir check-lef; do \
+	for target in check-clock check-hold-area check-slvt check-scan check-xprop check-ir check-lef check-model; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-own: FAIL"; else echo "check-own: PASS"; fi; \
@@ -246,5 +246,7 @@ check-own-fails:
 	$(call expect_failure,lef-pins,check-lef,LEF_ABSTRACT=$(FAILS_DIR)/lef_pins.lef,^FAIL pins)
 	$(call expect_failure,lef-m7,check-lef,LEF_ABSTRACT=$(FAILS_DIR)/lef_m7.lef,^FAIL M7 stripes)
 	$(call expect_failure,lef-supply,check-lef,LEF_ABSTRACT=$(FAILS_DIR)/lef_supply.lef,^FAIL supply)
+	@python3 $(CHECKS_ROOT)/scripts/bad_model.py $(MODEL_LIB_ss) $(FAILS_DIR)/lmf_slow_stream.lib --pins 's_axis_*' --setup-ps -20
+	$(call expect_failure,model,check-model,MODEL_CORNERS=ss MODEL_LIB_ss=$(FAILS_DIR)/lmf_slow_stream.lib,^FAIL ss setup: the model is optimistic)
 	@if [ -f $(FAILS_DIR)/missed ]; then echo "check-own-fails: FAIL ($$(tr '\n' ' ' < $(FAILS_DIR)/missed))"; exit 1; fi
 	@echo "check-own-fails: PASS"
