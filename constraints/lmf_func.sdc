@@ -87,3 +87,10 @@ set_input_delay {*}$csr -min 0 $csr_in
 set_input_delay {*}$csr -max 785 $csr_in
 set_output_delay {*}$csr -min 0 $csr_out
 set_output_delay {*}$csr -max 785 $csr_out
+
+# In shift the CSR registers run on clk, and these inputs then count from
+# the mean arrival of clk, about 35 ps ahead of the registers' own clock.
+# The flow repairs against this file alone, so it also sees that hold check.
+if {[info exists ::env(LMF_SDC_FLOW)] && $::env(LMF_SDC_FLOW)} {
+    set_input_delay {*}$core -min 0 -add_delay $csr_in
+}

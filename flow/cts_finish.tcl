@@ -206,6 +206,33 @@ set ::clock_tree_built 1
 source $::env(LMF_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
+
+# SCAN-IN AND CSR INPUT HOLD
+# Sign-off reads the scan-in pins and the CSR inputs in shift closest to the
+# hold margin, and a chip that times the block flat reads a few ps less. Each
+# such end under LMF_HOLD_MARGIN_SCAN gets a buffer at its own pin, which
+# delays the scan chain or the CSR input alone and no path that binds setup.
+set buffer_cell [get_lib_cells $::env(LMF_HOLD_SCAN_BUFFER)]
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(LMF_HOLD_MARGIN_SCAN) \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set start [get_full_name [get_property $path startpoint]]
+    if {[string match */SI [get_full_name $pin]] || [string match s_axil_* $start]} {
+      lappend ends $pin
+    }
+  }
+  foreach pin $ends {
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name hold_scan -net_name hold_scan_net
+  }
+  utl::info FLW 956 "scan-in and CSR input hold, round $round: [llength $ends] buffers"
+  if {[llength $ends] == 0} {
+    break
+  }
+  detailed_placement
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -20,6 +20,8 @@ export POST_CTS_TCL = $(LMF_FLOW)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LMF_SDC_FILE ?= $(abspath $(LMF_FLOW)/../constraints/lmf_func.sdc)
 export HOLD_SLACK_MARGIN = 5
+export LMF_HOLD_MARGIN_SCAN = 14
+export LMF_HOLD_SCAN_BUFFER = BUFx2_ASAP7_75t_R
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LMF_FLOW)/grt_layers.tcl

@@ -82,3 +82,44 @@ Cells                             128,032             130,003
 ================================= =================== ===================
 
 The worst setup paths moved to the hash terms (``u_ingest.stream_data`` into ``u_hash.term``), whose capture clocks arrived 54 ps before their launch clocks. Three and a half picoseconds of hold cost 22 ps of setup, so the margin stays at 5 ps, and the integration notes give the chip the block's hold figures.
+
+route-6 and route-7: hold margin for the chip
+---------------------------------------------
+
+A chip that times the block flat reads its hold a few ps worse than the block alone, and signoff-4 left +5.0 ps at FF in ``shift`` and +6.5 ps in ``func``. We timed route-4 at FF in both modes with the sign-off command's extraction and listed every end under +12 ps:
+
+======================================== ======= ========
+Ends under +12 ps at FF                  func    shift
+======================================== ======= ========
+Scan-in pins (``SI``)                    511     511
+CSR inputs into the handshake registers  0       13
+SRAM data, address and enable pins       5       5
+Other register inputs                    2       2
+======================================== ======= ========
+
+The worst were the CSR inputs in ``shift`` (``s_axil_arvalid`` into ``u_csr.s_axil_arready``, +5.0 ps). In ``shift`` the CSR registers run on ``clk`` and these inputs count from the mean arrival of ``clk``, while the registers sit behind the divider's gate, 35 ps later. The flow repairs against the functional constraints only, where these inputs count from ``clk_csr``, so it never saw that check. Next came the scan-in pins of 6.5 to 12 ps, which only the flow's 5 ps margin had set. route-5 had put 12 ps on every end, and its 22 ps of setup went to the hash terms, whose short paths took hold cells.
+
+Two runs from route-4's placement, each judged by the sign-off command's slack check:
+
+* route-6 kept the 5 ps repair and added a second hold repair after the tree with a 14 ps margin and a 25 ps setup guard (``repair_timing -hold -hold_margin 14 -setup_margin 25``).
+* route-7 adds the ``shift`` check of the CSR inputs to the flow's constraints (``set_input_delay -min -add_delay`` from the mean arrival of ``clk``, only while the flow runs), and after the tree gives each scan-in pin and each CSR input end under 14 ps a BUFx2 at its own pin, in up to three rounds (3,193 and 5 buffers). Such a buffer delays the scan chain or the CSR input alone.
+
+============================== ============= ============= =============
+Figure                         route-4       route-6       route-7
+============================== ============= ============= =============
+Setup WNS at SS (sign-off)     +30.5 ps      +27.6 ps      +24.5 ps
+Hold at FF, func (sign-off)    +6.5 ps       +9.0 ps       +10.1 ps
+Hold at FF, shift (sign-off)   +5.0 ps       +9.0 ps       +10.1 ps
+Hold at TT and SS (sign-off)   +10.3, +11.7  +16.7, +26.0  +17.7, +26.3
+Setup WNS at SS (flow)         +31.2 ps      +16.8 ps      +20.2 ps
+Hold cells                     3.57%         4.81%         4.69%
+SLVT                           9.84%         7.4%          9.4%
+Router DRC                     0             0             0
+============================== ============= ============= =============
+
+route-6 gave up the least setup but stopped at +9.0 ps. Its guarded repair padded 3,335 ends that the placement estimate put under 14 ps, most of them functional inputs that sign-off reads above 12 ps, and the guard left the ones near setup-critical paths (``read_pointer`` into ``s3_window``) where they were. route-7 reaches +10.1 ps in both modes. Its worst hold ends are now functional register and SRAM inputs (``u_batcher.g_queue[27].write_pointer[4]`` into ``u_match_out.queue_word[4][9]``, then an SRAM data pin of the delay lines at +10.5 ps), which the flow's own 5 ps margin sets.
+
+route-7 loses 6.0 ps of setup on one port path, ``match_ready`` into ``u_match_out.match_valid``, which was already route-4's worst. It takes no new buffer. Repair at global route sized its ``AO32x1`` LVT instead of SLVT (44.2 ps against 36.7 ps at SS), and its input buffer one size smaller. The path carries three hold cells of the ordinary 5 ps repair in both runs. So the cost is the repair's different choice on a path next to the new buffers, not delay added to it.
+
+We take route-7: it meets the +10 ps aim in both modes, keeps +24.5 ps of setup, and leaves every other limit met. Not done: a flat timing of the block inside a chip netlist, which is what the margin is for.
+
