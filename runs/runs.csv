@@ -15,3 +15,7 @@ signoff-2,17882d7,4,signoff,129918,19859,71,30.5,0.0,5.0,,0,sign-off command on 
 signoff-3,ab05caf,4,signoff,129918,19859,71,30.5,0.0,5.0,,0,sign-off command 1.6d on route-4 rebuilt from an empty build folder: OPEN (IR 6.27%/5.75% pending as a tool item); own check-ir 0.97%/0.83%, 6.27%/5.80% at the command's SRAM count
 fails-1,cc6451c,4,checks,,,,,,,,,own checks on bad inputs on route-4: 9 of 9 refused; the target itself failed with the IR case at the specification's count
 signoff-4,655da61,4,signoff,129918,19859,71,30.5,0.0,5.0,,0,sign-off command 1.6d on route-4 with the new bench checks: OPEN (IR pending as a tool item); mutants 29/30 and 19/20
+power-1,4a5d2bf,4,signoff,129918,19859,71,,,,,,power and ir checks of command 1.6d on route-4 with the new limits: the command refuses the SRAM figures below zero (power ERROR; ir OPEN); SRAMs count 1.13 to 3.16 mW each from instances.tsv; own check-ir 0.99%/0.85%
+model-1,4a5d2bf,4,checks,,,,,,,,,timing models of route-4 against flat timing: at most 2.7 ps optimistic on any port at SS and FF
+route-6,4a5d2bf,4,route,131197,20000,71,27.6,0.0,9.0,,0,study: second hold repair at 14 ps with a 25 ps setup guard; slack by the sign-off command's slack check; not taken
+route-7,e6178b1,4,route,130943,20002,71,24.5,0.0,10.1,,0,scan-in and CSR input ends under 14 ps get a buffer at their pin; slack by the sign-off command's slack check; taken

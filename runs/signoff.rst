@@ -123,3 +123,28 @@ Control logic (bar 70%)   17 of 20                 19 of 20
 Mutant 91 let a scale-0 anchor that had waited a cycle in the anchor queue be dropped as a repeat of the last admitted anchor even a window or more later. The periodic run now ends with such a copy, which must be admitted and its bucket written back. Mutant 110 compared a candidate against a window row that a job end had left part written. The history run now has four jobs that each end one beat into a row, with a false candidate whose fetch the memory holds for 2 to 5 edges after the job end, and the mutant then emits a false match. The two left are listed in the README: mutant 27 needs over four million bytes of stream, and mutant 105 changes only the order of fetches between engines, which the interface leaves free. The twelve runs take 4.3 s in all.
 
 The own checks passed again, and a clean-clone CI run of the same commit passed in 24 min.
+
+power-1: SRAM power in the new limits
+-------------------------------------
+
+The limits now give each SRAM kind its specification figure less the power of its clock pins in the kit's placeholder view, so that an SRAM counts its own figure plus its few signal toggles. Run power-1 ran the command's ``power`` and ``ir`` checks alone (command 1.6d, commit 4a5d2bf, the route-4 layout). The command refused the figures::
+
+   ERROR power        0 of 1 items passed, 903 s
+           error run: power.macro_mw: fakeregfile_32x46 must be a macro of the layout, with a power above zero
+   OPEN  ir           0 of 1 items passed, 903 s
+
+``signoff validate`` accepts the same file. The workload's power was computed before the refusal, and its ``instances.tsv`` gives each SRAM's Liberty power. With the limits' figures added, every SRAM counts more than its specification figure:
+
+================== ===== ================ ============= ================= =============
+SRAM               Count Liberty power    Limits' figure Counted          Specification
+================== ===== ================ ============= ================= =============
+fakeregfile_32x46  34    7.664 to 7.711   -6.53         1.134 to 1.181    1.0
+fakeregfile_128x64 1     7.712            -5.53         2.182             2.0
+fakeram_256x64     1     3.900            -1.76         2.140             2.0
+fakeram_256x128    4     3.907 to 3.916   -0.76         3.147 to 3.156    3.0
+fakeram7_64x256    2     3.904 to 3.906   -0.76         3.144 to 3.146    3.0
+================== ===== ================ ============= ================= =============
+
+All figures are in mW. Each Liberty power holds 3.77 mW for each clock pin (two on a register file, one on a RAM) and 0.13 mW of leakage, and the signal toggles add at most 0.015 mW. This rests on every SRAM clock running on the workload, which holds for every SRAM here: the queue register files show no signal toggles but their full clock power.
+
+Both checks stay in ``signoff/pending`` as tool items. The own ``check-ir`` now counts each SRAM the way the limits state, its workload power plus the limits' figure, and fails if any SRAM counts less than its specification figure. On the route-4 layout with power-1's workload it reads 0.99% on VDD and 0.85% on VSS (SRAMs 61.9 mW, cells 61.9 mW), against 0.97% and 0.83% at the specification's figures alone.
