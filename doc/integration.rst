@@ -6,24 +6,28 @@ Vanilla-LMF integration notes
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/lmf/views/``, and ``make check-clock`` writes the insertion report beside its checks in ``build/lmf/checks/``.
+``make views`` writes every hand-off file of the final layout into ``build/lmf/views/``. The views of a release come from one build, and none is edited by hand.
 
-=========================== =====================================================================
-File                        Content
-=========================== =====================================================================
-``lmf.gds``                 Layout with the standard cells merged; the SRAMs are the kit's abstracts
-``lmf.lef``                 Abstract: outline, pins, obstructions, with the M7 stripes left open
-``lmf_slow.lib``            Timing model at SS, 0.63 V, 100 C, from the extracted layout
-``lmf_fast.lib``            Timing model at FF, from the extracted layout
-``lmf.v``                   Final netlist with scan chains, clock tree and repair buffers
-``lmf_slow.spef``           Extracted parasitics (the kit's rules give one RC corner, used for both)
-``lmf_fast.spef``           Copy of the same extraction under the fast corner's name
-``lmf.sdc``                 Functional constraints as the final layout was timed
-``lmf_scan_chains.rpt``     Each chain's length, first and last flop
-``lmf_clock_insertion.rpt`` Insertion delay at every SRAM clock pin at SS, FF and TT
-=========================== =====================================================================
+=========================== ====== ================================================================
+File                        Corner How it is made
+=========================== ====== ================================================================
+``lmf.gds``                 —      Final layout streamed out with the standard cells merged; the SRAMs are the kit's abstracts
+``lmf.lef``                 —      Abstract of the final database: outline, pins, obstructions, with the M7 stripes left open
+``lmf.v``                   —      Final netlist with scan chains, clock tree and repair buffers
+``lmf.sdc``                 —      Functional constraints as the layout flow wrote them after the final stage
+``lmf_slow.lib``            SS     Timing model of the extracted layout, 0.63 V, 100 C
+``lmf_fast.lib``            FF     Timing model of the extracted layout, 0.77 V, 0 C
+``lmf_slow.spef``           —      Extracted parasitics (the kit's rules hold one RC corner)
+``lmf_fast.spef``           —      Copy of the same extraction under the fast corner's name
+``lmf_scan_chains.rpt``     —      Each chain's length, first and last flop, written as the chains are stitched
+``lmf_clock_insertion.rpt`` SS FF TT Insertion delay at every SRAM clock pin and the registers' spread, one timing session a corner
+=========================== ====== ================================================================
 
-Each timing model is written in a session with only its own corner loaded, and from the constraints without ``set_driving_cell``, so that the clock port's driver is not counted into every arc. The SRAMs have a typical view only, which the kit uses at every corner, so figures at SRAM pins are estimates.
+Each timing model is written in a session with only its own corner loaded, and from the constraints without ``set_driving_cell``, so that the clock port's driver is not counted into every arc. ``make check-model`` times each model in a wrapper under the functional constraints and compares every port with flat timing of the final netlist and SPEF (runs, model). The model's clock-to-output arcs carry no derate, while its setup and hold arcs already hold the block's derated paths. A chip that times the block from its model must therefore apply the block's early and late cell and net derates of 5% to its instance, and no check derate. The model gives every arc from ``clk``, so the chip defines the CSR clock at the block's ``clk`` pin as ``clk`` divided by two, as the functional constraints do.
+
+``make check-lef`` reads ``lmf.lef`` back beside the kit's technology LEF alone and checks that every pin lies on the side and layer given under Placement, that no M7 shape of the abstract enters a reserved stripe, and that M8 and M9 carry only the supply.
+
+The SRAMs have the kit's placeholder views: a typical timing view, which serves every corner, and an abstract without layout. Every figure at an SRAM pin is therefore an estimate. This covers the timing models' arcs through SRAMs, the SRAM lines of the insertion report, the SRAMs' power and the drop that it causes.
 
 Placement
 ---------
@@ -39,7 +43,7 @@ Every port but ``s_axil_*`` is timed on ``clk`` at 714 ps, and the AXI4-Lite por
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``; the measured figures are in the README's table and in the insertion report. The SRAM clock pins hang on the register tree, within the block's skew, so the chip need not treat them apart.
 
-Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty. Sign-off reads +5.0 ps at FF in the ``shift`` mode and +6.5 ps in ``func``, so a chip that times the block flat from its netlist and SPEF, rather than from its timing model, has little hold margin inside it. A larger repair margin was tried and cost 22 ps of setup for 3.5 ps of hold (runs, route-5).
+Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs, the ends that sign-off read closest to it, to 14 ps in the layout's estimate. Sign-off reads at least +10.1 ps at FF in both modes, so a chip that times the block flat from its netlist and SPEF, rather than from its timing model, keeps about 10 ps of hold margin inside it (runs, route-7).
 
 ================= ============ ===================================
 Ports             Clock        Input and output delay budget
