@@ -182,7 +182,9 @@ $(PNR_FINAL) &: $(PNR_BUILD)/final/inputs.sha256 $(PNR_BUILD)/route/lmf_route.od
 # HAND-OFF VIEWS
 # The timing views are written from the constraints without the driving
 # cells, which would count the clock port's driver into every arc.
-PNR_VIEWS = $(addprefix $(PNR_BUILD)/views/lmf,.lef _slow.lib _fast.lib .gds .v .sdc _slow.spef _fast.spef _scan_chains.rpt)
+# The insertion report at every SRAM clock pin comes from the clock check,
+# which times SS, FF and TT each in a session of its own.
+PNR_VIEWS = $(addprefix $(PNR_BUILD)/views/lmf,.lef _slow.lib _fast.lib .gds .v .sdc _slow.spef _fast.spef _scan_chains.rpt _clock_insertion.rpt)
 
 views: $(PNR_VIEWS)
 
@@ -200,6 +202,8 @@ $(PNR_VIEWS) &: $(PNR_BUILD)/views/inputs.sha256 $(PNR_FINAL)
 	done
 	cp $(addprefix $(PNR_BUILD)/final/lmf,.gds .v .sdc _slow.spef _fast.spef) $(@D)/
 	cp $(PNR_BUILD)/place/scan_chains.rpt $(@D)/lmf_scan_chains.rpt
+	$(MAKE) --no-print-directory check-clock FINAL_DIR=$(PNR_BUILD)/final CHECKS_DIR=$(PNR_BUILD)/views/checks \
+	  CLOCK_REPORT=$(@D)/lmf_clock_insertion.rpt
 
 # PICTURE AND CHECK
 picture: $(PNR_BUILD)/place/lmf_place.png
