@@ -2,6 +2,7 @@
 BUILD ?= build
 DESIGN = lmf
 SIGNOFF ?= signoff
+SIGNOFF_ARGS ?=
 
 .DEFAULT_GOAL := help
 
@@ -59,7 +60,7 @@ test:
 # Every stage from the RTL to the hand-off views, the command's whole run and
 # the project's own checks. Both verdicts are printed before make fails.
 signoff: synth place cts grt route final views
-	@$(SIGNOFF) run signoff/$(DESIGN).toml -j 6; signoff_status=$$?; \
+	@$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_ARGS); signoff_status=$$?; \
 	$(MAKE) --no-print-directory check-own; own_status=$$?; \
 	echo "signoff: command exit $$signoff_status, own checks exit $$own_status"; \
 	test $$signoff_status -eq 0 -a $$own_status -eq 0
