@@ -50,7 +50,7 @@ R2-3  high     A ring slot near the history limit is rewritten before the   Offs
                fetch reads it, and periodic data makes the wrong bytes      each returned beat checked against the newest position plus the
                agree                                                        lead
 R2-4  high     A candidate that waited in the pool starts near the window's Candidates 15 KiB or more behind are dropped; every window read   ``history``
-               horizon and is compared against overwritten window bytes    is checked against the write position
+               horizon and is compared against overwritten window bytes     is checked against the write position
 R2-5  high     With the match sink stalled, job-end words of many short     Sixteen job tags, one queue entry kept for each open job's end   ``jobs``
                jobs overflow any finite queue and are lost                  word, and ``s_axis_tready`` low while all tags are in use
 ===== ======== ============================================================ ================================================================ ==========================

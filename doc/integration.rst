@@ -8,20 +8,20 @@ Hand-off views
 
 ``make views`` writes every hand-off file of the final layout into ``build/lmf/views/``. The views of a release come from one build, and none is edited by hand.
 
-=========================== ====== ================================================================
-File                        Corner How it is made
-=========================== ====== ================================================================
-``lmf.gds``                 —      Final layout streamed out with the standard cells merged; the SRAMs are the kit's abstracts
-``lmf.lef``                 —      Abstract of the final database: outline, pins, obstructions, with the M7 stripes left open
-``lmf.v``                   —      Final netlist with scan chains, clock tree and repair buffers
-``lmf.sdc``                 —      Functional constraints as the layout flow wrote them after the final stage
-``lmf_slow.lib``            SS     Timing model of the extracted layout, 0.63 V, 100 C
-``lmf_fast.lib``            FF     Timing model of the extracted layout, 0.77 V, 0 C
-``lmf_slow.spef``           —      Extracted parasitics (the kit's rules hold one RC corner)
-``lmf_fast.spef``           —      Copy of the same extraction under the fast corner's name
-``lmf_scan_chains.rpt``     —      Each chain's length, first and last flop, written as the chains are stitched
+=========================== ======== ================================================================
+File                        Corner   How it is made
+=========================== ======== ================================================================
+``lmf.gds``                          Final layout streamed out with the standard cells merged; the SRAMs are the kit's abstracts
+``lmf.lef``                          Abstract of the final database: outline, pins, obstructions, with the M7 stripes left open
+``lmf.v``                            Final netlist with scan chains, clock tree and repair buffers
+``lmf.sdc``                          Functional constraints as the layout flow wrote them after the final stage
+``lmf_slow.lib``            SS       Timing model of the extracted layout, 0.63 V, 100 C
+``lmf_fast.lib``            FF       Timing model of the extracted layout, 0.77 V, 0 C
+``lmf_slow.spef``                    Extracted parasitics (the kit's rules hold one RC corner)
+``lmf_fast.spef``                    Copy of the same extraction under the fast corner's name
+``lmf_scan_chains.rpt``              Each chain's length, first and last flop, written as the chains are stitched
 ``lmf_clock_insertion.rpt`` SS FF TT Insertion delay at every SRAM clock pin and the registers' spread, one timing session a corner
-=========================== ====== ================================================================
+=========================== ======== ================================================================
 
 Each timing model is written in a session with only its own corner loaded, and from the constraints without ``set_driving_cell``, so that the clock port's driver is not counted into every arc. ``make check-model`` times each model in a wrapper under the functional constraints and compares every port with flat timing of the final netlist and SPEF (runs, model). The model's clock-to-output arcs carry no derate, while its setup and hold arcs already hold the block's derated paths. A chip that times the block from its model must therefore apply the block's early and late cell and net derates of 5% to its instance, and no check derate. The model gives every arc from ``clk``, so the chip defines the CSR clock at the block's ``clk`` pin as ``clk`` divided by two, as the functional constraints do.
 

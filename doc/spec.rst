@@ -149,44 +149,44 @@ Unit connections
 
 Signals between the units, all from registers unless marked as combinational.
 
-================================ ========== ========== ==================================================
-Signal                           From       To         Meaning
-================================ ========== ========== ==================================================
-``window_valid``, ``_data[63:0]``, ingest  verify     Accepted beat and its first position, one cycle
-``_position[39:0]``                                    after acceptance, registered again on its way east
-``newest_position[39:0]``        ingest     rank,      Position after the newest accepted byte
-                                            verify
-``job_end_valid``, ``_tag``,     ingest     verify     A beat with ``s_axis_tlast`` was accepted; position
-``_position``                                          after its last byte
-``job_open_valid``, ``_tag``     ingest     match_out  First beat of a job accepted, tag in use
-``job_tag_free``                 match_out  ingest     Fewer than 16 jobs open
-``job_closed_valid``, ``_tag``   admit      match_out  Every anchor of the job has been admitted or dropped
-``ctx_alloc_valid``, ``_job``    admit      match_out  A context of that job was allocated
-``bankq_write_valid``, ``_bank``, admit     batcher    Combinational from admission's edge-5 registers;
-``_entry[45:0]``                                       written into the register file on edge 6
-``bankq_full[31:0]``             batcher    admit      The bank queue cannot take another entry
-``bucket_req_*``                 batcher    axi        Bucket read for AR (address, context); combinational, since the selects bypass an empty skid queue
-``bucket_req_ready``             axi        batcher    Combinational from ``m_axi_arready`` and the waiting fetch
-``ar_credit_return``             axi        batcher    A bucket read left on AR
-``fetch_req_valid``, ``_ready``, verify     axi        Verifier fetch; ``_ready`` is combinational
+================================== ========== ========== ==================================================
+Signal                             From       To         Meaning
+================================== ========== ========== ==================================================
+``window_valid``, ``_data[63:0]``, ingest     verify     Accepted beat and its first position, one cycle
+``_position[39:0]``                                      after acceptance, registered again on its way east
+``newest_position[39:0]``          ingest     rank,      Position after the newest accepted byte
+                                              verify
+``job_end_valid``, ``_tag``,       ingest     verify     A beat with ``s_axis_tlast`` was accepted; position
+``_position``                                            after its last byte
+``job_open_valid``, ``_tag``       ingest     match_out  First beat of a job accepted, tag in use
+``job_tag_free``                   match_out  ingest     Fewer than 16 jobs open
+``job_closed_valid``, ``_tag``     admit      match_out  Every anchor of the job has been admitted or dropped
+``ctx_alloc_valid``, ``_job``      admit      match_out  A context of that job was allocated
+``bankq_write_valid``, ``_bank``,  admit      batcher    Combinational from admission's edge-5 registers;
+``_entry[45:0]``                                         written into the register file on edge 6
+``bankq_full[31:0]``               batcher    admit      The bank queue cannot take another entry
+``bucket_req_*``                   batcher    axi        Bucket read for AR (address, context); combinational, since the selects bypass an empty skid queue
+``bucket_req_ready``               axi        batcher    Combinational from ``m_axi_arready`` and the waiting fetch
+``ar_credit_return``               axi        batcher    A bucket read left on AR
+``fetch_req_valid``, ``_ready``,   verify     axi        Verifier fetch; ``_ready`` is combinational
 ``_addr``, ``_len``, ``_engine``
-``bucket_beat_*``                axi        rank       R beat of a bucket read, with context and last
-``fetch_beat_*``                 axi        verify     R beat of a fetch, with engine and last
-``bucket_ready``, ``fetch_ready`` rank,     axi        Sink can take beats; each sink takes up to two
-                                 verify                beats after it lowers ready
-``ctx_read_*``, ``ctx_free_*``   rank       admit      Context read by number (taken when admission does
-                                                       not write) and context release
-``wb_req_valid``, ``_ready``,    rank       axi        Bucket write-back, 64 bytes
+``bucket_beat_*``                  axi        rank       R beat of a bucket read, with context and last
+``fetch_beat_*``                   axi        verify     R beat of a fetch, with engine and last
+``bucket_ready``, ``fetch_ready``  rank,      axi        Sink can take beats; each sink takes up to two
+                                   verify                beats after it lowers ready
+``ctx_read_*``, ``ctx_free_*``     rank       admit      Context read by number (taken when admission does
+                                                         not write) and context release
+``wb_req_valid``, ``_ready``,      rank       axi        Bucket write-back, 64 bytes
 ``_addr``, ``_data[511:0]``
-``cand_*``, ``cand_take``        rank       verify     Best candidate of the oldest open job; taken by verify
-``oldest_job``                   match_out  verify     Tag of the oldest open job
-``rank_done_*``,                 rank,      match_out  Changes to a job's count of work in flight
-``verify_done_*``                verify
-``result_valid``, ``_ready``,    verify     match_out  Finished match
+``cand_*``, ``cand_take``          rank       verify     Best candidate of the oldest open job; taken by verify
+``oldest_job``                     match_out  verify     Tag of the oldest open job
+``rank_done_*``,                   rank,      match_out  Changes to a job's count of work in flight
+``verify_done_*``                  verify
+``result_valid``, ``_ready``,      verify     match_out  Finished match
 ``_word``
-``config_*``                     csr        units      Enable, bases, masks, shift, batch size
-``count_event[n]``               units      csr        Increment of counter n this cycle
-================================ ========== ========== ==================================================
+``config_*``                       csr        units      Enable, bases, masks, shift, batch size
+``count_event[n]``                 units      csr        Increment of counter n this cycle
+================================== ========== ========== ==================================================
 
 Floorplan
 ---------

@@ -6,17 +6,17 @@ Each run went through floorplan, scan swap, global placement, chain stitching an
 Runs
 ----
 
-======== ============ ============================================= ======== ========
-Run      Netlist      Change                                        WNS (ps) TNS (ns)
-======== ============ ============================================= ======== ========
-place-1  syn-1, 8 lanes base flow                                   -255.4   -304.6
-place-2  syn-1        setup repair after detailed placement         -139.2   -221.8
-place-3  syn-1        repair's area price raised                    -123.3   -241.3
-place-4  syn-2, 4 lanes as place-3                                  -85.1    -58.4
-place-5  syn-3        scan_en by case analysis; gates of 16 bits+   -48.8    -0.74
-place-6  syn-4        shallower RTL (b04937c, verifier split);      +31.2    0.0
-                      synthesis aims at 90% of the period
-======== ============ ============================================= ======== ========
+======== ============== ============================================= ======== ========
+Run      Netlist        Change                                        WNS (ps) TNS (ns)
+======== ============== ============================================= ======== ========
+place-1  syn-1, 8 lanes base flow                                     -255.4   -304.6
+place-2  syn-1          setup repair after detailed placement         -139.2   -221.8
+place-3  syn-1          repair's area price raised                    -123.3   -241.3
+place-4  syn-2, 4 lanes as place-3                                    -85.1    -58.4
+place-5  syn-3          scan_en by case analysis; gates of 16 bits+   -48.8    -0.74
+place-6  syn-4          shallower RTL (b04937c, verifier split);      +31.2    0.0
+                        synthesis aims at 90% of the period
+======== ============== ============================================= ======== ========
 
 place-1 to place-3
 ------------------
