@@ -11,7 +11,7 @@ include $(sort $(wildcard tools/*.mk))
 .PHONY: help lint test ci-signoff ci-flow ci-layout early signoff
 
 help:
-	@echo "make lint | synth | floorplan | place | cts | grt | route | final | views | picture | picture-layout"
+	@echo "make lint | synth | floorplan | place | cts | grt | route | final | views | picture | picture-layout | picture-place-small"
 	@echo "make check-floorplan | check-lef | check-model | equiv | early | check-own | test | signoff"
 
 # STAGE ORDER
@@ -73,7 +73,7 @@ VIEWS_DIR ?= $(CHECKS_ROOT)/build/lmf/views
 LEF_ABSTRACT ?= $(VIEWS_DIR)/lmf.lef
 LEF_NETLIST ?= $(VIEWS_DIR)/lmf.v
 
-.PHONY: check-lef picture-layout
+.PHONY: check-lef picture-layout picture-place-small
 
 check-lef:
 	@mkdir -p $(CHECKS_DIR)
@@ -142,3 +142,11 @@ check-model:
 	  || status=1; \
 	if [ $$status -ne 0 ]; then echo "check-model: FAIL"; exit 1; fi
 	@echo "check-model: PASS"
+
+# The placed picture for runs/, scaled down to the README's width. The
+# viewer draws no standard cell at that width, so the full picture is
+# reduced instead.
+picture-place-small: $(PNR_BUILD)/place/lmf_place_small.png
+
+$(PNR_BUILD)/place/lmf_place_small.png: $(PNR_BUILD)/place/lmf_place.png
+	convert $< -resize 800x -colors 64 $@
