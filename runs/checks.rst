@@ -18,3 +18,22 @@ check-ir        each SRAM at the sign-off command's count                    6.2
 =============== ============================================================ =============================================
 
 The netlists come from ``scripts/bad_netlist.py``, which edits a copy of the final netlist. The target itself was seen to fail once, in a run with the IR drop case given the specification's SRAM figures, where ``check-ir`` passes.
+
+fails-2
+-------
+
+Run fails-2 took the target at commit 1a2e652 on the signoff-5 build (route-7), with that run's cell power, in 10 min 31 s. Every check of fails-1 failed again with its own message, and the new cases failed too:
+
+=============== ============================================================ =============================================
+Check           Bad input                                                    Result
+=============== ============================================================ =============================================
+check-ir        the register files 0.47 mW under their limits' figure        34 register files count 0.664 to 0.711 mW,
+                                                                             under their 1.0 mW
+check-lef       the abstract without ``s_axis_tlast`` and with                2 pin misses
+                ``match_valid`` on the north edge
+check-lef       the abstract with an M7 obstruction inside a stripe          1 stripe miss
+check-lef       the abstract with an M8 shape on ``rst_n`` and no VSS on M9  2 supply misses
+check-model     the SS model with every stream setup arc 20 ps short         +21.2 ps optimistic at ``s_axis_tdata[0]``
+=============== ============================================================ =============================================
+
+The abstracts come from ``scripts/bad_lef.py`` and the model from ``scripts/bad_model.py``, each editing a copy of the built view. With the new SRAM figures the IR count case (the specification's figures added to the Liberty power, as the command counted with the limits of signoff-3) reads 6.27% on VDD, as before.

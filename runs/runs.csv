@@ -19,3 +19,5 @@ power-1,4a5d2bf,4,signoff,129918,19859,71,,,,,,power and ir checks of command 1.
 model-1,4a5d2bf,4,checks,,,,,,,,,timing models of route-4 against flat timing: at most 2.7 ps optimistic on any port at SS and FF
 route-6,4a5d2bf,4,route,131197,20000,71,27.6,0.0,9.0,,0,study: second hold repair at 14 ps with a 25 ps setup guard; slack by the sign-off command's slack check; not taken
 route-7,e6178b1,4,route,130943,20002,71,24.5,0.0,10.1,,0,scan-in and CSR input ends under 14 ps get a buffer at their pin; slack by the sign-off command's slack check; taken
+signoff-5,ac96fc1,4,signoff,132829,20085,71,24.5,0.0,10.1,,0,clean checkout; make signoff with --record on route-7 rebuilt identically: OPEN (power and ir pending as tool items); own checks pass; check-ir 0.99%/0.88%
+fails-2,1a2e652,4,checks,,,,,,,,,own checks on bad inputs on the signoff-5 build: 13 of 13 refused, check-lef, check-model and the SRAM floor of check-ir among them

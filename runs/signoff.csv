@@ -3,15 +3,15 @@ lmf,bench_anchor_latency_cycles,10
 lmf,bench_bytes_per_kcycle,4000
 lmf,bench_lanes,4
 lmf,bytes_per_lane_kcycle,1000
-lmf,cell_area_um2,19859.2
+lmf,cell_area_um2,20084.6
 lmf,core_area_um2,46873.1
+lmf,core_aspect,2
 lmf,die_area_um2,47869.8
 lmf,excepted_endpoints,0
 lmf,exceptions,2
-lmf,hold_slack_ns,0.004972
+lmf,hold_slack_ns,0.010056
 lmf,period_ns,0.714
-lmf,power_mw,413.675
-lmf,setup_slack_ns,0.030531
+lmf,setup_slack_ns,0.024503
 lmf,synth_cells,109375
 lmf,timed_endpoints,110998
-lmf,wire_length_um,1.0771e+06
+lmf,wire_length_um,1.08423e+06

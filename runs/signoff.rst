@@ -135,16 +135,43 @@ The limits now give each SRAM kind its specification figure less the power of it
 
 ``signoff validate`` accepts the same file. The workload's power was computed before the refusal, and its ``instances.tsv`` gives each SRAM's Liberty power. With the limits' figures added, every SRAM counts more than its specification figure:
 
-================== ===== ================ ============= ================= =============
-SRAM               Count Liberty power    Limits' figure Counted          Specification
-================== ===== ================ ============= ================= =============
-fakeregfile_32x46  34    7.664 to 7.711   -6.53         1.134 to 1.181    1.0
-fakeregfile_128x64 1     7.712            -5.53         2.182             2.0
-fakeram_256x64     1     3.900            -1.76         2.140             2.0
-fakeram_256x128    4     3.907 to 3.916   -0.76         3.147 to 3.156    3.0
-fakeram7_64x256    2     3.904 to 3.906   -0.76         3.144 to 3.146    3.0
-================== ===== ================ ============= ================= =============
+================== ===== ================ ============== ================= =============
+SRAM               Count Liberty power    Limits' figure Counted           Specification
+================== ===== ================ ============== ================= =============
+fakeregfile_32x46  34    7.664 to 7.711   -6.53          1.134 to 1.181    1.0
+fakeregfile_128x64 1     7.712            -5.53          2.182             2.0
+fakeram_256x64     1     3.900            -1.76          2.140             2.0
+fakeram_256x128    4     3.907 to 3.916   -0.76          3.147 to 3.156    3.0
+fakeram7_64x256    2     3.904 to 3.906   -0.76          3.144 to 3.146    3.0
+================== ===== ================ ============== ================= =============
 
 All figures are in mW. Each Liberty power holds 3.77 mW for each clock pin (two on a register file, one on a RAM) and 0.13 mW of leakage, and the signal toggles add at most 0.015 mW. This rests on every SRAM clock running on the workload, which holds for every SRAM here: the queue register files show no signal toggles but their full clock power.
 
 Both checks stay in ``signoff/pending`` as tool items. The own ``check-ir`` now counts each SRAM the way the limits state, its workload power plus the limits' figure, and fails if any SRAM counts less than its specification figure. On the route-4 layout with power-1's workload it reads 0.99% on VDD and 0.85% on VSS (SRAMs 61.9 mW, cells 61.9 mW), against 0.97% and 0.83% at the specification's figures alone.
+
+signoff-5: clean checkout of route-7
+------------------------------------
+
+A clean checkout of commit ac96fc1 with an empty build folder ran ``make signoff SIGNOFF_ARGS=--record``: every stage from the RTL to the hand-off views, the command's whole run with 6 jobs (command 1.6d) and ``make check-own``, in 69 min 34 s. The layout came out identical to route-7's DEF. Verdict::
+
+   SIGNOFF OPEN lmf (not signed off): 26 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   check-own: PASS
+   signoff: command exit 0, own checks exit 0
+
+The power check no longer ends in an error as in power-1, because ``signoff/pending`` now lists it. Both it and the IR check stop on the command's refusal of the limits' SRAM figures. The run wrote 16 figures to ``runs/signoff.csv``, and the record check is therefore not applicable in it.
+
+======================== =================== ======================
+Figure                   signoff-4 (route-4) signoff-5 (route-7)
+======================== =================== ======================
+Setup WNS at SS          +30.5 ps            +24.5 ps
+Hold at FF, func / shift +6.5 / +5.0 ps      +10.1 / +10.1 ps
+Hold at TT / SS          +10.3 / +11.7 ps    +17.7 / +26.3 ps
+Shift setup at SS        +2,492 ps           +2,458 ps
+Cell area                19,859 um2          20,085 um2
+Wire length              1,077,100 um        1,084,230 um
+DRC violations           0                   0
+Checks passed            28                  26 (power and ir open)
+Own checks               pass                pass
+======================== =================== ======================
+
+The own checks read: clock skew 48.6 ps at SS, 39.4 ps at FF and 41.8 ps at TT on ``clk`` and 2.3 ps on ``clk_csr``, insertion 342.6 ps and 322.3 ps at SS; hold buffers 3.51% (the check of that commit missed the 3,198 ``hold_scan`` buffers, and commit 1a2e652 reads 4.67% on the same build); SLVT 9.30%; 16 chains flushed; 14 of 14 control outputs known after reset on RTL and netlist; IR drop 0.99% on VDD and 0.88% on VSS with every SRAM above its specification figure; the abstract's 1,045 pins on their sides, 26 M7 stripes open and no signal shape on M8 or M9; the timing models at most 3.0 ps optimistic (``scan_in[14]``, hold at SS).
