@@ -175,3 +175,15 @@ Own checks               pass                pass
 ======================== =================== ======================
 
 The own checks read: clock skew 48.6 ps at SS, 39.4 ps at FF and 41.8 ps at TT on ``clk`` and 2.3 ps on ``clk_csr``, insertion 342.6 ps and 322.3 ps at SS; hold buffers 3.51% (the check of that commit missed the 3,198 ``hold_scan`` buffers, and commit 1a2e652 reads 4.67% on the same build); SLVT 9.30%; 16 chains flushed; 14 of 14 control outputs known after reset on RTL and netlist; IR drop 0.99% on VDD and 0.88% on VSS with every SRAM above its specification figure; the abstract's 1,045 pins on their sides, 26 M7 stripes open and no signal shape on M8 or M9; the timing models at most 3.0 ps optimistic (``scan_in[14]``, hold at SS).
+
+release-1: release bars
+-----------------------
+
+On the signoff-5 build, in the same clean checkout of commit ac96fc1, ``signoff run signoff/lmf.toml --release`` ran the whole sign-off again with the release bars, in 53 min 56 s::
+
+   ERROR power        0 of 1 items passed, 1482 s
+   ERROR ir           0 of 1 items passed, 1482 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL lmf (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A release allows no open item, so the two tool items of ``signoff/pending`` fail it. Every figure of its report equals signoff-5's, apart from the RTL simulation time, and the record check finds all 18 figures within 2% of ``runs/signoff.csv``. The README's table was compared with this run line by line and needed no change.
