@@ -22,3 +22,4 @@ route-7,e6178b1,4,route,130943,20002,71,24.5,0.0,10.1,,0,scan-in and CSR input e
 signoff-5,ac96fc1,4,signoff,132829,20085,71,24.5,0.0,10.1,,0,clean checkout; make signoff with --record on route-7 rebuilt identically: OPEN (power and ir pending as tool items); own checks pass; check-ir 0.99%/0.88%
 fails-2,1a2e652,4,checks,,,,,,,,,own checks on bad inputs on the signoff-5 build: 13 of 13 refused, check-lef, check-model and the SRAM floor of check-ir among them
 release-1,ac96fc1,4,signoff,132829,20085,71,24.5,0.0,10.1,,0,--release on the signoff-5 build: FAIL (power and ir, open tool items, fail a release); 27 checks pass, record among them; figures equal signoff-5's
+ci-6,6915973,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME: pass in 20 min 46 s; route-7 netlist equivalent to the RTL

@@ -187,3 +187,5 @@ On the signoff-5 build, in the same clean checkout of commit ac96fc1, ``signoff 
    SIGNOFF FAIL lmf (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
 
 A release allows no open item, so the two tool items of ``signoff/pending`` fail it. Every figure of its report equals signoff-5's, apart from the RTL simulation time, and the record check finds all 18 figures within 2% of ``runs/signoff.csv``. The README's table was compared with this run line by line and needed no change.
+
+A clean-clone run of the CI test (``.ci/run`` with an empty HOME) at commit 6915973 passed in 20 min 46 s, the routed route-7 netlist proved equivalent to the RTL with ``scan_en`` held at 0.
