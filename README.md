@@ -4,7 +4,7 @@ Vanilla-LMF is the long-range match finder of one DDR5 channel's engine in an ar
 
 ![Routed layout of run route-7: macros by group, the M7 stripes and the pins by side](runs/route-layout.png)
 
-The block is **not signed off**. The sign-off command's whole run on the routed layout (run signoff-5) ends SIGNOFF OPEN. 26 checks pass in both modes, DRC and LVS among them. The two open items are the command's power and IR drop checks, which refuse the limits' SRAM power figures (see Closed and open). Release 1.0 is described below.
+The block is **not signed off**. The sign-off command's whole run on the routed layout (run signoff-5) ends SIGNOFF OPEN. 26 checks pass in both modes, DRC and LVS among them. The two open items are the command's power and IR drop checks, where the command refuses the limits' SRAM power figures (see Closed and open). Release 1.0 is described below.
 
 ## Targets and results
 
