@@ -83,18 +83,15 @@ top_supply_layer = "M9"
 
 # SRAM POWER FOR THE DROP
 # The drop counts 1 mW for each 32x46, 2 mW for each 128x64 or 256x64 and
-# 3 mW for each 256x128 or 64x256. The command adds these figures to each
-# instance's Liberty power, and the kit's placeholder views charge every
-# size 1.345 pJ on each clock edge, 3.77 mW a clock pin at 714 ps. Each
-# figure below is therefore the SRAM's power less its clock pins' placeholder
-# power, so that an SRAM counts its own figure plus its few signal toggles.
-# This holds while every SRAM clock runs on the workload.
+# 3 mW for each 256x128 or 64x256. The command adds each figure to the
+# instance's Liberty power on the workload, so an SRAM counts at least its
+# figure.
 [power]
-macro_mw.fakeregfile_32x46 = -6.53   # 1 mW less two clock pins
-macro_mw.fakeregfile_128x64 = -5.53  # 2 mW less two clock pins
-macro_mw.fakeram_256x64 = -1.76      # 2 mW less one clock pin
-macro_mw.fakeram_256x128 = -0.76     # 3 mW less one clock pin
-macro_mw.fakeram7_64x256 = -0.76     # 3 mW less one clock pin
+macro_mw.fakeregfile_32x46 = 1
+macro_mw.fakeregfile_128x64 = 2
+macro_mw.fakeram_256x64 = 2
+macro_mw.fakeram_256x128 = 3
+macro_mw.fakeram7_64x256 = 3
 
 # THROUGHPUT AND LATENCY FROM THE TESTBENCH
 [[goal]]
