@@ -4,6 +4,7 @@ module lmf_admit
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [5:0] config_bank_shift,
 
   // ANCHORS FROM THE HASH LANES
@@ -378,6 +379,7 @@ module lmf_admit
 
   lmf_mem_sp256x64 u_context (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(admit_write || ctx_read_valid),
     .write_enable(admit_write),
     .addr(admit_write ? ready_ctx[0] : ctx_read_id),

@@ -4,6 +4,7 @@ module lmf_batcher
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [3:0] config_batch,
 
   // BANK QUEUE WRITES
@@ -91,6 +92,7 @@ module lmf_batcher
 
     lmf_mem_rf32x46 u_queue (
       .clk(clk),
+      .scan_en(scan_en),
       .write_enable(write_enable),
       .write_addr(write_pointer),
       .write_data(bankq_write_entry),

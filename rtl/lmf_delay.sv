@@ -4,6 +4,7 @@ module lmf_delay
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [63:0] stream_data,
   input  logic group_valid,
   input  logic group_phase,
@@ -52,6 +53,7 @@ module lmf_delay
   // The 14 spare bits of each word are written as zero and not read.
   lmf_mem_rf32x46 u_line256_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(line256_write),
     .write_addr(line256_write_addr),
     .write_data({14'd0, stream_data[31:0]}),
@@ -62,6 +64,7 @@ module lmf_delay
 
   lmf_mem_rf32x46 u_line256_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(line256_write),
     .write_addr(line256_write_addr),
     .write_data({14'd0, stream_data[63:32]}),
@@ -91,6 +94,7 @@ module lmf_delay
 
   lmf_mem_rf128x64 u_line1024 (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(line1024_write),
     .write_addr(line1024_write_addr),
     .write_data(stream_data),

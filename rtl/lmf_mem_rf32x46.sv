@@ -1,6 +1,7 @@
-// Two-clock register file of 32 words by 46 bits, both ports on clk.
+// Two-clock register file of 32 words by 46 bits, each clock gated by its own port.
 module lmf_mem_rf32x46 (
   input  logic clk,
+  input  logic scan_en,
   input  logic write_enable,
   input  logic [4:0] write_addr,
   input  logic [45:0] write_data,
@@ -9,14 +10,32 @@ module lmf_mem_rf32x46 (
   output logic [45:0] read_data
 );
 
+  logic write_clk;
+  logic read_clk;
+
+  // CLOCK GATES
+  lmf_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  lmf_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
   // Whole words are always written, so the mask is tied high.
   fakeregfile_32x46 u_macro (
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(write_enable),
     .waddr_in(write_addr),
     .wdata_in(write_data),
     .wmask_in({46{1'b1}}),
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_enable),
     .raddr_in(read_addr),
     .rdata_out(read_data)

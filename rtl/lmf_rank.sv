@@ -4,6 +4,7 @@ module lmf_rank
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // CONFIGURATION
   // verilator lint_off UNUSEDSIGNAL
@@ -399,6 +400,7 @@ module lmf_rank
 
   lmf_mem_sp64x256 u_bucket_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(store_first | issue_lo),
     .write_enable(store_first),
     .addr(bucket_lo_addr),
@@ -408,6 +410,7 @@ module lmf_rank
 
   lmf_mem_sp64x256 u_bucket_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(store_second | issue_hi),
     .write_enable(store_second),
     .addr(bucket_hi_addr),

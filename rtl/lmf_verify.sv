@@ -4,6 +4,7 @@ module lmf_verify
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // CONFIGURATION
   input  logic [POS_W-1:0] config_hist_base,
@@ -134,6 +135,7 @@ module lmf_verify
   lmf_verify_window u_window (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .window_valid(window_valid),
     .window_data(window_data),
     .window_position(window_position),

@@ -4,6 +4,7 @@ module lmf_verify_window
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // STREAM BEATS
   input  logic window_valid,
@@ -185,6 +186,7 @@ module lmf_verify_window
 
     lmf_mem_sp256x128 u_window (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(write_busy || read_valid),
       .write_enable(write_busy),
       .addr(address),
