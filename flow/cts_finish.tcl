@@ -61,13 +61,13 @@ utl::info FLW 952 [format "registers' mean clock arrival %.1f ps, macro target %
   [expr {$sum / $count}] $target]
 
 # MACRO CLOCK DRIVERS
-# Each macro clock pin gets a strong buffer beside it, fed by a small one
-# that stands at a tree net whose arrival suits the target. The small
-# buffer keeps the long wire off the tree, whose registers would otherwise
-# run late. A tap is judged by its arrival plus 0.3 ps for each micron to
-# the pin, and the first one by 85 ps more to the pin. Each round then
-# moves the taps by the error measured at the pins, and the best tap found
-# stays.
+# Each macro clock gate gets a strong buffer beside it, fed by a small one
+# that stands at a tree net whose arrival suits the target at the macro
+# pin. The small buffer keeps the long wire off the tree, whose registers
+# would otherwise run late. A tap is judged by its arrival plus 0.3 ps for
+# each micron to the pin, and the first one by 110 ps more for the buffer
+# and the gate. Each round then moves the taps by the error measured at the
+# macro pins, and the best tap found stays.
 proc lmf_tap {tree x y wanted} {
   set best {}
   set best_cost 0
@@ -96,7 +96,8 @@ set buffer_master [[ord::get_db] findMaster $::env(LMF_MACRO_CLOCK_BUFFER)]
 set tap_master [[ord::get_db] findMaster $::env(LMF_MACRO_TAP_BUFFER)]
 set drivers {}
 set number 0
-foreach iterm $::lmf_macro_clocks {
+foreach entry $::lmf_macro_clocks {
+  lassign $entry iterm pin_name
   lassign [$iterm getAvgXY] found x y
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$number"]
   set tap_buffer [odb::dbInst_create $block $tap_master "clkbuf_macro_tap_$number"]
@@ -111,9 +112,8 @@ foreach iterm $::lmf_macro_clocks {
   [$buffer findITerm A] connect $tap_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set tap [lmf_tap $tree $x $y [expr {$target - 85.0}]]
+  set tap [lmf_tap $tree $x $y [expr {$target - 110.0}]]
   lmf_connect_tap $tap_buffer {*}$tap
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   dict set drivers $pin_name [list $buffer $tap_buffer $x $y $tap {} 1e9]
 }
 detailed_placement
@@ -196,6 +196,9 @@ foreach entry [dict values $drivers] {
 }
 foreach trim $trims {
   set_dont_touch [sta::find_instance [$trim getName]]
+}
+foreach entry $::lmf_macro_clocks {
+  set_dont_touch [sta::find_instance [[[lindex $entry 0] getInst] getName]]
 }
 estimate_parasitics -placement
 

@@ -1,9 +1,10 @@
 # CLOCK TREE
-# The macros' clock pins come off the clock net for the tree builder and are
-# then driven from the register tree, LMF_MACRO_CLOCK_LEAD ps ahead of the
-# registers' mean arrival. LMF_CTS_TOOL_ARGS holds the tree builder's own
-# limits.
+# The macros' clock gates come off the clock net for the tree builder and
+# are then driven from the register tree, so that the macro clock pins lie
+# LMF_MACRO_CLOCK_LEAD ps ahead of the registers' mean arrival.
+# LMF_CTS_TOOL_ARGS holds the tree builder's own limits.
 export PRE_CTS_TCL = $(LMF_FLOW)/cts_prepare.tcl
+export LMF_MACRO_GATE_CELL = ICGx8DC_ASAP7_75t_L
 export LMF_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export LMF_CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_ARGS = -buf_list $(LMF_CLOCK_BUFFER) -root_buf $(LMF_CLOCK_ROOT_BUFFER) $(LMF_CTS_TOOL_ARGS)
