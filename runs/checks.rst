@@ -37,3 +37,8 @@ check-model     the SS model with every stream setup arc 20 ps short         +21
 =============== ============================================================ =============================================
 
 The abstracts come from ``scripts/bad_lef.py`` and the model from ``scripts/bad_model.py``, each editing a copy of the built view. With the new SRAM figures the IR count case (the specification's figures added to the Liberty power, as the command counted with the limits of signoff-3) reads 6.27% on VDD, as before.
+
+Cases after fails-2
+-------------------
+
+``check-ir`` now counts each SRAM at its specification figure alone (1 mW for a 32x46 register file, 2 mW for a 128x64 or 256x64, 3 mW for a 256x128 or 64x256) and every standard cell at its workload power. The SRAM floor case of fails-2 has no meaning in that count and is gone. The count case gives every SRAM ten times its specification figure and must take the drop over 2% on VDD. The unparsed power table case stays as it was. The whole target has not been run with these cases yet.

@@ -5,7 +5,7 @@ proc give_up {message} {
 }
 
 # INPUTS
-foreach name {LMF_LEFS LMF_DEF LMF_POWER LMF_SOURCES LMF_RC_TCL LMF_MACRO_MW LMF_MACRO_SPEC_MW LMF_VOLTS LMF_LIMIT_PCT LMF_OUT} {
+foreach name {LMF_LEFS LMF_DEF LMF_POWER LMF_SOURCES LMF_RC_TCL LMF_SRAM_MW LMF_VOLTS LMF_LIMIT_PCT LMF_OUT} {
   if {![info exists ::env($name)] || $::env($name) == ""} {
     give_up "$name is not set"
   }
@@ -69,12 +69,14 @@ puts [format "resistance: M1 %.3f, M5 %.3f, M7 to M9 %.3f ohm a square; V1 %.1f,
   [dict get $sheet M1] [dict get $sheet M5] [dict get $sheet M9] [dict get $cut V1] [dict get $cut V9]]
 
 # INSTANCE POWER
-# Every instance takes the power of the sign-off run's workload. Each SRAM
-# adds the figure of its kind from the limits, which is its specification
-# figure less the placeholder view's clock power.
-set macro_mw {}
-foreach {master mw} $::env(LMF_MACRO_MW) {
-  dict set macro_mw $master $mw
+# Each SRAM counts the figure of its kind alone. Its row in the power table
+# holds the placeholder view's Liberty power, which is left out of the count.
+set sram_mw {}
+foreach {master mw} $::env(LMF_SRAM_MW) {
+  if {![string is double -strict $mw] || $mw <= 0.0} {
+    give_up "SRAM figure $mw of $master is not a power above zero"
+  }
+  dict set sram_mw $master $mw
 }
 set power {}
 set stream [open $::env(LMF_POWER)]
@@ -92,25 +94,19 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 set cell_watts 0.0
-set macro_watts 0.0
-set macro_kinds {}
+set sram_watts 0.0
+set srams 0
 set missing {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [string map {\\ {}} [$inst getName]]
   if {[[$inst getMaster] isBlock]} {
-    if {![dict exists $macro_mw $master]} {
-      give_up "no power figure for macro $master"
+    if {![dict exists $sram_mw $master]} {
+      give_up "no power figure for SRAM $master"
     }
-    if {![dict exists $power $name]} {
-      give_up "no workload power for macro $name"
-    }
-    set watts [expr {[dict get $power $name] + [dict get $macro_mw $master] / 1000.0}]
-    if {$watts <= 0.0} {
-      give_up "macro $name counts [format %.3f [expr {1000.0 * $watts}]] mW"
-    }
-    set macro_watts [expr {$macro_watts + $watts}]
-    dict lappend macro_kinds $master [expr {1000.0 * $watts}]
+    set watts [expr {[dict get $sram_mw $master] / 1000.0}]
+    set sram_watts [expr {$sram_watts + $watts}]
+    incr srams
   } elseif {[dict exists $power $name]} {
     set watts [dict get $power $name]
     set cell_watts [expr {$cell_watts + $watts}]
@@ -122,28 +118,8 @@ foreach inst [$block getInsts] {
   }
   set_pdnsim_inst_power -inst [$inst getName] -power $watts
 }
-puts [format "power: cells %.1f mW, SRAMs %.1f mW, %d cells without a figure" \
-  [expr {1000.0 * $cell_watts}] [expr {1000.0 * $macro_watts}] [llength $missing]]
-# The limits' figures rest on every SRAM clock running on the workload, so
-# an SRAM that counts less than its specification figure fails the check.
-set spec_mw {}
-foreach {master mw} $::env(LMF_MACRO_SPEC_MW) {
-  dict set spec_mw $master $mw
-}
-set short 0
-dict for {master counts} $macro_kinds {
-  if {![dict exists $spec_mw $master]} {
-    give_up "no specification figure for macro $master"
-  }
-  set least [tcl::mathfunc::min {*}$counts]
-  set verdict pass
-  if {$least < [dict get $spec_mw $master]} {
-    set verdict FAIL
-    incr short
-  }
-  puts [format "%s SRAM power: %d %s count %.3f to %.3f mW each, specification %.1f mW" $verdict \
-    [llength $counts] $master $least [tcl::mathfunc::max {*}$counts] [dict get $spec_mw $master]]
-}
+puts [format "power: cells %.1f mW on the workload, %d SRAMs %.1f mW at their kinds' figures, %d cells without a figure" \
+  [expr {1000.0 * $cell_watts}] $srams [expr {1000.0 * $sram_watts}] [llength $missing]]
 if {[llength $missing] > 0} {
   give_up "[llength $missing] placed cells have no power figure, first [lindex $missing 0]"
 }
@@ -230,7 +206,7 @@ foreach net_name {VDD VSS} {
     $verdict $net_name [expr {1000.0 * $worst}] $pct $volts $limit $worst_at $nodes]
 }
 
-if {$worst_pct > $limit || $short > 0} {
+if {$worst_pct > $limit} {
   puts "check_ir: FAIL"
   exit 1
 }

@@ -51,7 +51,7 @@ Closed: the specification, interface, integration notes and review table (`doc/`
 
 Open:
 
-- `signoff/pending` lists the command's power and IR drop checks as tool items. The limits give each SRAM its specification figure less its placeholder view's clock power, which is below zero (-6.53 mW for a 32x46 register file, for example), and the command refuses such a figure ("must be a macro of the layout, with a power above zero") although `signoff validate` accepts the file, so it computes no drop. Its workload power shows that each SRAM would count 1.13 to 3.16 mW, above its specification figure (run power-1 in `runs/signoff.rst`). The own `check-ir` counts the SRAMs that way at the specification's bump feed points, reads 0.99% and 0.88%, and stands in.
+- `signoff/pending` lists the command's power and IR drop checks as tool items. The limits give each SRAM its specification figure less its placeholder view's clock power, which is below zero (-6.53 mW for a 32x46 register file, for example), and the command refuses such a figure ("must be a macro of the layout, with a power above zero") although `signoff validate` accepts the file, so it computes no drop. Its workload power shows that each SRAM would count 1.13 to 3.16 mW, above its specification figure (run power-1 in `runs/signoff.rst`). The own `check-ir` stands in at the specification's bump feed points, counting each SRAM at its specification figure alone and every cell at its workload power. Run signoff-5 read 0.99% and 0.88% with the count of that commit, each SRAM at its workload power plus the limits' figure.
 - The hold-buffer check of commit ac96fc1, which signoff-5 ran, counted only the repair's `hold<N>` cells and read 3.51%. Commit 1a2e652 counts the `hold_scan<N>` buffers too and reads 4.67% on the same layout.
 - The hold margin of route-7 (+10.1 ps at FF) cost 6.0 ps of setup against route-4, on the `match_ready` path, where repair at global route chose a slower cell (`runs/route.rst`). Flat timing of the block inside a chip netlist, which the margin is for, has not been run.
 - The timing models' clock-to-output arcs carry no derate, so a chip must apply the block's 5% derates to its instance (the integration notes, Hand-off views). The models are not checked at TT or in the `shift` mode.
@@ -75,7 +75,7 @@ The project needs the installed `signoff` command (the sign-off), the ASAP7 plat
 | `make check-lef` | reads the abstract beside the technology LEF and holds its pins, M7 stripes and M8/M9 supply to the integration notes |
 | `make check-model` | times each corner's model against flat timing of the final netlist, port by port (`runs/model.rst`) |
 | `make equiv` | proves a netlist (`NETLIST=`) equal to the RTL |
-| `make check-own` | the project's own checks; `check-ir` reads the power of the last sign-off run |
+| `make check-own` | the project's own checks; `check-ir` counts each SRAM at its specification figure and every cell at the last sign-off run's workload power, and runs only while `signoff/pending` lists the command's ir check |
 | `make check-own-fails` | each own check once on a bad input, passing only when every one fails (`runs/checks.rst`) |
 | `make picture-layout` | the README's picture of the routed layout, drawn by `scripts/draw_layout.py` |
 | `make picture`, `make picture-place-small`, `make picture-final` | OpenROAD's pictures of the placed layout (full size and reduced with ImageMagick for `runs/`) and of the routed one |
