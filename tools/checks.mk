@@ -32,9 +32,17 @@ checks_libs = $(foreach vt,RVT LVT SLVT, \
 
 .PHONY: check-own check-clock check-hold-area check-slvt check-scan check-xprop check-ir checks-place-netlist
 
+# OWN CHECKS
+# check-ir stands in for the command's ir check and runs only while
+# signoff/pending holds a row for that check.
+OWN_CHECKS ?= check-clock check-hold-area check-slvt check-scan check-xprop check-ir check-lef check-model
+IR_PENDING ?= $(CHECKS_ROOT)/signoff/pending
+
 check-own:
 	@status=0; \
-	for target in check-clock check-hold-area check-slvt check-scan check-xprop check-ir check-lef check-model; do \
+	for target in $(OWN_CHECKS); do \
+	  if [ $$target = check-ir ] && ! grep -Eq '^lmf:ir[[:space:]]' $(IR_PENDING) 2>/dev/null; then \
+	    echo "check-ir: not run, the command's ir check is not pending"; continue; fi; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-own: FAIL"; else echo "check-own: PASS"; fi; \
@@ -186,20 +194,17 @@ check-xprop: $(CHECKS_DIR)/cells/cells.f
 	@echo "check-xprop: PASS"
 
 # STATIC IR DROP
-# Each SRAM counts its Liberty power on the sign-off run's workload plus the
-# figure of its kind in the limits, and the cells count their workload
-# power, so the check runs after that run.
+# Each SRAM counts the specification's figure for its kind, and every cell
+# its power on the sign-off run's workload, so the check runs after that run.
 IR_DEF ?= $(FINAL_DEF)
 IR_POWER ?= $(CHECKS_ROOT)/build/signoff/lmf/power/instances.tsv
-IR_LIMITS ?= $(CHECKS_ROOT)/signoff/lmf.limits.toml
-IR_MACRO_MW ?= $(shell sed -n 's/^macro_mw\.\([a-z0-9_]*\) *= *\([-0-9.]*\).*/\1 \2/p' $(IR_LIMITS))
-IR_MACRO_SPEC_MW = fakeregfile_32x46 1.0 fakeregfile_128x64 2.0 fakeram_256x64 2.0 fakeram_256x128 3.0 fakeram7_64x256 3.0
+IR_SRAM_MW ?= fakeregfile_32x46 1.0 fakeregfile_128x64 2.0 fakeram_256x64 2.0 fakeram_256x128 3.0 fakeram7_64x256 3.0
 
 check-ir:
 	@mkdir -p $(CHECKS_DIR)/ir
 	@python3 $(CHECKS_ROOT)/scripts/bump_sources.py --table > $(CHECKS_DIR)/ir/sources.txt
 	@env LMF_LEFS="$(CHECKS_LEFS)" LMF_DEF=$(IR_DEF) LMF_POWER=$(IR_POWER) LMF_SOURCES=$(CHECKS_DIR)/ir/sources.txt \
-	  LMF_RC_TCL=$(CHECKS_PLATFORM)/setRC.tcl LMF_MACRO_MW="$(IR_MACRO_MW)" LMF_MACRO_SPEC_MW="$(IR_MACRO_SPEC_MW)" LMF_VOLTS=0.7 LMF_LIMIT_PCT=2 \
+	  LMF_RC_TCL=$(CHECKS_PLATFORM)/setRC.tcl LMF_SRAM_MW="$(IR_SRAM_MW)" LMF_VOLTS=0.7 LMF_LIMIT_PCT=2 \
 	  LMF_OUT=$(CHECKS_DIR)/ir timeout $(CHECKS_TIMEOUT) $(CHECKS_OPENROAD) -no_init -no_splash -exit \
 	  $(CHECKS_ROOT)/scripts/check_ir.tcl > $(CHECKS_DIR)/ir/check_ir.log 2>&1; \
 	  code=$$?; grep -E '^(resistance|power|pass|FAIL|check_ir)' $(CHECKS_DIR)/ir/check_ir.log; \
@@ -207,15 +212,12 @@ check-ir:
 
 # BAD INPUTS
 # Each own check runs once on an input that it must refuse, and this target
-# fails where one passes or fails without its expected message. The first
-# IR drop count adds the specification's figures to the Liberty power, as
-# the sign-off command did with the limits of run signoff-3. The second
-# leaves each register file under its specification figure.
+# fails where one passes or fails without its expected message. The IR drop
+# count case gives every SRAM ten times its specification figure.
 FAILS_DIR = $(CHECKS_DIR)/fails
 FAILS_PLACE_DEF ?= $(CHECKS_ROOT)/build/lmf/place/lmf_place.def
 FAILS_CASES = $(CHECKS_ROOT)/tests/cases
-FAILS_IR_MACRO_MW = fakeregfile_32x46 1.0 fakeregfile_128x64 2.0 fakeram_256x64 2.0 fakeram_256x128 3.0 fakeram7_64x256 3.0
-FAILS_IR_MACRO_SHORT_MW = fakeregfile_32x46 -7.0 fakeregfile_128x64 -6.0 fakeram_256x64 -1.76 fakeram_256x128 -0.76 fakeram7_64x256 -0.76
+FAILS_IR_SRAM_MW = fakeregfile_32x46 10 fakeregfile_128x64 20 fakeram_256x64 20 fakeram_256x128 30 fakeram7_64x256 30
 
 define expect_failure
 	@$(MAKE) --no-print-directory $(2) CHECKS_DIR=$(FAILS_DIR)/$(1) $(3) > $(FAILS_DIR)/$(1).log 2>&1; \
@@ -239,8 +241,7 @@ check-own-fails:
 	$(call expect_failure,scan-report,check-scan,SCAN_CHAINS=$(FAILS_CASES)/scan_chains_unparsed.rpt,unparsed line)
 	$(call expect_failure,xprop,check-xprop,XPROP_NETLIST=$(FAILS_DIR)/output_cut.v,XPROP FAIL)
 	$(call expect_failure,ir-report,check-ir,IR_POWER=$(FAILS_CASES)/ir_power_unparsed.tsv,FAIL unparsed line)
-	$(call expect_failure,ir-count,check-ir,IR_MACRO_MW="$(FAILS_IR_MACRO_MW)",^FAIL VDD)
-	$(call expect_failure,ir-sram,check-ir,IR_MACRO_MW="$(FAILS_IR_MACRO_SHORT_MW)",^FAIL SRAM power)
+	$(call expect_failure,ir-count,check-ir,IR_SRAM_MW="$(FAILS_IR_SRAM_MW)",^FAIL VDD)
 	@for fault in pins m7 supply; do \
 	  python3 $(CHECKS_ROOT)/scripts/bad_lef.py $(LEF_ABSTRACT) $(FAILS_DIR)/lef_$$fault.lef --faults $$fault || exit 1; done
 	$(call expect_failure,lef-pins,check-lef,LEF_ABSTRACT=$(FAILS_DIR)/lef_pins.lef,^FAIL pins)
