@@ -54,3 +54,32 @@ R2-4  high     A candidate that waited in the pool starts near the window's Cand
 R2-5  high     With the match sink stalled, job-end words of many short     Sixteen job tags, one queue entry kept for each open job's end   ``jobs``
                jobs overflow any finite queue and are lost                  word, and ``s_axis_tready`` low while all tags are in use
 ===== ======== ============================================================ ================================================================ ==========================
+
+Review of the SRAM clock gates
+------------------------------
+
+The SRAM clock gates reopened the RTL for power (run power-2), so the change was reviewed in the same way, against the specification alone.
+
+===== ======== ============================================================ ================================================================ ==========================
+Id    Severity Failing case                                                 Fix                                                              Covered by
+===== ======== ============================================================ ================================================================ ==========================
+R3-1  high     The wrapper's ICGx1 into a 25 fF SRAM clock pin takes about  Layout sizes every SRAM gate to ICGx8DC (about 32 ps, 45 ps of    clock tree report of run
+               190 ps at SS, with a 380 ps rising edge beyond the SRAM      slew) and places it outside the pin edge, level with the pin     gate-3; check-clock
+               view's 227 ps limit
+R3-2  high     The gate checks its enable at its own clock pin, ahead of    Sized gate; the enables stay same-cycle decodes, with an early   slack check of gate-3
+               the macro, so the bank queue write enable loses up to 214 ps registered enable named as the fix for any that misses
+R3-3  high     A gate tapped as a plain sink puts its macro pin a gate      Each gate's clock input is tapped from the register tree and     check-clock at SS, FF, TT
+               delay late, and a slow gate drifts across corners            tuned at the macro pin to 5 ps ahead of the registers' mean
+R3-4  medium   Pin channels of the bank queue clusters have no tapped rows, Gates stand outside the pin edge and are legalized; the flow     clock tree log of gate-3
+               so a gate cannot sit between facing macros                   reports the farthest gate from its pin
+R3-5  low      Shift power given as 40 mW; the clock alone is 41 mW, and    Figures restated: 45 mW in shift; 352 mW on the workload of      specification
+               the 352 mW mixes Liberty power with the limits' figures      which 290 mW clock, 5 mW leakage and 56 mW of figures
+R3-6  medium   Whether the gates change the drop depends on which SRAM      The specification states both counts: the command adds the       power-3, check-ir
+               power the check counts                                       figure to the Liberty power, the own check counts it alone
+R3-7  medium   SRAM clocks are X in four-state runs until the units reset,  Stated in the specification; the models start at X and every     check-xprop; bench
+               and no test accesses a gated port right after reset          enable is known from the units' reset edge                       ``resets``, ``csr``
+R3-8  low      The plan calls the RTL frozen while the gates change it      The floorplan section records the reopening and the kept         specification
+                                                                            outline
+===== ======== ============================================================ ================================================================ ==========================
+
+Two points were answered without a change. The review read the SRAM read path's 240 ps as a 5% derate on 218 ps; the SRAM views carry a 10% derate of their own (the constraints, Derates). It also asked for a budget on ``scan_en`` into the SRAM gates' test pins; ``scan_en`` changes only while the clock is stopped, for these gates as for every other test pin, so no mode times it.

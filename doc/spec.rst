@@ -31,6 +31,32 @@ Clocks and reset
 
 ``clk`` enters at the south edge centre. ``clk_csr`` is made by ``lmf_clock_div``: a register toggles every ``clk`` cycle and enables an integrated clock gate (``u_clock_div/u_gate/u_icg``, ``ICGx1_ASAP7_75t_R``), whose output is ``clk_csr``. The gate's enable is also forced high while ``rst_n`` is low, so that the ``clk_csr`` registers see every reset edge, and its test enable is ``scan_en``, so that shift clocks every register. The SDC creates ``clk_csr`` as a generated clock on the gate's output with edges 1, 2 and 5 of ``clk``. ``csr_phase`` is a register on ``clk``.
 
+Every SRAM clock pin has a clock gate of its own, ``lmf_clock_gate`` in the macro's wrapper, enabled only on the edges on which that port reads or writes:
+
+====================== ======================= =================================================
+Wrapper                Gate                    Clock runs on an edge with
+====================== ======================= =================================================
+``lmf_mem_rf32x46``    ``u_write_gate``        ``write_enable`` (write clock ``wclk``)
+``lmf_mem_rf32x46``    ``u_read_gate``         ``read_enable`` (read clock ``rclk``)
+``lmf_mem_rf128x64``   ``u_write_gate``        ``write_enable`` (``wclk``)
+``lmf_mem_rf128x64``   ``u_read_gate``         ``read_enable`` (``rclk``)
+``lmf_mem_sp256x128``  ``u_gate``              ``enable``, a read or a write (``clk``)
+``lmf_mem_sp256x64``   ``u_gate``              ``enable`` (``clk``)
+``lmf_mem_sp64x256``   ``u_gate``              ``enable`` (``clk``)
+====================== ======================= =================================================
+
+The macros' own enable pins stay connected, so a gate only removes edges on which its port does nothing, and the function does not change: a register file's read data and a single-port SRAM's output hold between their reads either way. The gates are needed because the placeholder SRAM views charge 1.345 pJ for each clock edge whatever the port does. With the 77 clock pins running on every edge, the SRAMs counted 352 mW of the block's 414 mW on the workload (run power-2): 290 mW of clock power, 5 mW of leakage and the 56 mW that the limits add as the specification's figures. The bank queues, idle on most edges, drew 245 mW of it in a band along the south edge, where the static drop peaked at 6.3%.
+
+The wrapper instantiates ``ICGx1_ASAP7_75t_R``, and the layout sizes each SRAM gate to ``ICGx8DC_ASAP7_75t_L`` and places it outside the macro's pin edge, level with the clock pin. Into the 25 fF clock pin the smaller cells are slow at SS (about 190 ps for ICGx1 and 85 ps for ICGx2, with 130 to 380 ps of slew, beyond the SRAM view's 227 ps), while ICGx8DC takes about 32 ps with 45 ps of slew.
+
+Each gate's enable is the access enable of its port, a decode of registers in the same cycle (a bank number against the queue's index, a pointer compare, a grant). The gate checks its enable against its own clock pin, which is one gate delay ahead of the macro's, so these paths have about 60 ps less than the macro's enable pin (the gate delay and its longer setup). A gate whose enable missed that check would get an enable computed a cycle ahead from registered state, a superset of the port's, with no constraint eased. The layout runs show none that needs it.
+
+The gates' test enable is ``scan_en``, as for the register clock gates, so that the SRAM clocks run in shift. We chose this over holding the SRAM clocks off in shift for three reasons. In scan capture (``scan_en`` low) every gate then works as in function, so a capture cycle clocks an SRAM exactly when its enable says. The SRAM contents need not survive a scan test, because the bank queues, contexts, buckets and window are rewritten before they are read after the reset that follows a test. And the SRAM gates then need no test logic of their own: every clock gate of the block has its test pin on ``scan_en``, so the shift constraints treat them all alike. During shift every SRAM clock runs, which costs about 45 mW at 200 MHz (41 mW of clock power and the pin toggles of random accesses from the scan data). Like every other test pin, ``scan_en`` at the gates changes only while the clock is stopped, so no mode times its edges (the constraints, Scan enable).
+
+Before reset the gate enables are unknown, so a four-state run clocks the SRAM models with X for the first edges. The models start at X anyway, and every enable is known from the units' reset edge on, so the first access after reset sees a clean clock. The equivalence check compares the netlist with the RTL with ``scan_en`` held at 0 and the gates in both, so it covers the gates' enables but not their placement on the tree.
+
+The static IR drop counts each SRAM at its specification figure. The sign-off command adds that figure to the SRAM's own Liberty power on the workload, so there the gates cut the drop, while the project's own check counts the figure alone and sees no change from them. The drop is computed on the functional workload only, not in shift.
+
 The CSR registers live on ``clk_csr`` and the event counters on ``clk``. Values cross between the two clocks as ordinary timed paths, because the two clocks come from one root and have a fixed phase: a ``clk_csr`` edge always coincides with a ``clk`` edge, so each crossing has one ``clk`` period. No synchronizer is used and none is needed.
 
 ``rst_n`` is synchronous. The divider and the CSRs, which sit at the north edge next to the ``rst_n`` pin, take it as it is, so that the divider's gate opens at the first reset edge. Every other unit takes it from a register of its own in the top, one edge later. With the 360 ps input budget, a reset tree straight from the pin to some 25,000 registers across the die missed the period by about 20 ps at placement; from nine registers, each unit's tree has a whole period. Datapath registers that are always written before they are read have no reset. ASAP7's scan flops have no reset pin, so every reset is synchronous.
@@ -109,7 +135,7 @@ Each job gets one of 16 job tags when its first beat is accepted. ``lmf_match_ou
 Units
 -----
 
-One module per file, in ``rtl/``. Memories sit behind wrappers, the clock gate behind ``lmf_clock_gate``.
+One module per file, in ``rtl/``. Memories sit behind wrappers, and every clock gate that the RTL instantiates (the divider's and the SRAMs') behind ``lmf_clock_gate``.
 
 =================== ============== =====================================================
 Module              Instance       Job
@@ -200,7 +226,7 @@ The outline is a 2:1 rectangle with its long side south, against the memory cont
 * East: the four local window SRAMs as two facing pairs in the north-east, with the engines in and beside their pin channels, and the match queue at the east pins. Window writes travel from the west over a registered bus.
 * North centre: CSRs, ``lmf_clock_div`` and ``csr_phase``, with the scan ports.
 
-The RTL is frozen at commit a9993bb, and the outline with it. At that commit synthesis gives 15,876 um2 of cells, so 62% starting utilization gives a core of 306.18 um x 153.09 um and, with a 1.08 um margin, a die of 308.34 um x 155.25 um (47,870 um2). The floorplan of run route-2 measured these figures, and the flow now takes the core as fixed.
+The RTL was frozen at commit a9993bb, and the outline with it. The SRAM clock gates reopened the RTL at commit b8a0a1e, for power; they add 77 gates (54 um2 at ICGx8DC) and keep the outline. At that commit synthesis gives 15,876 um2 of cells, so 62% starting utilization gives a core of 306.18 um x 153.09 um and, with a 1.08 um margin, a die of 308.34 um x 155.25 um (47,870 um2). The floorplan of run route-2 measured these figures, and the flow now takes the core as fixed.
 
 Pins: the memory port and ``clk`` south, the stream west, the match port east, and the AXI4-Lite port, ``csr_phase``, ``rst_n`` and the scan ports north. Signals route on M1 to M7, and a third of the M7 tracks, in stripes spread evenly over the block, are kept free for the ASIC's buses and shown in the LEF. M8 and M9 carry only power.
 
@@ -216,8 +242,8 @@ The drop was first computed on a grid with M5 straps every 5.4 um and 1.6 um M8 
 Budgets
 -------
 
-* Timing: 714 ps at SS, 0.63 V, 100 C, with 20 ps setup uncertainty and 5% derates; hold at FF and SS with 8 ps. SRAM clock-to-output is 218 ps (240 ps with the derate), so an SRAM read feeds at most a register or one mux level.
+* Timing: 714 ps at SS, 0.63 V, 100 C, with 20 ps setup uncertainty and 5% derates; hold at FF and SS with 8 ps. SRAM clock-to-output is 218 ps (240 ps with the SRAM views' own 10% derate), so an SRAM read feeds at most a register or one mux level.
 * Hold: 3,206 SRAM data, address and enable pins need about 50 ps each at FF. Two delay cells a pin come to about 3 to 5% of cell area, within the 7% limit, helped by keeping the SRAM clocks early within the 60 ps skew target.
 * SLVT: at most 32% of cells. Synthesis maps to LVT and RVT, and repair may use SLVT.
-* Skew 60 ps across flops and SRAM clock pins; insertion 380 ps on ``clk`` and 450 ps on ``clk_csr``. The SRAM clock pins are taken off the tree builder's macro tree and hung on the register tree.
+* Skew 60 ps across flops and SRAM clock pins; insertion 380 ps on ``clk`` and 450 ps on ``clk_csr``. Each SRAM clock gate is placed beside its macro's clock pin, taken off the tree builder's tree and hung on the register tree, so that the macro pin behind it lies 5 ps ahead of the registers' mean arrival.
 * Static IR drop 2% per rail, with 1 mW per 32 x 46 register file, 2 mW per 128 x 64 or 256 x 64, and 3 mW per 256 x 128 or 64 x 256 memory.
