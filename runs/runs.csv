@@ -23,3 +23,4 @@ signoff-5,ac96fc1,4,signoff,132829,20085,71,24.5,0.0,10.1,,0,clean checkout; mak
 fails-2,1a2e652,4,checks,,,,,,,,,own checks on bad inputs on the signoff-5 build: 13 of 13 refused, check-lef, check-model and the SRAM floor of check-ir among them
 release-1,ac96fc1,4,signoff,132829,20085,71,24.5,0.0,10.1,,0,--release on the signoff-5 build: FAIL (power and ir, open tool items, fail a release); 27 checks pass, record among them; figures equal signoff-5's
 ci-6,6915973,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME: pass in 20 min 46 s; route-7 netlist equivalent to the RTL
+power-2,b10220d,4,signoff,,,,,,,,,power and ir checks of command 1.6d on route-7 under the limits at the specification's SRAM figures: power passes (413.7 mW, SRAMs 351.7 mW); ir 6.27% VDD / 5.75% VSS at the south bank queue clusters
