@@ -37,6 +37,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# EXTRA BENCH
+# All 256 query contexts in flight at once, with the bucket reads held
+[[extra_bench]]
+top = "lmf_ctx_tb"
+files = ["tests/lmf_ctx_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
