@@ -39,12 +39,15 @@ ci-layout: final
 	@test -f $(BUILD)/$(DESIGN)/route/5_route_drc.rpt || { echo "ci-layout: no router violation report"; exit 1; }
 	@if [ -s $(BUILD)/$(DESIGN)/route/5_route_drc.rpt ]; then \
 	  echo "ci-layout: the router reports violations"; head -n 20 $(BUILD)/$(DESIGN)/route/5_route_drc.rpt; exit 1; fi
+	@test -f $(BUILD)/$(DESIGN)/eco/5_4_eco_drc.rpt || { echo "ci-layout: no router violation report of the hold ECO"; exit 1; }
+	@if [ -s $(BUILD)/$(DESIGN)/eco/5_4_eco_drc.rpt ]; then \
+	  echo "ci-layout: the router reports violations after the hold ECO"; head -n 20 $(BUILD)/$(DESIGN)/eco/5_4_eco_drc.rpt; exit 1; fi
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only placement,grid,slack -j 4 --out $(BUILD)/signoff/layout
 
 # CI
 # The sign-off subsets and the flow run side by side, the flow through
 # detailed routing with the equivalence of its last netlist.
-ci-flow: synth place check-floorplan early cts grt route ci-layout
+ci-flow: synth place check-floorplan early cts grt route eco ci-layout
 	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/$(DESIGN)/final/$(DESIGN).v
 
 test:
@@ -59,7 +62,7 @@ test:
 # SIGN-OFF
 # Every stage from the RTL to the hand-off views, the command's whole run and
 # the project's own checks. Both verdicts are printed before make fails.
-signoff: synth place cts grt route final views
+signoff: synth place cts grt route eco final views
 	@$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_ARGS); signoff_status=$$?; \
 	$(MAKE) --no-print-directory check-own; own_status=$$?; \
 	echo "signoff: command exit $$signoff_status, own checks exit $$own_status"; \

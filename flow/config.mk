@@ -61,5 +61,8 @@ export POST_DETAIL_PLACE_TCL = $(LMF_FLOW)/place_repair.tcl
 # Their settings stand apart, so that a change there leaves the placement.
 include $(LMF_FLOW)/route.mk
 
+# HOLD ECO
+include $(LMF_FLOW)/eco.mk
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LMF_FLOW)/supply_rc.tcl

@@ -50,12 +50,24 @@ foreach inst [$block getInsts] {
     $gate setLocation $gate_x $pin_y
     $gate setPlacementStatus PLACED
 
-    lappend ::lmf_macro_clocks [list $gate_clock $pin_name]
+    lappend ::lmf_macro_clocks [list $gate_clock $pin_name $iterm]
     $gate_clock disconnect
   }
 }
 utl::info FLW 940 "[llength $::lmf_macro_clocks] macro clock gates taken off the clock net"
 detailed_placement
+
+# Gate to pin distance, once legal
+set farthest 0.0
+foreach entry $::lmf_macro_clocks {
+  lassign $entry gate_clock pin_name pin
+  set gate [$gate_clock getInst]
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set distance [expr {double(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / $dbu}]
+  set farthest [expr {max($farthest, $distance)}]
+}
+utl::info FLW 944 [format "macro clock gates lie at most %.1f um from their pins" $farthest]
 
 # CLOCK WIRES
 # The platform prices clock wires at the average of all layers; the trunks

@@ -30,8 +30,9 @@ if {$block == "NULL"} {
 set dbu [$block getDbUnitsPerMicron]
 
 # AREAS
-# Hold repair names each cell it inserts hold<N>, and the flow's scan-in and
-# CSR input pass hold_scan<N>. A cell counts when it has one of those names
+# Hold repair names each cell it inserts hold<N>, the flow's scan-in and
+# CSR input pass hold_scan<N> and the hold ECO hold_eco<N>. A cell counts
+# when it has one of those names
 # and is a buffer or a delay cell, whatever size it was given later.
 set cell_area 0.0
 set hold_area 0.0
@@ -45,7 +46,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {![regexp {^hold(_scan)?[0-9]+$} [$inst getName]]} {
+  if {![regexp {^hold(_scan|_eco)?[0-9]+$} [$inst getName]]} {
     continue
   }
   set name [$master getName]

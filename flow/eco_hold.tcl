@@ -1,0 +1,111 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# ROUNDS
+# A buffer at one load of a net speeds up the net's other loads, so each
+# round extracts the layout again and takes the ends that are still under
+# the margin.
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+define_process_corner -ext_model_index 0 X
+set margin $::env(LMF_ECO_HOLD_MARGIN)
+set guard $::env(LMF_ECO_SETUP_GUARD)
+set buffer_cell [get_lib_cells $::env(LMF_ECO_HOLD_BUFFER)]
+remove_fillers
+for {set round 0} {$round < 3} {incr round} {
+
+  # PARASITICS
+  # Each corner reads the routed layout's own extraction, so that the fast
+  # corner times hold with its own parasitics.
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  source $::env(LMF_SDC_FILE)
+
+  # HOLD ENDS
+  # Sign-off reads a few ends below the hold margin after routing, at the
+  # memory port's inputs, the scan-in pins and SRAM inputs. Each end under
+  # LMF_ECO_HOLD_MARGIN at the fast corner gets a delay buffer at its own
+  # pin, where its setup slack at the slow corner is at least
+  # LMF_ECO_SETUP_GUARD, which holds the buffer's own delay and a margin.
+  set ends {}
+  set kept {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set setup [get_property $pin slack_max]
+    if {$setup < $guard} {
+      lappend kept "[get_full_name $pin] (setup [format %.1f $setup] ps)"
+      continue
+    }
+    lappend ends $pin
+  }
+  utl::info FLW 960 "ECO round $round: [llength $ends] hold ends under $margin ps take a buffer, [llength $kept] are kept for setup"
+  foreach line $kept {
+    utl::info FLW 961 "ECO round $round: kept $line"
+  }
+  if {[llength $ends] == 0} {
+    break
+  }
+
+  # BUFFERS
+  # Only the new buffers move: every other cell is locked while they are
+  # legalized.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  foreach pin $ends {
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name hold_eco -net_name hold_eco_net
+  }
+  set locked {}
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      if {[$inst getPlacementStatus] == "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend added $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # ROUTES
+  # The nets on both sides of each buffer lose their wires and are routed
+  # again, alone.
+  set touched {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  global_route -start_incremental
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 962 "ECO round $round: [llength $added] buffers, [dict size $touched] nets routed again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
