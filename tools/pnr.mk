@@ -39,14 +39,15 @@ PNR_CTS_INPUTS = $(PNR_BUILD)/place/inputs.sha256 \
 
 PNR_GRT_INPUTS = $(PNR_BUILD)/cts/inputs.sha256 $(PNR_ROOT)/flow/grt_layers.tcl
 PNR_ROUTE_INPUTS = $(PNR_BUILD)/grt/inputs.sha256 $(PNR_ROOT)/flow/check_m7.tcl
-PNR_FINAL_INPUTS = $(PNR_BUILD)/route/inputs.sha256 $(PNR_ROOT)/flow/supply_rc.tcl
+PNR_ECO_INPUTS = $(PNR_BUILD)/route/inputs.sha256 $(PNR_ROOT)/flow/eco.mk $(PNR_ROOT)/flow/eco_hold.tcl
+PNR_FINAL_INPUTS = $(PNR_BUILD)/eco/inputs.sha256 $(PNR_ROOT)/flow/supply_rc.tcl
 PNR_VIEWS_INPUTS = $(PNR_BUILD)/final/inputs.sha256 $(PNR_ROOT)/flow/write_views.tcl
 
 # laypnr's tree builder spends skew on data paths unless it is bounded, and
 # with a bound its timing repair keeps the tree within it.
 PNR_CTS_ARGS ?= -max_skew 40
 
-.PHONY: floorplan place cts grt route final views picture picture-final check-floorplan pnr-force
+.PHONY: floorplan place cts grt route eco final views picture picture-final check-floorplan pnr-force
 
 # An input hash file is rewritten only when its content changes, so its
 # date tells make whether the stage is out of date. Only contents are
@@ -150,6 +151,25 @@ $(PNR_BUILD)/route/lmf_route.odb: $(PNR_BUILD)/route/inputs.sha256 $(PNR_BUILD)/
 	cp $(PNR_RESULTS)/5_route.sdc $(@D)/lmf_route.sdc
 	cp $(PNR_RESULTS)/5_route.odb $@
 
+# HOLD ECO
+# The last hold ends under the margin get a buffer on the routed database,
+# with only their nets routed again.
+eco: $(PNR_BUILD)/eco/lmf_eco.odb
+
+$(PNR_BUILD)/eco/inputs.sha256: pnr-force $(PNR_BUILD)/route/inputs.sha256
+	$(call pnr_hash,$@,$(PNR_ECO_INPUTS))
+
+$(PNR_BUILD)/eco/lmf_eco.odb: $(PNR_BUILD)/eco/inputs.sha256 $(PNR_BUILD)/route/lmf_route.odb
+	mkdir -p $(PNR_RESULTS) $(@D)
+	cp $(PNR_BUILD)/route/lmf_route.odb $(PNR_RESULTS)/5_route.odb
+	cp $(PNR_BUILD)/route/lmf_route.sdc $(PNR_RESULTS)/5_route.sdc
+	rm -f $(PNR_REPORTS)/5_4_eco_drc.rpt
+	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(PNR_REPORTS)/5_4_eco_drc.rpt || touch $(PNR_REPORTS)/5_4_eco_drc.rpt
+	cp $(PNR_LOGS)/5_4_eco.log $(PNR_REPORTS)/5_4_eco_drc.rpt $(@D)/
+	cp $(PNR_RESULTS)/5_4_eco.sdc $(@D)/lmf_eco.sdc
+	cp $(PNR_RESULTS)/5_4_eco.odb $@
+
 # FINAL
 # The extraction rules of the kit hold one corner, so both corners' SPEF
 # files come from the same extraction. The DEF keeps the M7 stripes.
@@ -157,13 +177,13 @@ PNR_FINAL = $(addprefix $(PNR_BUILD)/final/lmf,.odb .def .gds .v .sdc _slow.spef
 
 final: $(PNR_FINAL)
 
-$(PNR_BUILD)/final/inputs.sha256: pnr-force $(PNR_BUILD)/route/inputs.sha256
+$(PNR_BUILD)/final/inputs.sha256: pnr-force $(PNR_BUILD)/eco/inputs.sha256
 	$(call pnr_hash,$@,$(PNR_FINAL_INPUTS))
 
-$(PNR_FINAL) &: $(PNR_BUILD)/final/inputs.sha256 $(PNR_BUILD)/route/lmf_route.odb
+$(PNR_FINAL) &: $(PNR_BUILD)/final/inputs.sha256 $(PNR_BUILD)/eco/lmf_eco.odb
 	mkdir -p $(PNR_RESULTS)
-	cp $(PNR_BUILD)/route/lmf_route.odb $(PNR_RESULTS)/5_route.odb
-	cp $(PNR_BUILD)/route/lmf_route.sdc $(PNR_RESULTS)/5_route.sdc
+	cp $(PNR_BUILD)/eco/lmf_eco.odb $(PNR_RESULTS)/5_route.odb
+	cp $(PNR_BUILD)/eco/lmf_eco.sdc $(PNR_RESULTS)/5_route.sdc
 	$(PNR_ORFS) do-finish
 	$(PNR_ORFS) do-gds
 	for corner in slow fast; do cp $(PNR_RESULTS)/6_final.spef $(PNR_RESULTS)/6_final_$$corner.spef; done
