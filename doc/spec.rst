@@ -49,7 +49,7 @@ The macros' own enable pins stay connected, so a gate only removes edges on whic
 
 The wrapper instantiates ``ICGx1_ASAP7_75t_R``, and the layout sizes each SRAM gate to ``ICGx8DC_ASAP7_75t_L`` and places it outside the macro's pin edge, level with the clock pin. Into the 25 fF clock pin the smaller cells are slow at SS (about 190 ps for ICGx1 and 85 ps for ICGx2, with 130 to 380 ps of slew, beyond the SRAM view's 227 ps), while ICGx8DC takes about 32 ps with 45 ps of slew.
 
-Each gate's enable is the access enable of its port, a decode of registers in the same cycle (a bank number against the queue's index, a pointer compare, a grant). The gate checks its enable against its own clock pin, which is one gate delay ahead of the macro's, so these paths have about 60 ps less than the macro's enable pin (the gate delay and its longer setup). A gate whose enable missed that check would get an enable computed a cycle ahead from registered state, a superset of the port's, with no constraint eased. The layout runs show none that needs it.
+Each gate's enable is the access enable of its port, a decode of registers in the same cycle (a bank number against the queue's index, a pointer compare, a grant). The gate checks its enable against its own clock pin, which is one gate delay ahead of the macro's, so these paths have about 60 ps less than the macro's enable pin (the gate delay and its longer setup). A gate whose enable missed that check would get an enable computed a cycle ahead from registered state, a superset of the port's, with no constraint eased. None needs it: in run gate-5 the worst of the 77 gate enables keeps +82.1 ps at SS, a bank queue's write gate fed from the picker's full flags.
 
 The gates' test enable is ``scan_en``, as for the register clock gates, so that the SRAM clocks run in shift. We chose this over holding the SRAM clocks off in shift for three reasons. In scan capture (``scan_en`` low) every gate then works as in function, so a capture cycle clocks an SRAM exactly when its enable says. The SRAM contents need not survive a scan test, because the bank queues, contexts, buckets and window are rewritten before they are read after the reset that follows a test. And the SRAM gates then need no test logic of their own: every clock gate of the block has its test pin on ``scan_en``, so the shift constraints treat them all alike. During shift every SRAM clock runs, which costs about 45 mW at 200 MHz (41 mW of clock power and the pin toggles of random accesses from the scan data). Like every other test pin, ``scan_en`` at the gates changes only while the clock is stopped, so no mode times its edges (the constraints, Scan enable).
 

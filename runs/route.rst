@@ -123,3 +123,41 @@ route-7 loses 6.0 ps of setup on one port path, ``match_ready`` into ``u_match_o
 
 We take route-7: it meets the +10 ps aim in both modes, keeps +24.5 ps of setup, and leaves every other limit met. Not done: a flat timing of the block inside a chip netlist, which is what the margin is for.
 
+
+gate-1 to gate-5: SRAM clock gates
+----------------------------------
+
+The RTL of commit b8a0a1e puts a clock gate in front of every SRAM clock pin. The flow of commit f044aa8 takes each gate's clock input off the clock net before the tree, places the gate outside the macro's pin edge level with the pin, and drives it from the register tree with the same tap search as before, now tuned at the macro pin behind the gate. Every run starts from the frozen outline and the same placement settings.
+
+gate-1 kept the gates at ICGx2, the cell sizing that the first draft of the flow chose. At the tree the macro pins saw up to 146 ps of slew, because ICGx1 and ICGx2 are nearly the same cell and take 84 ps into the 25 fF pin at SS. The longer path behind each tap pushed the taps up the tree, 61 of them onto one upper net, and the registers came 21 ps later (mean 350.7 ps against 327.2 ps in route-7). At global route skew read 81.3 ps and setup -5.3 ps. We did not route it.
+
+gate-2 sizes the gates to ICGx8DC (32 ps and 45 ps of slew into the pin). Skew fell to 42.0 ps at the tree and 51.5 ps at global route, against route-7's 77.1 ps there, and setup at global route read -0.6 ps, on the divider gate's enable, which the final extraction clears. The routed layout passed setup in sign-off at +18.5 ps but read hold -0.2 ps at FF::
+
+   fail hold/func/FF: -0.000196 ns (at least 0), scan_in[3] to u_delay.u_prefetch1024.write_addr[6]$_SDFFE_PP0P_/SI; 1 of 55080 endpoints miss
+
+Sixteen ends lay under release 1.0's +10.1 ps: the scan-in pin above, eleven memory port read data inputs into ``u_axi.beat_data``, ``m_axi_wready`` into ``u_axi.w_valid``, two SRAM data pins and one scan-in pin between registers. Each is a short path that the flow's 5 ps repair margin had set from its estimate, and that sign-off reads 2 to 5 ps lower.
+
+Commit 1368d61 adds a hold ECO on the routed database. It extracts the layout, gives every end under the margin at the fast corner a BUFx2 at its own pin where setup keeps the guard, legalizes the new buffers alone and reroutes only their nets. Three runs set it:
+
+* gate-3, a 12 ps margin and a 30 ps setup guard: 49 buffers, hold +9.96 ps at an SRAM data pin of the delay lines.
+* gate-4, a 14 ps margin: 256 buffers, hold +8.6 ps at a bank queue data pin and setup down to +14.0 ps. The guard had let a buffer onto the CSR input of ``u_csr.s_axil_arready``, whose setup slack of 35.5 ps held the buffer's own 25 ps with little to spare, and buffers at the other loads of one write data net had sped up its last load by 3 ps.
+* gate-5, a 50 ps guard and rounds that extract again while ends remain: 257 buffers and then 2, one CSR end kept for setup, no router violation.
+
+============================== ============= ============= ============= ============= =============
+Figure                         route-7       gate-2        gate-3        gate-4        gate-5
+============================== ============= ============= ============= ============= =============
+Setup WNS at SS (sign-off)     +24.5 ps      +18.5 ps      +22.7 ps      +14.0 ps      +18.6 ps
+Hold at FF, func (sign-off)    +10.1 ps      -0.2 ps       +9.96 ps      +8.6 ps       +10.4 ps
+Hold at FF, shift (sign-off)   +10.1 ps      +0.2 ps       +9.96 ps      +8.6 ps       +10.4 ps
+Hold at TT, SS (sign-off)      +17.7, +26.3                                            +14.9, +18.0
+Skew at SS, FF, TT             48.6, 39.4,   42.6, 29.4,                               42.6, 29.4,
+                               41.8 ps       31.8 ps                                   31.7 ps
+Insertion at SS, clk           342.6 ps      335.1 ps                                  335.1 ps
+Hold cells                     4.67%         4.52%                                     4.63%
+SLVT                           9.30%         10.65%                                    10.8%
+Router DRC, ECO DRC            0             0             0, 0          0, 0          0, 0
+============================== ============= ============= ============= ============= =============
+
+Skew figures are the own clock check on the final layout; hold cells and SLVT are the flow's final report for gate-5 and the own checks for the others. Global route of gate-5 left 10 gcell edges over their adjusted capacity, each with free tracks, as route-7 did. The SRAM clock gates stand at most 23.0 um from their pins after legalization.
+
+We take gate-5: hold at FF is +10.4 ps in both modes, above release 1.0's +10.1 ps, and setup keeps +18.6 ps. Its worst setup path is now ``rst_n`` into the divider gate's enable, an input with the 360 ps budget, where route-7's was ``match_ready`` into ``u_match_out.match_valid``. We have not traced why that path lost the 5.9 ps; the 77 SRAM gate enables keep +82.1 ps or more at SS, the worst the bank queues' write gates fed from the picker's full flags.

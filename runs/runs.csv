@@ -24,3 +24,8 @@ fails-2,1a2e652,4,checks,,,,,,,,,own checks on bad inputs on the signoff-5 build
 release-1,ac96fc1,4,signoff,132829,20085,71,24.5,0.0,10.1,,0,--release on the signoff-5 build: FAIL (power and ir, open tool items, fail a release); 27 checks pass, record among them; figures equal signoff-5's
 ci-6,6915973,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME: pass in 20 min 46 s; route-7 netlist equivalent to the RTL
 power-2,b10220d,4,signoff,,,,,,,,,power and ir checks of command 1.6d on route-7 under the limits at the specification's SRAM figures: power passes (413.7 mW, SRAMs 351.7 mW); ir 6.27% VDD / 5.75% VSS at the south bank queue clusters
+gate-1,b8a0a1e,4,grt,128072,19717,72,-5.3,-15.5,6.8,10,,SRAM clock gates at ICGx2: macro pin slew 146 ps at the tree, skew 81.3 ps at global route; not routed
+gate-2,f044aa8,4,route,130739,20042,71,18.5,0.0,-0.2,10,0,SRAM gates at ICGx8DC; slack by the sign-off command: hold -0.2 ps at FF (scan_in[3]), 16 ends under +10.1 ps; own skew 42.6 ps at SS
+gate-3,1368d61,4,eco,,,71,22.7,0.0,10.0,10,0,study before that commit: hold ECO at a 12 ps margin, one round, 49 buffers; hold +9.96 ps at an SRAM data pin
+gate-4,1368d61,4,eco,,,71,14.0,0.0,8.6,10,0,study before that commit: hold ECO at 14 ps, one round, with a 30 ps setup guard, 256 buffers; a buffer on the CSR input of s_axil_arready took setup to +14.0 ps
+gate-5,1368d61,4,eco,130998,20061,71,18.6,0.0,10.4,10,0,hold ECO at 14 ps, 50 ps setup guard, extracted again each round: 259 buffers; sign-off setup +18.6 ps, hold +10.4 ps at FF in both modes; taken
