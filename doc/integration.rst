@@ -41,9 +41,9 @@ Clocks and reset
 
 Every port but ``s_axil_*`` is timed on ``clk`` at 714 ps, and the AXI4-Lite port on ``clk_csr``, which the block makes by dividing ``clk`` by two and gating it. The chip must clock its CSR master from a clock of the same phase, which ``csr_phase`` gives at the boundary. ``rst_n`` is synchronous to ``clk`` and needs two ``clk`` edges.
 
-Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``; the measured figures are in the README's table and in the insertion report. The SRAM clock pins hang on the register tree, within the block's skew, so the chip need not treat them apart.
+Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``; the measured figures are in the README's table and in the insertion report. Every SRAM clock pin is gated by its own port's accesses, through a clock gate beside the macro whose clock input hangs on the register tree. The SRAM clock pins therefore lie within the block's skew, and the chip need not treat them apart. In ``shift`` the gates' test enable is ``scan_en``, so every SRAM clock runs and the SRAMs take random accesses; their contents are lost across a scan test.
 
-Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs, the ends that sign-off read closest to it, to 14 ps in the layout's estimate. Sign-off reads at least +10.1 ps at FF in both modes, so a chip that times the block flat from its netlist and SPEF, rather than from its timing model, keeps about 10 ps of hold margin inside it (runs, route-7).
+Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. After routing, an ECO gives every end still under 14 ps at FF on the routed layout's own extraction a buffer at its pin. Sign-off reads at least +10.4 ps at FF in both modes, so a chip that times the block flat from its netlist and SPEF, rather than from its timing model, keeps about 10 ps of hold margin inside it (runs, gate-5).
 
 ================= ============ ===================================
 Ports             Clock        Input and output delay budget
