@@ -20,8 +20,13 @@ help:
 $(PNR_BUILD)/floorplan/inputs.sha256: | synth
 
 # RTL LINT
+# The clock gate cell comes from the kit's own model, which carries a
+# timescale and specify blocks that the RTL has none of.
+LINT_CELLS = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME --top-module $(DESIGN) $(shell cat rtl/rtl.f) tb/models/*.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module $(DESIGN) \
+	  rtl/lint.vlt $(shell cat rtl/rtl.f) tb/models/*.sv -v $(LINT_CELLS)
 
 # SIGN-OFF SUBSETS
 ci-signoff:
