@@ -5,7 +5,7 @@ module lmf_ctx_tb;
 
   // SIZES AND MAP
   localparam int CONTEXTS = 256;
-  localparam int ROUNDS = 2;
+  localparam int ROUNDS = 3;
   localparam int COUNTERS = 22;
   localparam int BEATS = 0;
   localparam int JOBS = 1;
@@ -21,7 +21,14 @@ module lmf_ctx_tb;
   localparam bit [31:0] HIST_MASK = 32'h0000_FFFF;
   localparam bit [23:0] INDEX_MASK = 24'h000FFF;
   localparam int READ_LATENCY = 24;
-  localparam longint WATCHDOG_EDGES = 200000;
+  localparam int READY_PERMILLE = 750;
+  localparam int CHURN_ANCHORS = 2500;
+  localparam int CHURN_HIGH = 240;
+  localparam int CHURN_LOW = 120;
+  localparam int CHURN_SPREAD = 800;
+  localparam int CHURN_FILL = 15;              // arready per mille
+  localparam int CHURN_DRAIN = 30;
+  localparam longint WATCHDOG_EDGES = 400000;
 
   // CLOCK AND RESET
   real period_ns;
@@ -133,6 +140,13 @@ module lmf_ctx_tb;
     return int'(value[63:57]) % 100 < percent;
   endfunction
 
+  function automatic int pick(int range);
+    bit [63:0] value;
+    timing_state = step(timing_state);
+    value = timing_state * 64'h2545_F491_4F6C_DD1D;
+    return int'(value[63:33]) % range;
+  endfunction
+
   // CLOCK
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -189,10 +203,15 @@ module lmf_ctx_tb;
 
   bit [255:0] lines [bit [39:0]];
   burst_t reads [$];
+  int read_burst = -1;
   int read_beat = 0;
   bit [511:0] read_bucket;
   bucket_t returned [$];
   bit hold_reads = 0;
+  int ar_permille = READY_PERMILLE;
+  int read_spread = 0;
+  int bucket_reads = 0;                        // since reset
+  int bucket_returns = 0;
   bit context_busy [CONTEXTS];
   int context_reads [CONTEXTS];
   int round_reads = 0;
@@ -226,6 +245,13 @@ module lmf_ctx_tb;
     burst.address = m_axi_araddr;
     burst.length = m_axi_arlen;
     burst.due = cycle + longint'(READ_LATENCY);
+    if (m_axi_arid[9:8] == 2'd0 && read_spread > 0)
+      burst.due += longint'(pick(read_spread));
+
+    // bursts of one ID keep their order
+    foreach (reads[i])
+      if (reads[i].id == burst.id && reads[i].due > burst.due)
+        burst.due = reads[i].due;
     reads.push_back(burst);
 
     // bucket read or fetch
@@ -240,6 +266,7 @@ module lmf_ctx_tb;
         context_busy[context_number] = 1;
         context_reads[context_number]++;
         round_reads++;
+        bucket_reads++;
       end
       2'd1: begin
         if (m_axi_arid[7:3] !== 5'd0 || m_axi_arlen > 8'd7 || m_axi_araddr < HIST_BASE ||
@@ -264,6 +291,17 @@ module lmf_ctx_tb;
     return lines.exists(address) ? lines[address] : '0;
   endfunction
 
+  // Bursts of different IDs may return in any order (interface, Memory
+  // port). The earliest due burst goes next, the first issued among equals.
+  function automatic int next_burst();
+    int found;
+    found = -1;
+    foreach (reads[i])
+      if (reads[i].due <= cycle && (found < 0 || reads[i].due < reads[found].due))
+        found = i;
+    return found;
+  endfunction
+
   function automatic void read_edge();
     bit taken;
     bucket_t bucket;
@@ -278,32 +316,36 @@ module lmf_ctx_tb;
       ar_waiting = 1;
       ar_held = {m_axi_araddr, m_axi_arid, m_axi_arlen, m_axi_arsize, m_axi_arburst};
     end
-    m_axi_arready <= !hold_reads && chance(75);
+    m_axi_arready <= !hold_reads && pick(1000) < ar_permille;
 
-    // R beats, one burst at a time in issue order
+    // R beats, one burst at a time
     taken = m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1;
     if (taken) begin
-      if (reads[0].id[9:8] == 2'd0)
+      if (reads[read_burst].id[9:8] == 2'd0)
         read_bucket[256 * read_beat +: 256] = m_axi_rdata;
       read_beat++;
       if (m_axi_rlast === 1'b1) begin
-        if (reads[0].id[9:8] == 2'd0) begin
-          context_busy[reads[0].id[7:0]] = 0;
-          bucket.address = reads[0].address;
+        if (reads[read_burst].id[9:8] == 2'd0) begin
+          context_busy[reads[read_burst].id[7:0]] = 0;
+          bucket.address = reads[read_burst].address;
           bucket.data = read_bucket;
           returned.push_back(bucket);
+          bucket_returns++;
         end
-        void'(reads.pop_front());
+        reads.delete(read_burst);
+        read_burst = -1;
         read_beat = 0;
       end
     end
     if (m_axi_rvalid === 1'b1 && !taken)
       return;
-    if (reads.size() > 0 && cycle >= reads[0].due && chance(90)) begin
+    if (read_burst < 0)
+      read_burst = next_burst();
+    if (read_burst >= 0 && chance(90)) begin
       m_axi_rvalid <= 1'b1;
-      m_axi_rid <= reads[0].id;
-      m_axi_rdata <= read_data(reads[0], read_beat);
-      m_axi_rlast <= read_beat == int'(reads[0].length);
+      m_axi_rid <= reads[read_burst].id;
+      m_axi_rdata <= read_data(reads[read_burst], read_beat);
+      m_axi_rlast <= read_beat == int'(reads[read_burst].length);
     end
     else begin
       m_axi_rvalid <= 1'b0;
@@ -520,40 +562,134 @@ module lmf_ctx_tb;
     csr_write(12'h004, 32'd1);
   endtask
 
+  function automatic int anchor_sum(int values [COUNTERS]);
+    return values[ANCHORS] + values[ANCHORS + 1] + values[ANCHORS + 2];
+  endfunction
+
+  task automatic read_anchors(output int total);
+    bit [31:0] value;
+    total = 0;
+    for (int s = 0; s < 3; s++) begin
+      csr_read(12'h100 + 12'(4 * (ANCHORS + s)), value);
+      total += int'(value);
+    end
+  endtask
+
+  // CHURN
+  // Bucket reads return out of order after a spread of latencies, and
+  // arready runs at a low duty that is changed whenever the contexts in
+  // flight leave the band from CHURN_LOW to CHURN_HIGH. Contexts are thus
+  // freed in a mixed order while new ones are allocated.
+  task automatic churn_contexts(int round);
+    int first;
+    int total;
+    int in_flight;
+    int lowest;
+    int highest;
+    int spells;
+    bit filling;
+
+    read_anchors(first);
+    read_spread = CHURN_SPREAD;
+    hold_reads = 0;
+    filling = 1;
+    ar_permille = pick(CHURN_FILL);
+    lowest = CONTEXTS;
+    highest = 0;
+    spells = 1;
+    do begin
+      repeat (64) @(posedge clk);
+      read_anchors(total);
+
+      // The counters lag the returns, so this count is never above the true one.
+      in_flight = total - bucket_returns;
+      if (in_flight > CONTEXTS)
+        fail($sformatf("round %0d: %0d anchors admitted and %0d buckets returned since reset, more than %0d contexts",
+                       round, total, bucket_returns, CONTEXTS));
+
+      // band, once the first fill is past
+      if (total - first > 2 * CONTEXTS) begin
+        lowest = in_flight < lowest ? in_flight : lowest;
+        highest = in_flight > highest ? in_flight : highest;
+      end
+
+      // next spell
+      if (filling && in_flight >= CHURN_HIGH) begin
+        filling = 0;
+        ar_permille = CHURN_DRAIN + pick(CHURN_DRAIN);
+        spells++;
+      end
+      else if (!filling && in_flight <= CHURN_LOW) begin
+        filling = 1;
+        ar_permille = pick(CHURN_FILL);
+        spells++;
+      end
+    end while (total - first < CHURN_ANCHORS);
+    read_spread = 0;
+    ar_permille = READY_PERMILLE;
+    $display("round %0d: %0d anchors admitted in %0d spells of churn, %0d to %0d contexts in flight", round,
+             total - first, spells, lowest, highest);
+  endtask
+
   // ONE FILL
-  // AR is held off, so no bucket returns and no context is freed. Every
-  // context is free at the start, so exactly 256 anchors must be admitted
-  // before the first CTX_FULL drop, and releasing AR must then give one
-  // bucket read for each of the 256 context numbers.
-  task automatic fill_contexts(int round);
+  // AR is held off once every returned bucket has been handled, so no
+  // context is freed after that. Exactly 256 contexts must then be in flight
+  // at the first CTX_FULL drop, each one an admitted anchor whose bucket read
+  // has not been taken, and releasing AR must give one bucket read for each
+  // of the 256 context numbers.
+  task automatic fill_contexts(int round, bit churn);
     int start [COUNTERS];
     int hold [COUNTERS];
     int finish [COUNTERS];
     bit [31:0] value;
+    bit [31:0] baseline;
     int polls;
     int admitted;
+    int in_flight;
+    int held_reads;
     int quiet;
     int count;
     longint round_beats;
 
     read_counters(start);
     round_beats = beats_accepted;
-    for (int c = 0; c < CONTEXTS; c++)
-      context_reads[c] = 0;
     round_reads = 0;
     round_fetches = 0;
     round_writes = 0;
 
-    // stream with AR held
-    hold_reads = 1;
+    // stream, with churn first
     stream_stop = 0;
     stream_on = 1;
+    if (churn)
+      churn_contexts(round);
+
+    // hold AR until the returned buckets are handled
+    hold_reads = 1;
+    quiet = 0;
+    count = 0;
+    while (quiet < 128 && count < 20000) begin
+      @(posedge clk);
+      count++;
+      if (reads.size() == 0 && aw_queue.size() == 0 && w_queue.size() == 0 && b_owed == 0 &&
+          m_axi_awvalid !== 1'b1 && m_axi_wvalid !== 1'b1)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (count >= 20000)
+      fail($sformatf("round %0d: %0d reads still outstanding 20000 edges after AR was held", round, reads.size()));
+    held_reads = round_reads;
+    for (int c = 0; c < CONTEXTS; c++)
+      context_reads[c] = 0;
+
+    // stream until CTX_FULL counts
+    csr_read(12'h100 + 12'(4 * CTX_FULL), baseline);
     polls = 0;
     do begin
       repeat (64) @(posedge clk);
       csr_read(12'h100 + 12'(4 * CTX_FULL), value);
       polls++;
-    end while (int'(value) == start[CTX_FULL] && polls < 1000);
+    end while (value == baseline && polls < 1000);
     stream_stop = 1;
     count = 0;
     while (stream_on && count < 1000) begin
@@ -570,16 +706,17 @@ module lmf_ctx_tb;
     if (m_axi_arvalid !== 1'b1)
       fail($sformatf("round %0d: no bucket read waits on AR while arready is held low", round));
     read_counters(hold);
-    admitted = hold[ANCHORS] + hold[ANCHORS + 1] + hold[ANCHORS + 2] -
-               start[ANCHORS] - start[ANCHORS + 1] - start[ANCHORS + 2];
-    $display("round %0d: %0d beats, %0d anchors admitted, %0d CTX_FULL and %0d BANKQ_FULL drops with AR held",
-             round, beats_accepted - round_beats, admitted, hold[CTX_FULL] - start[CTX_FULL],
+    admitted = anchor_sum(hold) - anchor_sum(start);
+    in_flight = anchor_sum(hold) - bucket_reads;
+    $display("round %0d: %0d beats, %0d anchors admitted, %0d in flight, %0d CTX_FULL and %0d BANKQ_FULL drops with AR held",
+             round, beats_accepted - round_beats, admitted, in_flight, hold[CTX_FULL] - baseline,
              hold[BANKQ_FULL] - start[BANKQ_FULL]);
-    if (admitted != CONTEXTS)
-      fail($sformatf("round %0d: %0d anchors admitted before CTX_FULL counted drops, expected %0d", round, admitted, CONTEXTS));
-    if (hold[BUCKET_READS] != start[BUCKET_READS] || round_reads != 0)
+    if (in_flight != CONTEXTS)
+      fail($sformatf("round %0d: %0d anchors admitted and %0d bucket reads taken since reset leave %0d contexts in flight at CTX_FULL, expected %0d",
+                     round, anchor_sum(hold), bucket_reads, in_flight, CONTEXTS));
+    if (hold[BUCKET_READS] - start[BUCKET_READS] != round_reads || round_reads != held_reads)
       fail($sformatf("round %0d: %0d bucket reads counted and %0d seen with arready low", round,
-                     hold[BUCKET_READS] - start[BUCKET_READS], round_reads));
+                     hold[BUCKET_READS] - start[BUCKET_READS] - held_reads, round_reads - held_reads));
 
     // release AR and drain
     hold_reads = 0;
@@ -600,8 +737,8 @@ module lmf_ctx_tb;
     read_counters(finish);
 
     // contexts seen on AR
-    if (round_reads != CONTEXTS)
-      fail($sformatf("round %0d: %0d bucket reads after AR was released, expected %0d", round, round_reads, CONTEXTS));
+    if (round_reads - held_reads != CONTEXTS)
+      fail($sformatf("round %0d: %0d bucket reads after AR was released, expected %0d", round, round_reads - held_reads, CONTEXTS));
     for (int c = 0; c < CONTEXTS; c++)
       if (context_reads[c] != 1)
         fail($sformatf("round %0d: context %0d carried %0d bucket reads, expected 1", round, c, context_reads[c]));
@@ -668,7 +805,7 @@ module lmf_ctx_tb;
 
     configure();
     for (int round = 1; round <= ROUNDS; round++)
-      fill_contexts(round);
+      fill_contexts(round, round == ROUNDS);
     finish_run();
   end
 
