@@ -29,3 +29,5 @@ gate-2,f044aa8,4,route,130739,20042,71,18.5,0.0,-0.2,10,0,SRAM gates at ICGx8DC;
 gate-3,1368d61,4,eco,,,71,22.7,0.0,10.0,10,0,study before that commit: hold ECO at a 12 ps margin, one round, 49 buffers; hold +9.96 ps at an SRAM data pin
 gate-4,1368d61,4,eco,,,71,14.0,0.0,8.6,10,0,study before that commit: hold ECO at 14 ps, one round, with a 30 ps setup guard, 256 buffers; a buffer on the CSR input of s_axil_arready took setup to +14.0 ps
 gate-5,1368d61,4,eco,130998,20061,71,18.6,0.0,10.4,10,0,hold ECO at 14 ps, 50 ps setup guard, extracted again each round: 259 buffers; sign-off setup +18.6 ps, hold +10.4 ps at FF in both modes; taken
+rebuild-2,ac96fc1,4,final,,,,,,,,,release 1.0's commit from a clean clone with an empty build folder: make final in 4 min 30 s; final DEF equal to signoff-5's build (route-7)
+mut-3,2f28a09,4,signoff,,,,,,,,,bench and mutants with the churning context bench: 15 of 15 bench items; mutants 29 of 30 (all) and 19 of 20 (control), survivor 30 caught; survivors 27 and 105 as in release 1.0
