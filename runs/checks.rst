@@ -41,4 +41,14 @@ The abstracts come from ``scripts/bad_lef.py`` and the model from ``scripts/bad_
 Cases after fails-2
 -------------------
 
-``check-ir`` now counts each SRAM at its specification figure alone (1 mW for a 32x46 register file, 2 mW for a 128x64 or 256x64, 3 mW for a 256x128 or 64x256) and every standard cell at its workload power. The SRAM floor case of fails-2 has no meaning in that count and is gone. The count case gives every SRAM ten times its specification figure and must take the drop over 2% on VDD. The unparsed power table case stays as it was. The whole target has not been run with these cases yet.
+``check-ir`` now counts each SRAM at its specification figure alone (1 mW for a 32x46 register file, 2 mW for a 128x64 or 256x64, 3 mW for a 256x128 or 64x256) and every standard cell at its workload power. The SRAM floor case of fails-2 has no meaning in that count and is gone. The count case gives every SRAM ten times its specification figure and must take the drop over 2% on VDD. The unparsed power table case stays as it was. Run fails-3 below ran the whole target with them.
+
+fails-3
+-------
+
+``make check-own-fails`` on the signoff-6 build, in its clean checkout of commit 8dccc78, after the release run (7 min 6 s). All twelve bad inputs are refused, the new IR count case among them::
+
+   pass ir-count: check-ir failed: FAIL VDD: worst drop 50.6 mV (7.24% of 0.70 V, limit 2%) at u_batcher.g_queue\[24\].u_queue.u_macro (253.5780, 9.3360)
+   check-own-fails: PASS
+
+A first try ran beside the release run, which empties the sign-off folder as it starts, so the IR count case found no power table and failed without its expected message. It was run again alone.

@@ -31,3 +31,7 @@ gate-4,1368d61,4,eco,,,71,14.0,0.0,8.6,10,0,study before that commit: hold ECO a
 gate-5,1368d61,4,eco,130998,20061,71,18.6,0.0,10.4,10,0,hold ECO at 14 ps, 50 ps setup guard, extracted again each round: 259 buffers; sign-off setup +18.6 ps, hold +10.4 ps at FF in both modes; taken
 rebuild-2,ac96fc1,4,final,,,,,,,,,release 1.0's commit from a clean clone with an empty build folder: make final in 4 min 30 s; final DEF equal to signoff-5's build (route-7)
 mut-3,2f28a09,4,signoff,,,,,,,,,bench and mutants with the churning context bench: 15 of 15 bench items; mutants 29 of 30 (all) and 19 of 20 (control), survivor 30 caught; survivors 27 and 105 as in release 1.0
+ci-7,98ea077,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME beside the release-2 run: pass in 17 min 50 s; flow through the hold ECO with no router violation, gate-5's netlist equivalent to the RTL
+signoff-6,8dccc78,4,signoff,130998,20143,71,18.6,0.0,10.4,,0,clean checkout; make signoff with --record on gate-5 rebuilt identically: SIGNOFF PASS (28 passed); own checks pass; power 139.6 mW; drop 1.95% VDD / 1.21% VSS
+release-2,8dccc78,4,signoff,130998,20143,71,18.6,0.0,10.4,,0,--release on the signoff-6 build: SIGNOFF PASS (29 passed, record among them) in 43 min 6 s
+fails-3,8dccc78,4,checks,,,,,,,,,own checks on bad inputs on the signoff-6 build: 12 of 12 refused, the IR count case at ten times the SRAM figures among them

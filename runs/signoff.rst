@@ -189,3 +189,60 @@ On the signoff-5 build, in the same clean checkout of commit ac96fc1, ``signoff 
 A release allows no open item, so the two tool items of ``signoff/pending`` fail it. Every figure of its report equals signoff-5's, apart from the RTL simulation time, and the record check finds all 18 figures within 2% of ``runs/signoff.csv``. The README's table was compared with this run line by line and needed no change.
 
 A clean-clone run of the CI test (``.ci/run`` with an empty HOME) at commit 6915973 passed in 20 min 46 s, the routed route-7 netlist proved equivalent to the RTL with ``scan_en`` held at 0.
+
+signoff-6: clean checkout of gate-5
+-----------------------------------
+
+A clean clone of commit 8dccc78 with an empty build folder ran ``make signoff SIGNOFF_ARGS=--record``: every stage from the RTL through the hold ECO to the hand-off views, the command's whole run with 6 jobs (command 1.6d) and ``make check-own``, in 55 min 43 s. The final DEF equals gate-5's. Verdict::
+
+   PASS  power        3 of 3 items passed, 1488 s
+   PASS  ir           2 of 2 items passed, 1822 s
+   PASS  mutants      2 of 2 items passed, 2628 s
+   SIGNOFF PASS lmf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   check-ir: not run, the command's ir check is not pending
+   check-own: PASS
+   signoff: command exit 0, own checks exit 0
+
+The run renewed ``runs/signoff.csv`` with 17 figures, so its record check is not applicable. ``check-ir`` did not run because ``signoff/pending`` no longer lists the command's ir check, which passes.
+
+======================== =================== ======================
+Figure                   signoff-5 (route-7) signoff-6 (gate-5)
+======================== =================== ======================
+Setup WNS at SS          +24.5 ps            +18.6 ps
+Hold at FF, func / shift +10.1 / +10.1 ps    +10.4 / +10.4 ps
+Hold at TT / SS          +17.7 / +26.3 ps    +14.9 / +18.0 ps
+Shift setup at SS        +2,458 ps           +2,452 ps
+Power on the workload    refused             139.6 mW
+Static drop VDD / VSS    refused             1.95% / 1.21%
+Cell area                20,085 um2          20,143 um2
+Wire length              1,084,230 um        1,059,480 um
+Checks passed            26 (power, ir open) 28
+Own checks               pass                pass
+======================== =================== ======================
+
+Hold at TT and SS is the minimum over both modes, read from run gate-5's slack check on the same DEF. The own checks read: clock skew 42.6 ps at SS, 29.4 ps at FF and 31.7 ps at TT on ``clk`` and 9.7 ps on ``clk_csr``, insertion 335.1 ps and 331.0 ps at SS; hold buffers 4.61% (11,559 cells); SLVT 10.63%; 16 chains flushed; 14 of 14 control outputs known after reset on RTL and netlist; the abstract's 1,045 pins on their sides, 26 M7 stripes open and no signal shape on M8 or M9; the timing models at most 3.7 ps optimistic (``m_axi_rdata[196]``, hold at SS). The mutants check found survivors 27 and 105 of release 1.0 and survivor 30 of the new draw (below); all modules 28 of 30 and control 19 of 20, over the bars of 26 and 14.
+
+mut-3: the context bench against survivor 30
+--------------------------------------------
+
+Survivor 30 reads as ``u_admit.free_below[48]`` stuck at 0, but in the logic as the command reads it the stuck term is the lower half of ``free_below[60]``, so context 60 leaks when it is allocated while contexts 48 to 59 are all in use and a lower one is free. Filling the pool from empty never reaches that state. Commit 2f28a09 adds a round to the extra bench in which the pool churns between about 95 and 256 contexts with reads answered out of order, and then checks 256 contexts in flight at ``CTX_FULL``. ``signoff run --only bench,mutants`` at that commit (10 min)::
+
+   PASS  bench        15 of 15 items passed, 97 s
+   PASS  mutants      2 of 2 items passed, 620 s
+           note: survivor 27 (all): rtl/lmf_verify.sv:347: u_verify.entry_start[302] stuck at 0 ...
+           note: survivor 105 (control): rtl/lmf_verify.sv:540: u_verify.pick_valid stuck at 1 ...
+
+With the extra bench 29 of 30 mutants are caught, and 19 of 20 in control. A release counts the design's own bench alone, which reads 28 of 30 (93.3%) and 19 of 20.
+
+release-2: release bars on signoff-6
+------------------------------------
+
+On the signoff-6 build, in the same clean checkout of commit 8dccc78 with the renewed ``runs/signoff.csv`` of commit 98ea077, ``signoff run signoff/lmf.toml --release`` ran the whole sign-off again with the release bars, in 43 min 6 s, beside the CI run ci-7::
+
+   PASS  power        3 of 3 items passed, 1558 s
+   PASS  ir           2 of 2 items passed, 1876 s
+   PASS  mutants      2 of 2 items passed, 2563 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lmf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No item is open, so the release bars hold. The record check finds every figure within 2% of ``runs/signoff.csv``. A release counts the design's own bench alone for mutants, so survivor 30 is listed there again (28 of 30 and 19 of 20).
