@@ -64,13 +64,13 @@ The SRAM clock gates reopened the RTL for power (run power-2), so the change was
 Id    Severity Failing case                                                 Fix                                                              Covered by
 ===== ======== ============================================================ ================================================================ ==========================
 R3-1  high     The wrapper's ICGx1 into a 25 fF SRAM clock pin takes about  Layout sizes every SRAM gate to ICGx8DC (about 32 ps, 45 ps of    clock tree report of run
-               190 ps at SS, with a 380 ps rising edge beyond the SRAM      slew) and places it outside the pin edge, level with the pin     gate-3; check-clock
+               190 ps at SS, with a 380 ps rising edge beyond the SRAM      slew) and places it outside the pin edge, level with the pin     gate-5; check-clock
                view's 227 ps limit
-R3-2  high     The gate checks its enable at its own clock pin, ahead of    Sized gate; the enables stay same-cycle decodes, with an early   slack check of gate-3
+R3-2  high     The gate checks its enable at its own clock pin, ahead of    Sized gate; the enables stay same-cycle decodes, with an early   slack check of gate-5
                the macro, so the bank queue write enable loses up to 214 ps registered enable named as the fix for any that misses
 R3-3  high     A gate tapped as a plain sink puts its macro pin a gate      Each gate's clock input is tapped from the register tree and     check-clock at SS, FF, TT
                delay late, and a slow gate drifts across corners            tuned at the macro pin to 5 ps ahead of the registers' mean
-R3-4  medium   Pin channels of the bank queue clusters have no tapped rows, Gates stand outside the pin edge and are legalized; the flow     clock tree log of gate-3
+R3-4  medium   Pin channels of the bank queue clusters have no tapped rows, Gates stand outside the pin edge and are legalized; the flow     clock tree log of gate-5
                so a gate cannot sit between facing macros                   reports the farthest gate from its pin
 R3-5  low      Shift power given as 40 mW; the clock alone is 41 mW, and    Figures restated: 45 mW in shift; 352 mW on the workload of      specification
                the 352 mW mixes Liberty power with the limits' figures      which 290 mW clock, 5 mW leakage and 56 mW of figures
