@@ -66,3 +66,6 @@ include $(LMF_FLOW)/eco.mk
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LMF_FLOW)/supply_rc.tcl
+
+# HAND-OFF VIEWS
+include $(LMF_FLOW)/views.mk

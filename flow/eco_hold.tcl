@@ -2,6 +2,89 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Only the new buffers move: every other cell is locked while they are
+# legalized. The nets on both sides of each buffer lose their wires and are
+# routed again, alone.
+proc place_and_route_new {before} {
+  set locked {}
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      if {[$inst getPlacementStatus] == "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend added $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  global_route -start_incremental
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  return "[llength $added] buffers, [dict size $touched] nets routed again"
+}
+
+# PORT BUFFERS
+# The timing model lumps an input pin's wire into the pin's capacitance.
+# Where the pin drives a long wire, the model then reads hold up to 7 ps
+# better than flat timing, so each input in LMF_ECO_PORT_BUFFERS gets a
+# buffer 2 um inside its pin and the pin drives that buffer alone.
+remove_fillers
+set before [instance_names]
+set die [$block getDieArea]
+foreach port_name $::env(LMF_ECO_PORT_BUFFERS) {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm == "NULL"} {
+    utl::error FLW 963 "no port $port_name for a port buffer"
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inward [expr {2 * [$block getDbUnitsPerMicron]}]
+  set gaps [list [expr {$x - [$die xMin]}] [expr {[$die xMax] - $x}] [expr {$y - [$die yMin]}] [expr {[$die yMax] - $y}]]
+  switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {$x + $inward}] }
+    1 { set x [expr {$x - $inward}] }
+    2 { set y [expr {$y + $inward}] }
+    3 { set y [expr {$y - $inward}] }
+  }
+  set microns [expr {1.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell [get_lib_cells $::env(LMF_ECO_PORT_BUFFER)] -net [get_nets $port_name] \
+    -location [list [expr {$x * $microns}] [expr {$y * $microns}]] -buffer_name port_eco -net_name port_eco_net
+}
+if {[llength $::env(LMF_ECO_PORT_BUFFERS)] > 0} {
+  utl::info FLW 964 "port buffers: [place_and_route_new $before]"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 # ROUNDS
 # A buffer at one load of a net speeds up the net's other loads, so each
 # round extracts the layout again and takes the ends that are still under
@@ -11,7 +94,6 @@ define_process_corner -ext_model_index 0 X
 set margin $::env(LMF_ECO_HOLD_MARGIN)
 set guard $::env(LMF_ECO_SETUP_GUARD)
 set buffer_cell [get_lib_cells $::env(LMF_ECO_HOLD_BUFFER)]
-remove_fillers
 for {set round 0} {$round < 3} {incr round} {
 
   # PARASITICS
@@ -52,54 +134,11 @@ for {set round 0} {$round < 3} {incr round} {
   }
 
   # BUFFERS
-  # Only the new buffers move: every other cell is locked while they are
-  # legalized.
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
+  set before [instance_names]
   foreach pin $ends {
     insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name hold_eco -net_name hold_eco_net
   }
-  set locked {}
-  set added {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      if {[$inst getPlacementStatus] == "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      lappend added $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # ROUTES
-  # The nets on both sides of each buffer lose their wires and are routed
-  # again, alone.
-  set touched {}
-  foreach inst $added {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  global_route -start_incremental
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  utl::info FLW 962 "ECO round $round: [llength $added] buffers, [dict size $touched] nets routed again"
+  utl::info FLW 962 "ECO round $round: [place_and_route_new $before]"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
