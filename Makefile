@@ -110,13 +110,16 @@ $(LAYOUT_PICTURE): $(LAYOUT_DEF) scripts/draw_layout.py
 # port with flat timing of the final netlist under the functional SDC. The
 # flat sessions run side by side, two threads and about 2.3 GB each.
 MODEL_VIEWS ?= $(CHECKS_ROOT)/build/lmf/views
-MODEL_CORNERS ?= ss ff
+MODEL_CORNERS ?= ss ff tt
 MODEL_KIT_ss = SS
 MODEL_KIT_ff = FF
+MODEL_KIT_tt = TT
 MODEL_LIB_ss ?= $(MODEL_VIEWS)/lmf_slow.lib
 MODEL_LIB_ff ?= $(MODEL_VIEWS)/lmf_fast.lib
+MODEL_LIB_tt ?= $(MODEL_VIEWS)/lmf_typ.lib
 MODEL_PARASITICS_ss ?= $(MODEL_VIEWS)/lmf_slow.spef
 MODEL_PARASITICS_ff ?= $(MODEL_VIEWS)/lmf_fast.spef
+MODEL_PARASITICS_tt ?= $(MODEL_VIEWS)/lmf_slow.spef
 MODEL_LIMIT_PS = 5
 MODEL_REPORT ?= $(CHECKS_DIR)/lmf_model_timing.rpt
 

@@ -68,11 +68,15 @@ if {$session == "flat"} {
     if {$pin == {}} {
       give_up "no pin $name, from the parasitic annotation report"
     }
-    set net [get_nets -quiet -of_objects $pin]
+    if {[get_ports -quiet $name] != {}} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
     if {$net == {}} {
       continue
     }
-    if {[get_pins -quiet -of_objects $net -filter "direction == input"] != {} || [get_ports -quiet -of_objects $net] != {}} {
+    if {[get_pins -quiet -of_objects $net -filter "direction == input"] != {} || [get_ports -quiet -of_objects $net -filter "direction == output"] != {}} {
       lappend bare $name
     }
   }
