@@ -30,12 +30,12 @@ checks_libs = $(foreach vt,RVT LVT SLVT, \
     $(CHECKS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(foreach macro,$(CHECKS_MACROS),$(CHECKS_LIB_DIR)/$(macro).lib)
 
-.PHONY: check-own check-clock check-hold-area check-slvt check-scan check-xprop check-ir checks-place-netlist
+.PHONY: check-own check-chip check-clock check-hold-area check-slvt check-scan check-xprop check-ir checks-place-netlist
 
 # OWN CHECKS
 # check-ir stands in for the command's ir check and runs only while
 # signoff/pending holds a row for that check.
-OWN_CHECKS ?= check-clock check-hold-area check-slvt check-scan check-xprop check-ir check-lef check-model
+OWN_CHECKS ?= check-clock check-hold-area check-slvt check-scan check-xprop check-ir check-lef check-model check-chip
 IR_PENDING ?= $(CHECKS_ROOT)/signoff/pending
 
 check-own:
@@ -210,6 +210,108 @@ check-ir:
 	  code=$$?; grep -E '^(resistance|power|pass|FAIL|check_ir)' $(CHECKS_DIR)/ir/check_ir.log; \
 	  if [ $$code -ne 0 ]; then echo "check-ir: FAIL (exit $$code)"; exit 1; fi
 
+# CHIP CONTEXT
+# The four engines of the chip, each the block's final netlist with its SPEF
+# under its own instance path, are timed flat between partner registers on
+# the chip's clock, at every corner and mode, and again with each engine as
+# its timing model in func. The block is timed alone in the same way, for
+# its references and its own figures. The kit's clock gates carry a 'when'
+# on ENA and SE that the timer reads as no clock while scan_en holds them
+# open, so these sessions read a copy of the register libraries without it,
+# as the sign-off command's timing does. The block sessions run in OpenROAD,
+# whose at_mean_arrival leaves the macros out of the mean as sign-off does;
+# the chip sessions, in OpenSTA alone, take their references from them.
+CHIP_VIEWS ?= $(MODEL_VIEWS)
+CHIP_ENGINES ?= u_engine0 u_engine1 u_engine2 u_engine3
+CHIP_MODES ?= func shift
+CHIP_CORNERS ?= ss ff tt
+CHIP_MODEL_CORNERS ?= ss ff tt
+CHIP_KIT_ss = SS
+CHIP_KIT_ff = FF
+CHIP_KIT_tt = TT
+CHIP_MODEL_ss ?= $(CHIP_VIEWS)/lmf_slow.lib
+CHIP_MODEL_ff ?= $(CHIP_VIEWS)/lmf_fast.lib
+CHIP_MODEL_tt ?= $(CHIP_VIEWS)/lmf_typ.lib
+CHIP_PARASITICS ?= $(CHIP_VIEWS)/lmf_slow.spef
+CHIP_SPEF_PATHS ?= $(CHIP_ENGINES)
+CHIP_SDC_func ?= $(CHECKS_ROOT)/constraints/lmf_chip_func.sdc
+CHIP_SDC_shift ?= $(CHECKS_ROOT)/constraints/lmf_chip_shift.sdc
+CHIP_TOLERANCE_PS = 0.5
+CHIP_REPORT ?= $(CHECKS_DIR)/lmf_chip_timing.rpt
+CHIP_PENDING ?= $(CHECKS_ROOT)/signoff/pending
+CHIP_SIGNOFF_REPORT ?= $(CHECKS_ROOT)/build/signoff/lmf/report.json
+CHIP_STA ?= sta
+CHIP_DIR = $(CHECKS_DIR)/chip
+
+chip_libs = $(foreach lib,$(call checks_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(CHIP_DIR)/liberty/$(notdir $(lib)),$(lib)))
+
+# session, mode, corner
+define chip_session
+{ env LMF_SESSION=$(1) LMF_MODE=$(2) LMF_CORNER=$(3) LMF_OUT=$(CHIP_DIR) \
+  LMF_LIBS="$(call chip_libs,$(CHIP_KIT_$(3)))" LMF_PARTNERS=$(CHIP_DIR)/partners.tsv LMF_ENGINES="$(CHIP_ENGINES)" \
+  LMF_SDC=$(if $(filter block,$(1)),$(CHECKS_ROOT)/constraints/lmf_$(2).sdc,$(CHIP_SDC_$(2))) \
+  LMF_NETLIST=$(CHIP_VIEWS)/lmf.v LMF_CHIP=$(CHIP_DIR)/lmf_chip.v LMF_MODEL=$(CHIP_MODEL_$(3)) \
+  LMF_PARASITICS=$(CHIP_PARASITICS) LMF_CHIP_PARASITICS=$(CHIP_DIR)/lmf_chip_ports.spef LMF_SPEF_PATHS="$(CHIP_SPEF_PATHS)" \
+  $(if $(filter block,$(1)),LMF_LEFS="$(CHECKS_LEFS)") \
+  timeout $(CHECKS_TIMEOUT) $(if $(filter block,$(1)),$(CHECKS_OPENROAD),$(CHIP_STA)) -no_init -no_splash -threads 4 \
+  -exit $(CHECKS_ROOT)/scripts/chip_timing.tcl \
+  > $(CHIP_DIR)/$(1)_$(2)_$(3).log 2>&1; echo $$? > $(CHIP_DIR)/$(1)_$(2)_$(3).exit; } &
+endef
+
+# The block sessions run side by side; the chip sessions, about 7 GB each,
+# a mode at a time.
+check-chip:
+	@rm -rf $(CHIP_DIR)
+	@mkdir -p $(CHIP_DIR)/liberty
+	@for file in $(CHIP_VIEWS)/lmf.v $(CHIP_PARASITICS) $(foreach corner,$(CHIP_MODEL_CORNERS),$(CHIP_MODEL_$(corner))); do \
+	  test -f $$file || { echo "check-chip: no $$file"; echo "check-chip: FAIL"; exit 1; }; done
+	@for lib in $(filter %.lib,$(foreach kit,$(sort $(foreach corner,$(CHIP_CORNERS),$(CHIP_KIT_$(corner)))),$(call checks_libs,$(kit)))); do \
+	  case $$lib in *_SEQ_*) \
+	    copy=$(CHIP_DIR)/liberty/$$(basename $$lib); \
+	    sed -e 's/^\( *\)when : "(ENA) + (!ENA \* SE)";/\1/' $$lib > $$copy; \
+	    if ! grep -q 'when : "(ENA) + (!ENA \* SE)"' $$lib || grep -q 'when : "(ENA)' $$copy; then \
+	      echo "check-chip: the clock gates' condition was not found in $$lib"; echo "check-chip: FAIL"; exit 1; fi;; \
+	  esac; done
+	@python3 $(CHECKS_ROOT)/scripts/chip_netlist.py $(CHIP_VIEWS)/lmf.v --engines $(words $(CHIP_ENGINES)) \
+	  --out $(CHIP_DIR)/lmf_chip.v --table $(CHIP_DIR)/partners.tsv
+	@python3 $(CHECKS_ROOT)/scripts/chip_spef.py $(CHIP_PARASITICS) --partners $(CHIP_DIR)/partners.tsv \
+	  --out $(CHIP_DIR)/lmf_chip_ports.spef
+	@echo "check-chip: the block alone at $(CHIP_CORNERS) in $(CHIP_MODES)"
+	@$(foreach mode,$(CHIP_MODES),$(foreach corner,$(CHIP_CORNERS),$(call chip_session,block,$(mode),$(corner)))) wait
+	@$(foreach mode,$(CHIP_MODES),echo "check-chip: the chip flat in $(mode)"; \
+	  $(foreach corner,$(CHIP_CORNERS),$(call chip_session,chip,$(mode),$(corner))) wait;)
+	@echo "check-chip: the chip with the timing models at $(CHIP_MODEL_CORNERS)"
+	@$(foreach corner,$(CHIP_MODEL_CORNERS),$(call chip_session,model,func,$(corner))) wait
+	@status=0; \
+	for log in $(CHIP_DIR)/*.log; do \
+	  session=$$(basename $$log .log); grep -E '^(FAIL|chip_timing)' $$log | sed "s/^/$$session: /"; \
+	  if [ "$$(cat $(CHIP_DIR)/$$session.exit)" != 0 ]; then echo "check-chip: $$session failed, see $$log"; status=1; fi; \
+	done; \
+	python3 $(CHECKS_ROOT)/scripts/chip_report.py --dir $(CHIP_DIR) --modes $(CHIP_MODES) --corners $(CHIP_CORNERS) \
+	  --model-corners $(CHIP_MODEL_CORNERS) --engines $(CHIP_ENGINES) --tolerance $(CHIP_TOLERANCE_PS) \
+	  --model-limit $(MODEL_LIMIT_PS) --pending $(CHIP_PENDING) --signoff-report $(CHIP_SIGNOFF_REPORT) --summary $(CHIP_REPORT) > $(CHIP_DIR)/report.log \
+	  || status=1; \
+	tail -n 60 $(CHIP_DIR)/report.log; \
+	if [ $$status -ne 0 ]; then echo "check-chip: FAIL, report in $(CHIP_REPORT)"; exit 1; fi
+	@echo "check-chip: PASS, report in $(CHIP_REPORT)"
+
+# PATH REPORT
+# One path of the final layout at SS in func, stage by stage, with the
+# reference registers' clock paths and every cell's place.
+PATH_FROM ?= rst_n
+PATH_TO ?= u_clock_div.u_gate.u_icg/ENA
+PATH_REPORT ?= $(CHECKS_DIR)/lmf_path.rpt
+
+.PHONY: report-path
+report-path:
+	@mkdir -p $(CHECKS_DIR)
+	env LMF_LEFS="$(CHECKS_LEFS)" LMF_LIBS="$(call checks_libs,SS)" LMF_DEF=$(FINAL_DEF) \
+	  LMF_PARASITICS=$(FINAL_DIR)/lmf_slow.spef LMF_SDC=$(CHECKS_ROOT)/constraints/lmf_func.sdc \
+	  LMF_FROM='$(PATH_FROM)' LMF_TO='$(PATH_TO)' LMF_OUT=$(PATH_REPORT) \
+	  $(CHECKS_OPENROAD) -threads 2 -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/report_path.tcl \
+	  > $(PATH_REPORT).log 2>&1 || { tail -n 20 $(PATH_REPORT).log; exit 1; }
+	@echo "report-path: $(PATH_REPORT)"
+
 # BAD INPUTS
 # Each own check runs once on an input that it must refuse, and this target
 # fails where one passes or fails without its expected message. The IR drop
@@ -217,6 +319,9 @@ check-ir:
 FAILS_DIR = $(CHECKS_DIR)/fails
 FAILS_PLACE_DEF ?= $(CHECKS_ROOT)/build/lmf/place/lmf_place.def
 FAILS_CASES = $(CHECKS_ROOT)/tests/cases
+# The chip-context cases time func at SS alone: one engine's SPEF read under
+# another's path, and partners clocked without their latency.
+CHIP_FAILS_RUN = CHIP_MODES=func CHIP_CORNERS=ss CHIP_MODEL_CORNERS=
 FAILS_IR_SRAM_MW = fakeregfile_32x46 10 fakeregfile_128x64 20 fakeram_256x64 20 fakeram_256x128 30 fakeram7_64x256 30
 
 define expect_failure
@@ -249,5 +354,8 @@ check-own-fails:
 	$(call expect_failure,lef-supply,check-lef,LEF_ABSTRACT=$(FAILS_DIR)/lef_supply.lef,^FAIL supply)
 	@python3 $(CHECKS_ROOT)/scripts/bad_model.py $(MODEL_LIB_ss) $(FAILS_DIR)/lmf_slow_stream.lib --pins 's_axis_*' --setup-ps -20
 	$(call expect_failure,model,check-model,MODEL_CORNERS=ss MODEL_LIB_ss=$(FAILS_DIR)/lmf_slow_stream.lib,^FAIL ss setup: the model is optimistic)
+	@grep -v 'set_clock_latency -m' $(CHIP_SDC_func) > $(FAILS_DIR)/lmf_chip_no_latency.sdc
+	$(call expect_failure,chip-spef,check-chip,$(CHIP_FAILS_RUN) CHIP_SPEF_PATHS="u_engine0 u_engine1 u_engine2 u_engine2",^FAIL .*u_engine3 has [0-9]+ nets without parasitics)
+	$(call expect_failure,chip-latency,check-chip,$(CHIP_FAILS_RUN) CHIP_SDC_func=$(FAILS_DIR)/lmf_chip_no_latency.sdc,^FAIL .*partners of u_engine0 on clk arrive)
 	@if [ -f $(FAILS_DIR)/missed ]; then echo "check-own-fails: FAIL ($$(tr '\n' ' ' < $(FAILS_DIR)/missed))"; exit 1; fi
 	@echo "check-own-fails: PASS"

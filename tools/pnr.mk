@@ -40,8 +40,8 @@ PNR_CTS_INPUTS = $(PNR_BUILD)/place/inputs.sha256 \
 PNR_GRT_INPUTS = $(PNR_BUILD)/cts/inputs.sha256 $(PNR_ROOT)/flow/grt_layers.tcl
 PNR_ROUTE_INPUTS = $(PNR_BUILD)/grt/inputs.sha256 $(PNR_ROOT)/flow/check_m7.tcl
 PNR_ECO_INPUTS = $(PNR_BUILD)/route/inputs.sha256 $(PNR_ROOT)/flow/eco.mk $(PNR_ROOT)/flow/eco_hold.tcl
-PNR_FINAL_INPUTS = $(PNR_BUILD)/eco/inputs.sha256 $(PNR_ROOT)/flow/supply_rc.tcl
-PNR_VIEWS_INPUTS = $(PNR_BUILD)/final/inputs.sha256 $(PNR_ROOT)/flow/write_views.tcl
+PNR_FINAL_INPUTS = $(PNR_BUILD)/eco/inputs.sha256 $(PNR_ROOT)/flow/supply_rc.tcl $(PNR_ROOT)/flow/extract.tcl
+PNR_VIEWS_INPUTS = $(PNR_BUILD)/final/inputs.sha256 $(PNR_ROOT)/flow/write_views.tcl $(PNR_ROOT)/flow/views.mk
 
 # laypnr's tree builder spends skew on data paths unless it is bounded, and
 # with a bound its timing repair keeps the tree within it.
@@ -173,6 +173,9 @@ $(PNR_BUILD)/eco/lmf_eco.odb: $(PNR_BUILD)/eco/inputs.sha256 $(PNR_BUILD)/route/
 # FINAL
 # The extraction rules of the kit hold one corner, so both corners' SPEF
 # files come from the same extraction. The DEF keeps the M7 stripes.
+# The layout tool's own extraction read hold up to 2 ps better than the
+# sign-off extraction of the same DEF, so the hand-off SPEF comes from
+# OpenROAD's extractor, which the sign-off command runs too.
 PNR_FINAL = $(addprefix $(PNR_BUILD)/final/lmf,.odb .def .gds .v .sdc _slow.spef _fast.spef)
 
 final: $(PNR_FINAL)
@@ -186,25 +189,28 @@ $(PNR_FINAL) &: $(PNR_BUILD)/final/inputs.sha256 $(PNR_BUILD)/eco/lmf_eco.odb
 	cp $(PNR_BUILD)/eco/lmf_eco.sdc $(PNR_RESULTS)/5_route.sdc
 	$(PNR_ORFS) do-finish
 	$(PNR_ORFS) do-gds
-	for corner in slow fast; do cp $(PNR_RESULTS)/6_final.spef $(PNR_RESULTS)/6_final_$$corner.spef; done
 	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=6_report_stage LMF_STAGE=6_final
 	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/check_m7.tcl RUN_LOG_NAME_STEM=6_check_m7 LMF_STAGE=6_final
 	ODB_FILE=$(PNR_RESULTS)/6_final.odb DEF_FILE=$(@D)/lmf.def $(LAYPNR) -no_init -exit \
 	  $(PNR_FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log
+	LMF_LEFS="$(PNR_LEFS)" LMF_DEF=$(@D)/lmf.def LMF_RC_TCL=$(PNR_PLATFORM)/setRC.tcl \
+	  LMF_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules LMF_SPEF=$(@D)/lmf_slow.spef \
+	  $(OPENROAD) -no_init -no_splash -exit $(PNR_ROOT)/flow/extract.tcl > $(@D)/extract.log
+	cp $(@D)/lmf_slow.spef $(@D)/lmf_fast.spef
 	cp $(PNR_LOGS)/6_report.log $(PNR_LOGS)/6_report_stage.log $(PNR_REPORTS)/lmf_6_final_*.rpt $(@D)/
 	cp $(PNR_RESULTS)/6_final.gds $(@D)/lmf.gds
 	cp $(PNR_RESULTS)/6_final.v $(@D)/lmf.v
 	cp $(PNR_RESULTS)/6_final.sdc $(@D)/lmf.sdc
-	cp $(PNR_RESULTS)/6_final_slow.spef $(@D)/lmf_slow.spef
-	cp $(PNR_RESULTS)/6_final_fast.spef $(@D)/lmf_fast.spef
 	cp $(PNR_RESULTS)/6_final.odb $(@D)/lmf.odb
 
 # HAND-OFF VIEWS
 # The timing views are written from the constraints without the driving
 # cells, which would count the clock port's driver into every arc.
+# The kit's extraction rules hold one RC corner, so every model reads the
+# one extraction.
 # The insertion report at every SRAM clock pin comes from the clock check,
 # which times SS, FF and TT each in a session of its own.
-PNR_VIEWS = $(addprefix $(PNR_BUILD)/views/lmf,.lef _slow.lib _fast.lib .gds .v .sdc _slow.spef _fast.spef _scan_chains.rpt _clock_insertion.rpt)
+PNR_VIEWS = $(addprefix $(PNR_BUILD)/views/lmf,.lef _slow.lib _fast.lib _typ.lib .gds .v .sdc _slow.spef _fast.spef _scan_chains.rpt _clock_insertion.rpt)
 
 views: $(PNR_VIEWS)
 
@@ -215,8 +221,8 @@ $(PNR_VIEWS) &: $(PNR_BUILD)/views/inputs.sha256 $(PNR_FINAL)
 	mkdir -p $(@D) $(PNR_RESULTS)
 	cp $(PNR_BUILD)/final/lmf.odb $(PNR_RESULTS)/6_final.odb
 	grep -v '^set_driving_cell' $(PNR_BUILD)/final/lmf.sdc > $(PNR_RESULTS)/6_views.sdc
-	for corner in slow fast; do \
-	  cp $(PNR_BUILD)/final/lmf_$$corner.spef $(PNR_RESULTS)/6_final_$$corner.spef; \
+	for corner in slow fast typ; do \
+	  cp $(PNR_BUILD)/final/lmf_slow.spef $(PNR_RESULTS)/6_final_$$corner.spef; \
 	  $(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
 	    CORNERS=$$corner LMF_VIEWS=$(@D) || exit 1; \
 	done
