@@ -189,14 +189,15 @@ $(PNR_FINAL) &: $(PNR_BUILD)/final/inputs.sha256 $(PNR_BUILD)/eco/lmf_eco.odb
 	cp $(PNR_BUILD)/eco/lmf_eco.sdc $(PNR_RESULTS)/5_route.sdc
 	$(PNR_ORFS) do-finish
 	$(PNR_ORFS) do-gds
-	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=6_report_stage LMF_STAGE=6_final
-	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/check_m7.tcl RUN_LOG_NAME_STEM=6_check_m7 LMF_STAGE=6_final
 	ODB_FILE=$(PNR_RESULTS)/6_final.odb DEF_FILE=$(@D)/lmf.def $(LAYPNR) -no_init -exit \
 	  $(PNR_FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log
 	LMF_LEFS="$(PNR_LEFS)" LMF_DEF=$(@D)/lmf.def LMF_RC_TCL=$(PNR_PLATFORM)/setRC.tcl \
 	  LMF_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules LMF_SPEF=$(@D)/lmf_slow.spef \
 	  $(OPENROAD) -no_init -no_splash -exit $(PNR_ROOT)/flow/extract.tcl > $(@D)/extract.log
 	cp $(@D)/lmf_slow.spef $(@D)/lmf_fast.spef
+	for corner in slow fast; do cp $(@D)/lmf_slow.spef $(PNR_RESULTS)/6_final_$$corner.spef; done
+	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=6_report_stage LMF_STAGE=6_final
+	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/check_m7.tcl RUN_LOG_NAME_STEM=6_check_m7 LMF_STAGE=6_final
 	cp $(PNR_LOGS)/6_report.log $(PNR_LOGS)/6_report_stage.log $(PNR_REPORTS)/lmf_6_final_*.rpt $(@D)/
 	cp $(PNR_RESULTS)/6_final.gds $(@D)/lmf.gds
 	cp $(PNR_RESULTS)/6_final.v $(@D)/lmf.v
