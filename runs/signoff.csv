@@ -9,10 +9,10 @@ lmf,core_aspect,2
 lmf,die_area_um2,47869.8
 lmf,excepted_endpoints,0
 lmf,exceptions,2
-lmf,hold_slack_ns,0.010433
+lmf,hold_slack_ns,0.010431
 lmf,period_ns,0.714
 lmf,power_mw,139.615
-lmf,setup_slack_ns,0.018634
+lmf,setup_slack_ns,0.021332
 lmf,synth_cells,108983
 lmf,timed_endpoints,111148
-lmf,wire_length_um,1.05948e+06
+lmf,wire_length_um,1.05945e+06
