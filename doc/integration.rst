@@ -17,13 +17,14 @@ File                        Corner   How it is made
 ``lmf.sdc``                          Functional constraints as the layout flow wrote them after the final stage
 ``lmf_slow.lib``            SS       Timing model of the extracted layout, 0.63 V, 100 C
 ``lmf_fast.lib``            FF       Timing model of the extracted layout, 0.77 V, 0 C
-``lmf_slow.spef``                    Extracted parasitics (the kit's rules hold one RC corner)
+``lmf_typ.lib``             TT       Timing model of the extracted layout, 0.70 V, 25 C
+``lmf_slow.spef``                    Parasitics of the final DEF from OpenROAD's extractor, the extraction that sign-off times (the kit's rules hold one RC corner)
 ``lmf_fast.spef``                    Copy of the same extraction under the fast corner's name
 ``lmf_scan_chains.rpt``              Each chain's length, first and last flop, written as the chains are stitched
 ``lmf_clock_insertion.rpt`` SS FF TT Insertion delay at every SRAM clock pin and the registers' spread, one timing session a corner
 =========================== ======== ================================================================
 
-Each timing model is written in a session with only its own corner loaded, and from the constraints without ``set_driving_cell``, so that the clock port's driver is not counted into every arc. ``make check-model`` times each model in a wrapper under the functional constraints and compares every port with flat timing of the final netlist and SPEF (runs, model). The model's clock-to-output arcs carry no derate, while its setup and hold arcs already hold the block's derated paths. A chip that times the block from its model must therefore apply the block's early and late cell and net derates of 5% to its instance, and no check derate. The model gives every arc from ``clk``, so the chip defines the CSR clock at the block's ``clk`` pin as ``clk`` divided by two, as the functional constraints do.
+Each timing model is written in a session with only its own corner loaded, and from the constraints without ``set_driving_cell``, so that the clock port's driver is not counted into every arc. ``make check-model`` times each model in a wrapper under the functional constraints and compares every port with flat timing of the final netlist and SPEF (runs, model), and ``make check-chip`` compares them again inside the chip (runs, chip). The model gives every arc from ``clk``, so the chip defines the CSR clock at the block's ``clk`` pin as ``clk`` divided by two, as the functional constraints do, and times each port against its own clock alone.
 
 ``make check-lef`` reads ``lmf.lef`` back beside the kit's technology LEF alone and checks that every pin lies on the side and layer given under Placement, that no M7 shape of the abstract enters a reserved stripe, and that M8 and M9 carry only the supply.
 
@@ -39,11 +40,7 @@ Placement
 Clocks and reset
 ----------------
 
-Every port but ``s_axil_*`` is timed on ``clk`` at 714 ps, and the AXI4-Lite port on ``clk_csr``, which the block makes by dividing ``clk`` by two and gating it. The chip must clock its CSR master from a clock of the same phase, which ``csr_phase`` gives at the boundary. ``rst_n`` is synchronous to ``clk`` and needs two ``clk`` edges.
-
-Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``; the measured figures are in the README's table and in the insertion report. Every SRAM clock pin is gated by its own port's accesses, through a clock gate beside the macro whose clock input hangs on the register tree. The SRAM clock pins therefore lie within the block's skew, and the chip need not treat them apart. In ``shift`` the gates' test enable is ``scan_en``, so every SRAM clock runs and the SRAMs take random accesses; their contents are lost across a scan test.
-
-Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. After routing, an ECO gives every end still under 14 ps at FF on the routed layout's own extraction a buffer at its pin. Sign-off reads at least +10.4 ps at FF in both modes, so a chip that times the block flat from its netlist and SPEF, rather than from its timing model, keeps about 10 ps of hold margin inside it (runs, gate-5).
+Every port but ``s_axil_*`` is timed on ``clk`` at 714 ps, and the AXI4-Lite port on ``clk_csr``, which the block makes by dividing ``clk`` by two and gating it. The chip must clock its CSR master from a clock of the same phase. ``csr_phase`` gives that phase at the boundary: it is high in the ``clk`` cycle that ends on a ``clk_csr`` rising edge. The chip-context check gates ``clk`` with a clock gate enabled from the captured ``csr_phase`` and defines the CSR master's clock at its output with the block's own edges (1, 2 and 5 of ``clk``). ``rst_n`` is synchronous to ``clk``, comes from a chip reset register on ``clk`` with the 360 ps budget, and needs two ``clk`` edges.
 
 ================= ============ ===================================
 Ports             Clock        Input and output delay budget
@@ -54,6 +51,49 @@ Ports             Clock        Input and output delay budget
 ``s_axil_*``      clk_csr      785 ps of 1,428 ps
 others            clk          360 ps of 714 ps
 ================= ============ ===================================
+
+Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``. The latencies below are the late and early arrival at the register that the block's constraints take as the mean, counted from the input of a BUFx4 that drives the block's ``clk`` pin, at each corner (run chip-3). A chip tree that reaches its partners at these latencies, with its own 5% variation, meets every budget but the hold of five CSR outputs at SS (Timing in the chip).
+
+======== ======= ======================= =======================
+Corner   Mode    ``clk``, late / early   ``clk_csr``, late / early
+======== ======= ======================= =======================
+SS       func    355.1 / 306.8           371.9 / 321.9
+FF       func    203.4 / 177.3           208.9 / 182.1
+TT       func    257.5 / 224.8           267.9 / 232.8
+SS       shift   353.9 / 308.3           (CSR registers on ``clk``)
+FF       shift   203.3 / 177.5           (CSR registers on ``clk``)
+TT       shift   259.7 / 222.8           (CSR registers on ``clk``)
+======== ======= ======================= =======================
+
+Every SRAM clock pin is gated by its own port's accesses, through a clock gate beside the macro whose clock input hangs on the register tree. The SRAM clock pins therefore lie within the block's skew, and the chip need not treat them apart. In ``shift`` the gates' test enable is ``scan_en``, so every SRAM clock runs and the SRAMs take random accesses; their contents are lost across a scan test.
+
+Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. After routing, an ECO gives every end still under 14 ps at FF a buffer at its pin. Sign-off reads +10.4 ps at FF in both modes, and the chip-context timing reads the same inside each engine, so a chip that times the block flat keeps that margin inside it.
+
+Timing in the chip
+------------------
+
+The chip can time the block flat, from ``lmf.v`` and ``lmf_slow.spef`` read under the instance's path, or from the timing models. Either way it applies one rule: its ordinary 5% early and late derates on cell and net delays go on every cell and net, the block's instance included, and no derate goes on timing checks. A Liberty table holds one value for early and late, so a model's delay arcs (clock to output) carry no derate, and the chip's derate supplies it as for any cell. The model's setup and hold arcs are timing checks that already hold the block's derated paths, and a delay derate does not touch a check, so nothing is counted twice. ``check-chip`` applies exactly this rule, and the models read within the figures below of flat timing.
+
+OpenSTA does not join a net across an instance's pin. Read under the instance's path, the block's SPEF annotates the block's port nets only up to the port, so the chip's extraction must carry each port net's wire from the block's SPEF, as ``scripts/chip_spef.py`` does for the check.
+
+``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Run chip-3 gives, over the four engines, which read alike:
+
+===== ====== ============================== ============================== ============= ============= ===========
+Mode  Corner Worst boundary setup, ps       Worst boundary hold, ps        Inside setup  Inside hold   Model
+===== ====== ============================== ============================== ============= ============= ===========
+func  SS     +235.8 ``m_axi_arready``       -13.2 ``s_axil_awready``       +33.2         +26.9         +2.2
+func  FF     +448.6 ``m_axi_arready``       +9.5 ``m_axi_wdata[26]``       +170.5        +10.4         +2.7
+func  TT     +373.0 ``m_axi_arready``       +4.5 ``s_axil_awready``        +132.1        +19.8         +2.3
+shift SS     +4,235.7 ``s_axil_wstrb[0]``   +4.8 ``s_axil_awready``        +4,319.2      +26.9
+shift FF     +4,621.5 ``s_axil_awaddr[8]``  +9.6 ``m_axi_wdata[26]``       +4,456.5      +10.4
+shift TT     +4,492.6 ``s_axil_wstrb[0]``   +12.7 ``s_axil_awready``       +4,418.1      +19.8
+===== ====== ============================== ============================== ============= ============= ===========
+
+The inside figures equal the block alone at every corner and mode, and the block alone equals the sign-off command's slack within 0.03 ps. The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. The worst setup of the block alone, ``rst_n`` into the divider gate's enable, is a port path, which the chip sees at +271.7 ps from its reset register.
+
+The CSR outputs ``s_axil_awready`` and ``s_axil_bvalid`` miss hold at SS in the chip context, with three bits of ``s_axil_rdata``: -13.2, -9.6, -5.6, -2.9 and -2.5 ps. Their registers launch them close to the early edge of ``clk_csr``, while a CSR partner balanced to the mean captures on its late latency, about 50 ps later, and the block's output budget counts from the early arrival. The chip must repair hold on its side of these ports, by at least 14 ps at SS, as its own hold repair of the partner's inputs would. The other outputs keep enough of the block's hold margin to absorb the same 50 ps. All five stand in ``signoff/pending``.
+
+In ``shift`` the chip times the scan ports flat from the netlist and SPEF; no model of the scan ports is written. The ``shift`` sessions of ``check-chip`` do so at every corner.
 
 Scan
 ----
@@ -77,10 +117,12 @@ Other cells                          21.1
 Leakage, included above              5.6
 ==================================== ========
 
-Every SRAM clock is gated by its port's accesses, so the SRAM share follows the traffic. The bank queues take 36.3 mW of it, almost all the specification's figures, and the delay lines 15.4 mW at one write and one read a beat. At those figures the block's own static drop is 1.95% on VDD and 1.21% on VSS, worst at the delay lines on the west edge. A chip must add its own grid's drop to these, within its share of the drop budget. In ``shift`` every SRAM clock runs, which adds about 45 mW at 200 MHz.
+Every SRAM clock is gated by its port's accesses, so the SRAM share follows the traffic. The bank queues take 36.3 mW of it, almost all the specification's figures, and the delay lines 15.4 mW at one write and one read a beat. At those figures the block's own static drop is 1.95% on VDD and 1.21% on VSS, worst at the delay lines on the west edge, with the bumps on the block's straps. The drops of the levels add, so the 2% limit is shared between them: whatever the chip's grid and bumps drop above the straps must fit in the chip's own share, and on VDD the block leaves 0.05 points of its 2%. In ``shift`` every SRAM clock runs, which adds about 45 mW at 200 MHz.
 
 Known limits
 ------------
 
-* The block is not signed off; the README lists what is open.
-* The SRAM models are the kit's abstracts with a typical timing view, so the GDS holds no SRAM layout and every SRAM figure is an estimate.
+* Release 1.2 is signed off (README). Every SRAM figure rests on the kit's abstracts with a typical timing view, so the GDS holds no SRAM layout and every SRAM timing and power figure is an estimate, the drop among them.
+* The CSR outputs ``s_axil_awready`` and ``s_axil_bvalid`` need hold repair on the chip's side at SS (Timing in the chip).
+* The chip-context check gives the partners ideal latencies and no chip wires. It shows what a chip balanced to the stated latencies sees, not how close a real chip tree comes to them.
+* The VDD drop keeps 0.05 points of the block's 2% limit at the workload's rate.

@@ -52,3 +52,8 @@ fails-3
    check-own-fails: PASS
 
 A first try ran beside the release run, which empties the sign-off folder as it starts, so the IR count case found no power table and failed without its expected message. It was run again alone.
+
+fails-4
+-------
+
+Two cases join ``make check-own-fails`` for ``check-chip``, each timing ``func`` at SS alone: one engine's SPEF read under another engine's path, and the chip constraints without the partners' latency. Run fails-4 made those two calls of the target by hand on gate-6, against the slack items of slack-2, beside the first try of signoff-7; both failed with the expected message (runs, chip). The whole target was not run again for this release, so the other twelve cases stand on fails-3, whose checks did not change but for ``check-model``, which now also reads the TT model (its bad input is an SS model, as before).

@@ -78,7 +78,7 @@ SS     +19.6 to +26.2    +22.5 to +27.6    +4.9 at most
 FF     +9.6 to +13.5     +13.5 to +16.6    +2.8 at most
 ====== ================= ================= ============
 
-A chip that times the block from its model must therefore apply the same early and late derates of 5% to the block's instance and must put no check derate on it.
+The inputs moved by at most 4.9 ps, which is the derate on the wrapper's own input drivers: a delay derate does not touch a timing check, so the chip's derate does not reach the model's setup and hold arcs. A chip that derates every cell and net by 5%, the block's instance included, and puts no derate on timing checks therefore times the model as flat, and that is the one rule that the integration notes give. In a session of OpenSTA with ``set_timing_derate -late 1.5`` on every cell, a register's library setup time stayed at 19.66 ps while its clock-to-output delay grew by half.
 
 Bad input
 ---------
@@ -92,9 +92,32 @@ Bad input
 
 A model table with one port left out failed with ``port match_valid is in the flat netlist but not in the model``, a table line cut short with ``unparsed line``, and a model session without the flat session's arrivals with ``no clock arrivals from the flat session``.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``lmf_typ.lib``, written at TT in a session of its own like the others, and ``make check-model`` now compares SS, FF and TT. Its hand-off SPEF is OpenROAD's extraction of the final DEF, which equals the sign-off command's (runs, chip). On that SPEF the check failed on one port (model-2)::
+
+   FAIL ss hold: the model is optimistic by +6.7 ps at scan_in[1] (model 126.7 ps, flat 119.9 ps), limit 5 ps
+   FAIL tt hold: the model is optimistic by +6.0 ps at scan_in[1] (model 94.6 ps, flat 88.6 ps), limit 5 ps
+
+``scan_in[1]`` drove 19.4 fF of wire straight into its first cell, and the model lumps that wire into the pin's 19.6 fF, while flat timing lets the driver see a shielded part of it. A model written by OpenROAD's ``write_timing_model`` instead read up to 16.7 ps optimistic on the memory port and gave supply pins that the netlist lacks (model-3). The hold ECO of run gate-6 places a BUFx4 2 um inside the ``scan_in[1]`` pin, and the check then passes at every corner (model-4):
+
+====== ========== ====== ========================= ==========================
+Corner Ports      Check  Largest                   Smallest
+====== ========== ====== ========================= ==========================
+SS     m_axi_*    hold   +3.9 ``m_axi_rdata[196]``
+SS     others     hold   +3.0 ``scan_in[4]``
+FF     m_axi_*    hold   +2.4 ``m_axi_rdata[194]``
+TT     m_axi_*    hold   +3.7 ``m_axi_rdata[194]``
+SS     match_*    setup                            -1.9 ``match_data[15]``
+FF     s_axil_*   setup                            -2.2 ``s_axil_rdata[0]``
+====== ========== ====== ========================= ==========================
+
+The session fixes of this release: an input port without a load, which the new extraction leaves out of the SPEF, is no longer taken for a net without parasitics, and a port's net is found by its name.
+
 Not checked
 -----------
 
-* The typical corner, for which no model is written, and the ``shift`` mode.
+* The ``shift`` mode, which the chip times flat (runs, chip).
 * Both SPEF files hold the same extraction, so the fast corner checks the model's cells at FF on the slow corner's RC, as the flat design is timed.
 * The model's minimum period and pulse width, its clock tree path arcs and the abstract's pins against the model's.

@@ -161,3 +161,30 @@ Router DRC, ECO DRC            0             0             0, 0          0, 0   
 Skew figures are the own clock check on the final layout; hold cells and SLVT are the flow's final report for gate-5 and the own checks for the others. Global route of gate-5 left 10 gcell edges over their adjusted capacity, each with free tracks, as route-7 did. The SRAM clock gates stand at most 23.0 um from their pins after legalization.
 
 We take gate-5: hold at FF is +10.4 ps in both modes, above release 1.0's +10.1 ps, and setup keeps +18.6 ps. Its worst setup path is now ``rst_n`` into the divider gate's enable, an input with the 360 ps budget, where route-7's was ``match_ready`` into ``u_match_out.match_valid``. We have not traced why that path lost the 5.9 ps; the 77 SRAM gate enables keep +82.1 ps or more at SS, the worst the bank queues' write gates fed from the picker's full flags.
+
+Setup loss on ``rst_n`` (trace-1)
+---------------------------------
+
+Release 1.1's worst setup path at SS, ``rst_n`` into the divider gate's enable, reads +18.6 ps against release 1.0's worst of +24.5 ps. Run trace-1 rebuilt both releases from clean clones (``make final`` of commits ac96fc1 and 8dccc78, each DEF equal to its release's), ran the sign-off command's slack check on each, which gave the recorded figures again, and reported the path stage by stage in both layouts with ``make report-path`` (``scripts/report_path.tcl``), once with the flow's SPEF and once with the sign-off extraction.
+
+The 5.9 ps compares two different paths. ``rst_n`` into the gate's enable lost 28.4 ps on its own (+47.1 to +18.6 ps in the sign-off extraction), while ``match_ready``, route-7's worst path, gained 23.7 ps (+24.5 to +48.2 ps).
+
+=============================== ================================ ================================
+Stage, SS, flow SPEF (ps, um)   route-7                          gate-5
+=============================== ================================ ================================
+``clk`` reference, late/early   326.85 / 277.47                  328.55 / 278.21
+``rst_n`` port                  4.93, 2.25 fF                    10.74, 4.89 fF
+Input buffer                    BUFx6f at (165, 152): 22.1+2.8   BUFx12f at (157, 149): 22.1+4.9
+Repeaters                       none                             two INVx8: 12.1+7.6, 12.2+6.8
+NAND into ENA                   at (143, 150): 47.4+3.4          at (113, 46): 13.2+0.0
+Data arrival at ENA             767.5                            778.3
+Capture tree levels             four BUFx12 below the root       three BUFx12 below the root
+Gate CLK, early arrival         193.4, gate at (128, 113)        169.8, gate at (113, 46)
+Library setup time              78.1                             66.9
+Slack, flow SPEF                +41.8                            +18.5
+Slack, sign-off extraction      +47.1                            +18.6
+=============================== ================================ ================================
+
+The loss lies in the capture clock. In gate-5 the tree builder hangs the divider gate one level higher, three buffers below the clock port instead of four, so that the ``clk_csr`` registers behind it still meet the ``clk`` registers, and the gate's clock arrives 23.7 ps earlier. The ``clk_csr`` tree needs a third level there because global placement of the 1.1 netlist split the 312 CSR registers: 282 moved south (y 35 to 55 um), while the AXI4-Lite and ``hist_mask`` registers stayed north. The gate moved south with them, 169 um from the ``rst_n`` pin instead of 85 um, which costs 9.1 ps of wire and repeaters on the data side; a sharper enable edge wins back 11.2 ps of setup time. The reference register is not the cause: with the flow's SPEF it moves the path by 1.7 ps.
+
+This is not a fault of the flow. The placement scripts, their settings and the synthesis script are the same in both commits, the gate and the CSR registers already lie south after placement, before any script that changed in 1.1 runs, the SRAM clock gates' taps on the gate's clock net make it later rather than earlier, and the hold ECO put nothing on the path. A placement region for ``u_csr`` and ``u_clock_div`` by the AXI4-Lite pins, or a delay ahead of the gate's clock, would win the slack back, but the first changes the whole placement and the second delays all of ``clk_csr``. We leave the path at +18.6 ps. Neither measure was built, and only the func mode at SS was reported.

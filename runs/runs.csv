@@ -35,3 +35,17 @@ ci-7,98ea077,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME beside the rele
 signoff-6,8dccc78,4,signoff,130998,20143,71,18.6,0.0,10.4,,0,clean checkout; make signoff with --record on gate-5 rebuilt identically: SIGNOFF PASS (28 passed); own checks pass; power 139.6 mW; drop 1.95% VDD / 1.21% VSS
 release-2,8dccc78,4,signoff,130998,20143,71,18.6,0.0,10.4,,0,--release on the signoff-6 build: SIGNOFF PASS (29 passed, record among them) in 43 min 6 s
 fails-3,8dccc78,4,checks,,,,,,,,,own checks on bad inputs on the signoff-6 build: 12 of 12 refused, the IR count case at ten times the SRAM figures among them
+trace-1,8dccc78,4,final,,,,18.6,,,,,release 1.0 and 1.1 rebuilt from clean clones and rst_n to the divider gate's enable reported stage by stage: the gate's capture clock arrives 23.7 ps earlier one tree level higher; not a fault of the flow
+chip-0,9bf5fa5,4,checks,,,,,,,,,first chip netlist of four engines in OpenSTA: SPEF read under each instance path leaves the 1692 port nets driven from the chip without wires inside the engines; the layout tool's timer read the same session 14 ps apart (scripts and flow changes not yet committed; they landed in ebf06bc and 561f2b4)
+chip-1,9bf5fa5,4,checks,,,,18.1,,19.9,,,func SS with the layout tool's SPEF: inside equal to the block alone; hold 2.0 ps better than the sign-off extraction (17.9); taken: hand-off SPEF from OpenROAD's extractor (scripts and flow changes not yet committed; they landed in ebf06bc and 561f2b4)
+chip-2,9bf5fa5,4,checks,,,,18.6,,10.4,,,full check on release 1.1's layout and the new SPEF: block alone equal to sign-off; CSR outputs miss hold at SS; model sessions left clk ports untimed (scripts and flow changes not yet committed; they landed in ebf06bc and 561f2b4)
+model-2,9bf5fa5,4,checks,,,,,,,,,check-model at SS FF TT on the OpenROAD SPEF: FAIL at scan_in[1] hold, model 6.7 ps optimistic at SS (scripts and flow changes not yet committed; they landed in ebf06bc and 561f2b4)
+model-3,9bf5fa5,4,checks,,,,,,,,,check-model at SS with a model written by OpenROAD: FAIL, up to 16.7 ps optimistic and supply pins in the model; not taken (scripts and flow changes not yet committed; they landed in ebf06bc and 561f2b4)
+gate-6,ebf06bc,4,final,,,,21.3,0.0,10.4,,0,hold ECO with a BUFx4 at the scan_in[1] pin: 1 port buffer and 257 + 1 hold buffers; router and ECO violation reports empty
+model-4,ebf06bc,4,checks,,,,,,,,,check-model on gate-6: PASS at SS FF TT, at most 3.9 ps optimistic (m_axi_rdata[196] hold at SS)
+slack-2,ebf06bc,4,signoff,,,,21.3,0.0,10.4,,,sign-off slack and electrical on gate-6: PASS
+chip-3,561f2b4,4,checks,,,,33.2,,-13.2,,,check-chip on gate-6: PASS with five CSR outputs listed (hold -2.5 to -13.2 ps at SS); inside equal to the block alone; block alone equal to sign-off; models at most 2.7 ps optimistic
+rebuild-3,8dccc78,4,final,,,,,,,,,release 1.1's commit from a clean clone with an empty build folder (during trace-1): make final; final DEF and netlist equal to gate-5's
+ci-8,0807ea2,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME beside the signoff-7 run: pass in 22 min 27 s; flow through the hold ECO with the port buffer, no router violation
+fails-4,561f2b4,4,checks,,,,,,,,,the two new check-chip bad inputs on gate-6 (SPEF of engine 3 under engine 2's path; partners without latency): both refused with the expected message
+signoff-7,0807ea2,4,signoff,132884,20143,71,21.3,0.0,10.4,,0,clean checkout; make signoff with --record on gate-6 rebuilt identically: SIGNOFF PASS (28 passed); own checks pass, check-chip with 5 listed CSR misses; 83 min 36 s

@@ -246,3 +246,39 @@ On the signoff-6 build, in the same clean checkout of commit 8dccc78 with the re
    SIGNOFF PASS lmf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 No item is open, so the release bars hold. The record check finds every figure within 2% of ``runs/signoff.csv``. A release counts the design's own bench alone for mutants, so survivor 30 is listed there again (28 of 30 and 19 of 20).
+
+signoff-7: release 1.2
+----------------------
+
+A clean checkout of commit 0807ea2 with an empty build folder ran ``make signoff SIGNOFF_ARGS=--record`` in 83 min 36 s: synthesis, layout (gate-6 again) and views in about 13 minutes, the command's whole run in 51 minutes (3,074 s), and the own checks in about 20, most of them ``check-chip``. Its final DEF equals gate-6's, and its SPEF equals gate-6's but for the date. A first try at commit 23b5fbd stopped in the final stage, whose report still read the corner SPEF files that the stage no longer wrote; commit 0807ea2 extracts before that report::
+
+   PASS  slack        36 of 36 items passed, 712 s
+   PASS  ir           2 of 2 items passed, 1940 s
+   PASS  mutants      2 of 2 items passed, 3006 s
+   SIGNOFF PASS lmf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   check-model: PASS
+   MISS func-ss:u_engine3/s_axil_rdata[24] hold -2.5 ps (listed in the pending file)
+   check-chip: PASS, report in /work/rel12/build/lmf/checks/lmf_chip_timing.rpt
+   check-own: PASS
+   signoff: command exit 0, own checks exit 0
+
+The chip-context report equals run chip-3's line for line from its boundary table on. The run renewed ``runs/signoff.csv`` (commit 60e72e4): setup from +18.6 to +21.3 ps and hold from +10.433 to +10.431 ps, and the wire length 30 um shorter.
+
+======================== =================== ======================
+Figure                   signoff-6 (gate-5)  signoff-7 (gate-6)
+======================== =================== ======================
+Setup WNS at SS          +18.6 ps            +21.3 ps
+Hold at FF, func / shift +10.4 / +10.4 ps    +10.4 / +10.4 ps
+Hold at TT / SS          +14.9 / +18.0 ps    +15.2 / +20.7 ps
+Shift setup at SS        +2,452 ps           +2,456 ps
+Power on the workload    139.6 mW            139.6 mW
+Static drop VDD / VSS    1.95% / 1.21%       1.95% / 1.21%
+Skew at SS / FF / TT     42.6 / 29.4 / 31.7  43.6 / 30.1 / 32.7 ps
+Insertion at SS, clk     335.1 ps            337.6 ps
+Hold buffers, SLVT       4.61%, 10.63%       4.61%, 10.63%
+Timing models            3.7 ps (SS, FF)     3.9 ps (SS, FF, TT)
+Checks passed            28                  28
+Own checks               pass                pass, check-chip with 5 listed misses
+======================== =================== ======================
+
+The skew and insertion figures of signoff-7 are the own clock check on the OpenROAD extraction; those of signoff-6 read the layout tool's. Hold at TT and SS is the minimum over both modes, from the command's slack items. Coverage reads 99.8% of lines and 99.1% of branches, and the mutants check 29 of 30 with the extra bench and 19 of 20 in control.
