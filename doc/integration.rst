@@ -76,7 +76,7 @@ The chip can time the block flat, from ``lmf.v`` and ``lmf_slow.spef`` read unde
 
 OpenSTA does not join a net across an instance's pin. Read under the instance's path, the block's SPEF annotates the block's port nets only up to the port, so the chip's extraction must carry each port net's wire from the block's SPEF, as ``scripts/chip_spef.py`` does for the check.
 
-``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Run chip-3 gives, over the four engines, which read alike:
+``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Run chip-3 gives, over the four engines, which read alike, and the check of run signoff-7 reads the same:
 
 ===== ====== ============================== ============================== ============= ============= ===========
 Mode  Corner Worst boundary setup, ps       Worst boundary hold, ps        Inside setup  Inside hold   Model
@@ -105,7 +105,7 @@ Power
 
 The supply pins are the M9 straps, 2 um wide, alternating VSS and VDD every 3.072 um across the block and running its full height. The first VSS strap is centred 2.08 um and the first VDD strap 5.152 um from the west edge. The drop is computed for a bump of each rail every 49.152 um along the die and every 50 um up it, the VSS bumps offset by half of each pitch (the specification, Power grid). A chip grid that feeds the straps less often than that must be analysed with the block's grid.
 
-On the workload at TT the block draws 139.6 mW (run power-3), counting each SRAM at its placeholder view's Liberty power plus the specification's 1, 2 or 3 mW:
+On the workload at TT the block draws 139.6 mW (runs power-3 and signoff-7), counting each SRAM at its placeholder view's Liberty power plus the specification's 1, 2 or 3 mW:
 
 ==================================== ========
 Part                                 mW
