@@ -291,7 +291,8 @@ check-chip:
 	  --model-corners $(CHIP_MODEL_CORNERS) --engines $(CHIP_ENGINES) --tolerance $(CHIP_TOLERANCE_PS) \
 	  --model-limit $(MODEL_LIMIT_PS) --pending $(CHIP_PENDING) --signoff-report $(CHIP_SIGNOFF_REPORT) --summary $(CHIP_REPORT) > $(CHIP_DIR)/report.log \
 	  || status=1; \
-	tail -n 60 $(CHIP_DIR)/report.log; \
+	sed -n '/^Boundary/q;p' $(CHIP_DIR)/report.log; grep -c '^MISS' $(CHIP_DIR)/report.log | sed 's/$$/ listed misses/'; \
+	grep -m 60 '^FAIL' $(CHIP_DIR)/report.log; tail -n 1 $(CHIP_DIR)/report.log; \
 	if [ $$status -ne 0 ]; then echo "check-chip: FAIL, report in $(CHIP_REPORT)"; exit 1; fi
 	@echo "check-chip: PASS, report in $(CHIP_REPORT)"
 
