@@ -49,3 +49,4 @@ rebuild-3,8dccc78,4,final,,,,,,,,,release 1.1's commit from a clean clone with a
 ci-8,0807ea2,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME beside the signoff-7 run: pass in 22 min 27 s; flow through the hold ECO with the port buffer, no router violation
 fails-4,561f2b4,4,checks,,,,,,,,,the two new check-chip bad inputs on gate-6 (SPEF of engine 3 under engine 2's path; partners without latency): both refused with the expected message
 signoff-7,0807ea2,4,signoff,132884,20143,71,21.3,0.0,10.4,,0,clean checkout; make signoff with --record on gate-6 rebuilt identically: SIGNOFF PASS (28 passed); own checks pass, check-chip with 5 listed CSR misses; 83 min 36 s
+release-3,0807ea2,4,signoff,132884,20143,71,21.3,0.0,10.4,,0,--release on the signoff-7 build with runs/signoff.csv of 60e72e4: SIGNOFF PASS (29 passed, record among them) in 41 min 47 s

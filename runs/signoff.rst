@@ -282,3 +282,16 @@ Own checks               pass                pass, check-chip with 5 listed miss
 ======================== =================== ======================
 
 The skew and insertion figures of signoff-7 are the own clock check on the OpenROAD extraction; those of signoff-6 read the layout tool's. Hold at TT and SS is the minimum over both modes, from the command's slack items. Coverage reads 99.8% of lines and 99.1% of branches, and the mutants check 29 of 30 with the extra bench and 19 of 20 in control.
+
+release-3: release bars on signoff-7
+------------------------------------
+
+On the signoff-7 build, in the same clean checkout with the renewed ``runs/signoff.csv`` of commit 60e72e4, ``signoff run signoff/lmf.toml --release`` ran the whole sign-off again with the release bars, in 41 min 47 s::
+
+   PASS  mutants      2 of 2 items passed, 1072 s
+   PASS  power        3 of 3 items passed, 1266 s
+   PASS  ir           2 of 2 items passed, 1458 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lmf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``lmf_chip:`` rows of ``signoff/pending`` are the project's own, so no item of the command is open and the release bars hold. The record check finds every figure within 2% of ``runs/signoff.csv``.
