@@ -56,4 +56,17 @@ A first try ran beside the release run, which empties the sign-off folder as it 
 fails-4
 -------
 
-Two cases join ``make check-own-fails`` for ``check-chip``, each timing ``func`` at SS alone: one engine's SPEF read under another engine's path, and the chip constraints without the partners' latency. Run fails-4 made those two calls of the target by hand on gate-6, against the slack items of slack-2, beside the first try of signoff-7; both failed with the expected message (runs, chip). The whole target was not run again for this release, so the other twelve cases stand on fails-3, whose checks did not change but for ``check-model``, which now also reads the TT model (its bad input is an SS model, as before).
+Two cases join ``make check-own-fails`` for ``check-chip``, each timing ``func`` at SS alone: one engine's SPEF read under another engine's path, and the chip constraints without the partners' latency. Run fails-4 made those two calls of the target by hand on gate-6, against the slack items of slack-2, beside the first try of signoff-7; both failed with the expected message (runs, chip). Run fails-5 below then ran the whole target.
+
+fails-5
+-------
+
+``make check-own-fails`` at commit 9ff8d27 on the signoff-7 build, in its clean checkout, after the release run's power check had written its table (23 min 41 s). All fourteen bad inputs are refused, the two chip-context cases among them::
+
+   pass ir-count: check-ir failed: FAIL VDD: worst drop 50.6 mV (7.24% of 0.70 V, limit 2%) at u_batcher.g_queue\[24\].u_queue.u_macro (253.5780, 9.3360)
+   pass model: check-model failed: FAIL ss setup: the model is optimistic by +21.2 ps at s_axis_tdata[0] (model 120.9 ps, flat 99.7 ps), limit 5 ps
+   pass chip-spef: check-chip failed: FAIL chip func ss: u_engine3 has 135424 nets without parasitics and 0 with parasitics short of a load, first u_engine3/_111773_/Y
+   pass chip-latency: check-chip failed: FAIL chip func ss: 10 partners of u_engine0 on clk arrive at 0.0 to 0.0 ps late and 0.0 to 0.0 ps early, its reference register at 355.1 and 306.8 ps
+   check-own-fails: PASS
+
+Commit 9ff8d27 changed only what ``check-chip`` prints: with the partners clocked without latency the report's last lines held boundary failures alone, so the target would not have found the expected message in the check's output at the release commit. The check's verdicts are the same.

@@ -94,7 +94,7 @@ The misses are five CSR outputs at SS: ``s_axil_awready`` (-13.2 ps), ``s_axil_b
 Bad inputs
 ----------
 
-``make check-own-fails`` runs the check twice more, ``func`` at SS alone, on a bad input each. Run fails-4 made the same two calls on gate-6, with the sign-off slack items of slack-2, and both failed with the expected message:
+``make check-own-fails`` runs the check twice more, ``func`` at SS alone, on a bad input each. Run fails-4 made the same two calls on gate-6, with the sign-off slack items of slack-2, and run fails-5 ran the whole target on the signoff-7 build; both cases failed with the expected message:
 
 * Engine 3's SPEF read under ``u_engine2`` a second time (``CHIP_SPEF_PATHS``)::
 

@@ -50,3 +50,4 @@ ci-8,0807ea2,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME beside the sign
 fails-4,561f2b4,4,checks,,,,,,,,,the two new check-chip bad inputs on gate-6 (SPEF of engine 3 under engine 2's path; partners without latency): both refused with the expected message
 signoff-7,0807ea2,4,signoff,132884,20143,71,21.3,0.0,10.4,,0,clean checkout; make signoff with --record on gate-6 rebuilt identically: SIGNOFF PASS (28 passed); own checks pass, check-chip with 5 listed CSR misses; 83 min 36 s
 release-3,0807ea2,4,signoff,132884,20143,71,21.3,0.0,10.4,,0,--release on the signoff-7 build with runs/signoff.csv of 60e72e4: SIGNOFF PASS (29 passed, record among them) in 41 min 47 s
+fails-5,9ff8d27,4,checks,,,,,,,,,make check-own-fails on the signoff-7 build: 14 of 14 bad inputs refused, the two check-chip cases among them, in 23 min 41 s
