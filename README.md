@@ -43,7 +43,7 @@ Version 1.2 releases the design of commit 0807ea2: release 1.1's RTL (commit b8a
 
 - Run signoff-7 built it from a clean checkout of that commit with an empty build folder and ran `make signoff SIGNOFF_ARGS=--record` (83 min 36 s): **SIGNOFF PASS** with 28 checks passed, and every own check passed, `check-chip` among them with five listed misses. Its renewed `runs/signoff.csv` is commit 60e72e4.
 - Run release-3 then ran `signoff run signoff/lmf.toml --release` on the same build (41 min 47 s): **SIGNOFF PASS** with 29 checks passed, the record check among them.
-- A clean-clone CI run passed in 22 min 27 s (ci-8), and release 1.1's commit still builds as it did: a clean clone of 8dccc78 gave gate-5's DEF and netlist again (rebuild-3). Releases 1.1 and 1.0 are kept below.
+- Run fails-5 showed every own check, `check-chip`'s two new cases among them, failing on its bad input on that build. A clean-clone CI run passed in 22 min 27 s (ci-8), and release 1.1's commit still builds as it did: a clean clone of 8dccc78 gave gate-5's DEF and netlist again (rebuild-3). Releases 1.1 and 1.0 are kept below.
 
 What changed from 1.1, and why:
 
