@@ -8,6 +8,13 @@ import sys
 PARTNER = "DFFHQNx1_ASAP7_75t_R"
 CLOCK_DRIVER = "BUFx4_ASAP7_75t_R"
 CSR_GATE = "ICGx1_ASAP7_75t_R"
+# Each partner's clock comes from a leaf buffer of the chip's tree, the
+# cell that the block's own tree ends in, with at most LEAF_LOADS clock
+# pins, so that its edge is as sharp as a real leaf's. Partners hung on the
+# clock port or gate alone saw edges of up to 690 ps at SS, and a hold time
+# of 110 ps where a leaf's edge gives 15.
+LEAF_BUFFER = "BUFx12_ASAP7_75t_L"
+LEAF_LOADS = 16
 
 GROUPS = [
     ("m_axi_*", "memory"),
@@ -59,6 +66,16 @@ def bits(name, width):
     return [(f"{name}[{index}]", f"{name}_{index}") for index in range(msb, lsb + step, step)]
 
 
+def leaf(leaves, prefix, domain, root):
+    """The clock net of the next partner in a domain: a leaf with room, or a new one."""
+    index = sum(1 for key in leaves if key[0] == domain) - 1
+    if index < 0 or leaves[(domain, index)][2] >= LEAF_LOADS:
+        index += 1
+        leaves[(domain, index)] = [root, f"{prefix}_leaf_{domain}_{index}", 0]
+    leaves[(domain, index)][2] += 1
+    return leaves[(domain, index)][1]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -89,6 +106,7 @@ def main():
         lines.append(f"  {CLOCK_DRIVER} u_chip_{prefix}_clk (.A(clk), .Y({prefix}_clk));")
         connections = []
         partners = []
+        leaves = {}
         for name, direction, width in ports:
             if name == "clk":
                 connections.append(f".clk({prefix}_clk)")
@@ -98,9 +116,11 @@ def main():
             lines.append(f"  wire {declaration}{net};")
             connections.append(f".{name}({net})")
             group = group_of(name)
-            clock = f"{prefix}_csr_clk" if group == "csr" else "clk"
+            domain = "csr" if group == "csr" else "clk"
             for bit, label in bits(name, width):
                 bit_net = f"{prefix}_{bit}" if width is None else f"{net}[{bit.split('[')[1]}"
+                root = f"{prefix}_csr_clk" if domain == "csr" else "clk"
+                clock = leaf(leaves, prefix, domain, root)
                 if direction == "input":
                     instance = f"u_chip_{prefix}_in_{label}"
                     partners.append(f"  {PARTNER} {instance} (.CLK({clock}), .D(1'b0), .QN({bit_net}));")
@@ -113,6 +133,9 @@ def main():
         lines.append(f"  {CSR_GATE} u_chip_{prefix}_csr_gate (.CLK(clk), .ENA({prefix}_csr_enable), "
                      f".SE({prefix}_scan_en), .GCLK({prefix}_csr_clk));")
         lines.append(f"  {args.module} u_engine{engine} ({', '.join(connections)});")
+        for (domain, index), (root, net, loads) in sorted(leaves.items()):
+            lines.append(f"  wire {net};")
+            lines.append(f"  {LEAF_BUFFER} u_chip_{prefix}_leaf_{domain}_{index} (.A({root}), .Y({net}));")
         lines.extend(partners)
         lines.append("")
     lines.append("endmodule")

@@ -102,6 +102,7 @@ def main():
     parser.add_argument("--engines", nargs="+", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--model-limit", type=float, required=True)
+    parser.add_argument("--partner-slew", type=float, required=True)
     parser.add_argument("--pending")
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--summary", required=True)
@@ -149,7 +150,7 @@ def main():
             wires = table.get("chip_wires")
             if wires:
                 lines.append(f"  chip {mode} {corner}: engines annotated; {wires[0][0]} chip drivers without "
-                             f"parasitics (partner outputs with no load, clock gates, the clock port)")
+                             f"parasitics (partner outputs with no load, clock gates, leaf buffers, the clock port)")
 
     # PARTNER CLOCKS
     lines.append("")
@@ -178,6 +179,18 @@ def main():
             if session == "chip":
                 lines.append(f"  {mode:5} {corner:3} {engine} {reference:7} {late:7.1f} / {early:7.1f}  "
                              f"({count} partners)")
+        edges = {(row[0], row[1]): float(row[2]) for row in table.get("partner_slew")}
+        for engine in args.engines:
+            for domain in ("clk", "csr"):
+                if (engine, domain) not in edges:
+                    failures.append(f"{session} {mode} {corner}: no clock slew of {engine}'s {domain} partners")
+                elif edges[(engine, domain)] > args.partner_slew:
+                    failures.append(f"{session} {mode} {corner}: {engine}'s {domain} partners see a clock slew of "
+                                    f"{edges[(engine, domain)]:.1f} ps, above {args.partner_slew:g} ps")
+            if session == "chip" and engine == args.engines[0] and edges:
+                lines.append(f"  {mode:5} {corner:3} {engine} slowest partner clock edge: "
+                             + ", ".join(f"{domain} {edges.get((engine, domain), float('nan')):.1f} ps"
+                                         for domain in ("clk", "csr")))
         for engine in args.engines:
             needed = ["clk"] + (["clk_csr"] if mode == "func" else [])
             for reference in needed:

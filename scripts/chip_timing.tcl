@@ -431,6 +431,27 @@ if {$session != "block"} {
   }
 }
 
+# PARTNER CLOCK EDGES
+# A register's hold time grows with the slew of its clock, so the slowest
+# clock edge at each engine's partners of each clock is written down.
+if {$session != "block"} {
+  set edges {}
+  foreach fields $partners {
+    lassign $fields engine port direction group instance
+    set slew [get_property [get_pins $instance/CLK] slew_max_rise]
+    if {![string is double -strict $slew]} {
+      give_up "no clock slew at $instance/CLK"
+    }
+    set key [list $engine [expr {$group == "csr" ? "csr" : "clk"}]]
+    if {![dict exists $edges $key] || $slew > [dict get $edges $key]} {
+      dict set edges $key $slew
+    }
+  }
+  dict for {key slew} $edges {
+    row partner_slew {*}$key [format %.2f $slew]
+  }
+}
+
 puts "$name: partner clocks read, [expr {[clock seconds] - $started}] s"
 
 # PORT SLACK
