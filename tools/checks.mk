@@ -237,6 +237,8 @@ CHIP_SPEF_PATHS ?= $(CHIP_ENGINES)
 CHIP_SDC_func ?= $(CHECKS_ROOT)/constraints/lmf_chip_func.sdc
 CHIP_SDC_shift ?= $(CHECKS_ROOT)/constraints/lmf_chip_shift.sdc
 CHIP_TOLERANCE_PS = 0.5
+# The kit's clock-pin slew limit in sign-off, held at every partner's clock.
+CHIP_PARTNER_SLEW_PS = 60
 CHIP_REPORT ?= $(CHECKS_DIR)/lmf_chip_timing.rpt
 CHIP_PENDING ?= $(CHECKS_ROOT)/signoff/pending
 CHIP_SIGNOFF_REPORT ?= $(CHECKS_ROOT)/build/signoff/lmf/report.json
@@ -289,7 +291,7 @@ check-chip:
 	done; \
 	python3 $(CHECKS_ROOT)/scripts/chip_report.py --dir $(CHIP_DIR) --modes $(CHIP_MODES) --corners $(CHIP_CORNERS) \
 	  --model-corners $(CHIP_MODEL_CORNERS) --engines $(CHIP_ENGINES) --tolerance $(CHIP_TOLERANCE_PS) \
-	  --model-limit $(MODEL_LIMIT_PS) --pending $(CHIP_PENDING) --signoff-report $(CHIP_SIGNOFF_REPORT) --summary $(CHIP_REPORT) > $(CHIP_DIR)/report.log \
+	  --model-limit $(MODEL_LIMIT_PS) --partner-slew $(CHIP_PARTNER_SLEW_PS) --pending $(CHIP_PENDING) --signoff-report $(CHIP_SIGNOFF_REPORT) --summary $(CHIP_REPORT) > $(CHIP_DIR)/report.log \
 	  || status=1; \
 	sed -n '/^Boundary/q;p' $(CHIP_DIR)/report.log; grep -c '^MISS' $(CHIP_DIR)/report.log | sed 's/$$/ listed misses/'; \
 	grep -m 60 '^FAIL' $(CHIP_DIR)/report.log; tail -n 1 $(CHIP_DIR)/report.log; \
