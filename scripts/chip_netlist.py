@@ -66,10 +66,10 @@ def bits(name, width):
     return [(f"{name}[{index}]", f"{name}_{index}") for index in range(msb, lsb + step, step)]
 
 
-def leaf(leaves, prefix, domain, root):
+def leaf(leaves, prefix, domain, root, size):
     """The clock net of the next partner in a domain: a leaf with room, or a new one."""
     index = sum(1 for key in leaves if key[0] == domain) - 1
-    if index < 0 or leaves[(domain, index)][2] >= LEAF_LOADS:
+    if index < 0 or leaves[(domain, index)][2] >= size:
         index += 1
         leaves[(domain, index)] = [root, f"{prefix}_leaf_{domain}_{index}", 0]
     leaves[(domain, index)][2] += 1
@@ -83,6 +83,7 @@ def main():
     parser.add_argument("--engines", type=int, default=4)
     parser.add_argument("--out", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--leaf-loads", type=int, default=LEAF_LOADS)
     args = parser.parse_args()
 
     ports = read_ports(args.netlist, args.module)
@@ -120,7 +121,7 @@ def main():
             for bit, label in bits(name, width):
                 bit_net = f"{prefix}_{bit}" if width is None else f"{net}[{bit.split('[')[1]}"
                 root = f"{prefix}_csr_clk" if domain == "csr" else "clk"
-                clock = leaf(leaves, prefix, domain, root)
+                clock = leaf(leaves, prefix, domain, root, args.leaf_loads)
                 if direction == "input":
                     instance = f"u_chip_{prefix}_in_{label}"
                     partners.append(f"  {PARTNER} {instance} (.CLK({clock}), .D(1'b0), .QN({bit_net}));")
