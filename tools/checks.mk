@@ -239,6 +239,7 @@ CHIP_SDC_shift ?= $(CHECKS_ROOT)/constraints/lmf_chip_shift.sdc
 CHIP_TOLERANCE_PS = 0.5
 # The kit's clock-pin slew limit in sign-off, held at every partner's clock.
 CHIP_PARTNER_SLEW_PS = 60
+CHIP_LEAF_LOADS ?= 16
 CHIP_REPORT ?= $(CHECKS_DIR)/lmf_chip_timing.rpt
 CHIP_PENDING ?= $(CHECKS_ROOT)/signoff/pending
 CHIP_SIGNOFF_REPORT ?= $(CHECKS_ROOT)/build/signoff/lmf/report.json
@@ -275,7 +276,7 @@ check-chip:
 	      echo "check-chip: the clock gates' condition was not found in $$lib"; echo "check-chip: FAIL"; exit 1; fi;; \
 	  esac; done
 	@python3 $(CHECKS_ROOT)/scripts/chip_netlist.py $(CHIP_VIEWS)/lmf.v --engines $(words $(CHIP_ENGINES)) \
-	  --out $(CHIP_DIR)/lmf_chip.v --table $(CHIP_DIR)/partners.tsv
+	  --out $(CHIP_DIR)/lmf_chip.v --table $(CHIP_DIR)/partners.tsv --leaf-loads $(CHIP_LEAF_LOADS)
 	@python3 $(CHECKS_ROOT)/scripts/chip_spef.py $(CHIP_PARASITICS) --partners $(CHIP_DIR)/partners.tsv \
 	  --out $(CHIP_DIR)/lmf_chip_ports.spef
 	@echo "check-chip: the block alone at $(CHIP_CORNERS) in $(CHIP_MODES)"
@@ -360,5 +361,6 @@ check-own-fails:
 	@grep -v 'set_clock_latency -m' $(CHIP_SDC_func) > $(FAILS_DIR)/lmf_chip_no_latency.sdc
 	$(call expect_failure,chip-spef,check-chip,$(CHIP_FAILS_RUN) CHIP_SPEF_PATHS="u_engine0 u_engine1 u_engine2 u_engine2",^FAIL .*u_engine3 has [0-9]+ nets without parasitics)
 	$(call expect_failure,chip-latency,check-chip,$(CHIP_FAILS_RUN) CHIP_SDC_func=$(FAILS_DIR)/lmf_chip_no_latency.sdc,^FAIL .*partners of u_engine0 on clk arrive)
+	$(call expect_failure,chip-slew,check-chip,$(CHIP_FAILS_RUN) CHIP_LEAF_LOADS=1000,^FAIL .*partners see a clock slew of)
 	@if [ -f $(FAILS_DIR)/missed ]; then echo "check-own-fails: FAIL ($$(tr '\n' ' ' < $(FAILS_DIR)/missed))"; exit 1; fi
 	@echo "check-own-fails: PASS"
