@@ -45,15 +45,80 @@ set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the block's registers.
 source /opt/signoff/sdc.tcl
+
+# OUTPUT HOLD BUDGET
+# A partner register balanced to the mean captures on its own tree's late
+# latency, while the block times an output's hold from the reference
+# register, with credit for the clock path that the launching register
+# shares with it. The difference is at most the reference register's late
+# less early arrival, which the outputs' -min takes as a negative budget.
+# Each corner in the session gives its own figure; with several, the
+# largest stands for all of them, unless ::lmf_budget_scene names one.
+# A session that has no registers to measure, the timing model's, defines
+# the procedure beforehand from flat timing.
+if {[info commands lmf_partner_spread] eq ""} {
+    proc lmf_partner_spread {words} {
+        set at [lsearch -exact $words -reference_pin]
+        if {$at < 0} {
+            return 0.0
+        }
+        set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
+        set pin [lindex $words [expr {$at + 1}]]
+        set spread {}
+        if {[info commands ::clock_arrival::edges] ne ""} {
+            # OpenSTA: the clock paths at the pin, keyed by clock, corner and edge.
+            set vertex [lindex [$pin vertices] 0]
+            set late [::clock_arrival::edges $vertex rise max]
+            set early [::clock_arrival::edges $vertex rise min]
+            dict for {key time} $late {
+                lassign $key name corner edge
+                if {$name ne $clock || $edge ne "rise" || ![dict exists $early $key]} {
+                    continue
+                }
+                if {[info exists ::lmf_budget_scene] && $::lmf_budget_scene ne "" && $corner ne $::lmf_budget_scene} {
+                    continue
+                }
+                lappend spread [sta::time_sta_ui [expr {$time - [dict get $early $key]}]]
+            }
+        } else {
+            # The layout tool: its arrival report, one corner at a time.
+            set scenes [lmap scene [sta::scenes] { $scene name }]
+            if {[info exists ::lmf_budget_scene] && $::lmf_budget_scene ne ""} {
+                if {$::lmf_budget_scene ni $scenes} {
+                    error "lmf_partner_spread: no corner $::lmf_budget_scene among $scenes"
+                }
+                set scenes [list $::lmf_budget_scene]
+            }
+            foreach scene $scenes {
+                with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+                if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+                    lappend spread [expr {$late - $early}]
+                }
+            }
+        }
+        if {![llength $spread]} {
+            error "lmf_partner_spread: no rising arrival of $clock at [get_full_name $pin]"
+        }
+        return [tcl::mathfunc::max {*}$spread]
+    }
+}
+
 set core [at_mean_arrival clk]
 set csr [at_mean_arrival clk_csr]
+
+# Inputs keep a hold budget of 0: a partner launches on its early latency,
+# from which the inputs already count without credit for shared clock path,
+# and its own clock-to-output comes on top. Outputs count hold from the
+# partner's late latency (the specification, Port hold budgets).
+set core_hold [expr {-[lmf_partner_spread $core]}]
+set csr_hold [expr {-[lmf_partner_spread $csr]}]
 
 # MEMORY PORT
 set memory_in [get_ports -filter "direction == input" m_axi_*]
 set memory_out [get_ports -filter "direction == output" m_axi_*]
 set_input_delay {*}$core -min 0 $memory_in
 set_input_delay {*}$core -max 285 $memory_in
-set_output_delay {*}$core -min 0 $memory_out
+set_output_delay {*}$core -min $core_hold $memory_out
 set_output_delay {*}$core -max 285 $memory_out
 
 # STREAM IN
@@ -61,7 +126,7 @@ set stream_in [get_ports -filter "direction == input" s_axis_*]
 set stream_out [get_ports -filter "direction == output" s_axis_*]
 set_input_delay {*}$core -min 0 $stream_in
 set_input_delay {*}$core -max 360 $stream_in
-set_output_delay {*}$core -min 0 $stream_out
+set_output_delay {*}$core -min $core_hold $stream_out
 set_output_delay {*}$core -max 360 $stream_out
 
 # MATCH OUT
@@ -69,7 +134,7 @@ set match_in [get_ports -filter "direction == input" match_*]
 set match_out [get_ports -filter "direction == output" match_*]
 set_input_delay {*}$core -min 0 $match_in
 set_input_delay {*}$core -max 320 $match_in
-set_output_delay {*}$core -min 0 $match_out
+set_output_delay {*}$core -min $core_hold $match_out
 set_output_delay {*}$core -max 320 $match_out
 
 # RESET, PHASE AND TEST
@@ -77,7 +142,7 @@ set other_in [get_ports {rst_n scan_en scan_in*}]
 set other_out [get_ports {csr_phase scan_out*}]
 set_input_delay {*}$core -min 0 $other_in
 set_input_delay {*}$core -max 360 $other_in
-set_output_delay {*}$core -min 0 $other_out
+set_output_delay {*}$core -min $core_hold $other_out
 set_output_delay {*}$core -max 360 $other_out
 
 # CSR PORT
@@ -85,7 +150,7 @@ set csr_in [get_ports -filter "direction == input" s_axil_*]
 set csr_out [get_ports -filter "direction == output" s_axil_*]
 set_input_delay {*}$csr -min 0 $csr_in
 set_input_delay {*}$csr -max 785 $csr_in
-set_output_delay {*}$csr -min 0 $csr_out
+set_output_delay {*}$csr -min $csr_hold $csr_out
 set_output_delay {*}$csr -max 785 $csr_out
 
 # In shift the CSR registers run on clk, and these inputs then count from

@@ -247,3 +247,29 @@ Budgets
 * SLVT: at most 32% of cells. Synthesis maps to LVT and RVT, and repair may use SLVT.
 * Skew 60 ps across flops and SRAM clock pins; insertion 380 ps on ``clk`` and 450 ps on ``clk_csr``. Each SRAM clock gate is placed beside its macro's clock pin, taken off the tree builder's tree and hung on the register tree, so that the macro pin behind it lies 5 ps ahead of the registers' mean arrival.
 * Static IR drop 2% per rail, with 1 mW per 32 x 46 register file, 2 mW per 128 x 64 or 256 x 64, and 3 mW per 256 x 128 or 64 x 256 memory.
+
+Port hold budgets
+-----------------
+
+The port budgets count from the mean clock arrival at the block's registers, and the chip balances each partner register to it (integration notes, Clocks and partners). Below the engine's ``clk`` pin the partner's tree and the block's are separate, and the chip derates each by 5% early and late, as the block's constraints do. A partner therefore clocks at E early and L late, the early and late arrival at the block's reference register, the register nearest the mean that the constraints name. The hold budget of each port group follows from the four checks across the port:
+
+* Output setup. The partner captures on its early latency E, and the block times the output against the reference register's early arrival. They agree.
+* Output hold. The partner captures on its late latency L and shares no clock path with the launching register. The block times the check against the reference register's late arrival, less the credit for the clock path that the launching register shares with the reference register (clock reconvergence pessimism removal). That credit reaches L - E where both registers hang on one leaf, so the block's check can count from as early as E, and is too kind by up to L - E. Every output therefore takes ``-min`` = -(L - E).
+* Input setup. The partner launches on L, and the block counts the input from the reference register's late arrival. They agree.
+* Input hold. The partner launches on E, and the block counts the input from the reference register's early arrival and captures on the capturing register's late arrival, with no credit for shared clock path: the timer gives an input delay's reference pin none (the worst hold path at SS in run slack-3, ``m_axi_rdata[248]``, shows 0.0 ps of it). They agree, and the partner's own clock-to-output, which the budget of 0 leaves out, comes on top: the chip-context timing reads every input's hold at least 61.6, 28.2 and 40.1 ps better than the block alone at SS, FF and TT (run chip-3). The inputs keep ``-min`` 0.
+
+A partner's own hold time belongs to the chip's share of the budget, as its setup time does; the chip-context check charges it to the block all the same, since its partners sit at the ports.
+
+L - E, ps, at the block's reference register in ``func``, each corner timed alone (run chip-4, the layout of release 1.2):
+
+====== ================ ================
+Corner ``clk``          ``clk_csr``
+====== ================ ================
+SS     45.7             47.4
+FF     24.8             25.4
+TT     30.8             33.3
+====== ================ ================
+
+In ``shift`` every partner runs on ``clk``, and the outputs take the figure of ``clk``: 43.0, 24.4 and 35.0 ps at SS, FF and TT.
+
+The constraints measure L - E in the session that reads them (``lmf_partner_spread``), so each corner that is timed alone gets its own figure: the sign-off command's sessions, the timing views and the project's checks. A single figure, SS's, at every corner would ask the memory port's write data for 22 ps of hold at FF that no partner needs. The flow's repair holds the slow and fast corners in one session, where one output delay serves both, so there the larger figure, SS's, stands at both; this asked 368 more ends for hold repair at FF after the clock tree (6,652 buffers against 5,850 in run gate-6), and no path for setup. The hold ECO on the routed database then judges each corner with that corner's own figure, SS included.

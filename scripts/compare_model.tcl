@@ -178,6 +178,18 @@ if {$session == "flat"} {
     return [list -clock $clock -reference_pin mean_arrival]
   }
 
+  # The outputs' hold budget is the late less the early arrival at the
+  # reference register (lmf_partner_spread in the constraints), which the
+  # model cannot measure, so the flat session's arrivals give it.
+  proc sdc::lmf_partner_spread {words} {
+    variable arrivals
+    set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
+    if {![dict exists $arrivals $clock]} {
+      error "lmf_partner_spread: no flat arrival for clock $clock"
+    }
+    return [expr {[dict get $arrivals $clock max] - [dict get $arrivals $clock min]}]
+  }
+
   proc sdc::port_delay {command arguments} {
     variable arrivals
     set options {}
