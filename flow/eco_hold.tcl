@@ -105,26 +105,43 @@ for {set round 0} {$round < 3} {incr round} {
     read_spef -corner $corner $spef
   }
   set ::clock_tree_built 1
-  source $::env(LMF_SDC_FILE)
 
   # HOLD ENDS
   # Sign-off reads a few ends below the hold margin after routing, at the
   # memory port's inputs, the scan-in pins and SRAM inputs. Each end under
-  # LMF_ECO_HOLD_MARGIN at the fast corner gets a delay buffer at its own
-  # pin, where its setup slack at the slow corner is at least
+  # LMF_ECO_HOLD_MARGIN at a corner gets a delay buffer at its own pin,
+  # where its setup slack at the slow corner is at least
   # LMF_ECO_SETUP_GUARD, which holds the buffer's own delay and a margin.
+  # Each corner is judged with the constraints read for it alone, so that
+  # the outputs' hold budget is that corner's own (lmf_partner_spread in
+  # the constraints).
   set ends {}
   set kept {}
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set setup [get_property $pin slack_max]
-    if {$setup < $guard} {
-      lappend kept "[get_full_name $pin] (setup [format %.1f $setup] ps)"
-      continue
+  foreach corner $::env(CORNERS) {
+    set ::lmf_budget_scene $corner
+    source $::env(LMF_SDC_FILE)
+    set found 0
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[dict exists $ends $name] || [dict exists $kept $name]} {
+        continue
+      }
+      incr found
+      set setup [get_property $pin slack_max]
+      if {$setup < $guard} {
+        dict set kept $name "$name at $corner (setup [format %.1f $setup] ps)"
+        continue
+      }
+      dict set ends $name $pin
     }
-    lappend ends $pin
+    utl::info FLW 965 "ECO round $round: $found hold ends under $margin ps at the $corner corner"
   }
+  set ::lmf_budget_scene ""
+  source $::env(LMF_SDC_FILE)
+  set kept [dict values $kept]
+  set ends [dict values $ends]
   utl::info FLW 960 "ECO round $round: [llength $ends] hold ends under $margin ps take a buffer, [llength $kept] are kept for setup"
   foreach line $kept {
     utl::info FLW 961 "ECO round $round: kept $line"
