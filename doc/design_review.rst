@@ -83,3 +83,25 @@ R3-8  low      The plan calls the RTL frozen while the gates change it      The 
 ===== ======== ============================================================ ================================================================ ==========================
 
 Two points were answered without a change. The review read the SRAM read path's 240 ps as a 5% derate on 218 ps; the SRAM views carry a 10% derate of their own (the constraints, Derates). It also asked for a budget on ``scan_en`` into the SRAM gates' test pins; ``scan_en`` changes only while the clock is stopped, for these gates as for every other test pin, so no mode times it.
+
+Boundary hold in the chip's context
+-----------------------------------
+
+The chip-context check of release 1.2 (run chip-3) listed five CSR outputs that missed hold at SS. The finding was worked through the specification's port budgets and the check's own chip model in the same way.
+
+===== ======== ============================================================ ================================================================ ==========================
+Id    Severity Failing case                                                 Fix                                                              Covered by
+===== ======== ============================================================ ================================================================ ==========================
+R4-1  high     ``s_axil_awready``, ``s_axil_bvalid`` and ``s_axil_rdata``   The check's partners hang on BUFx12 leaves of at most 16 clock   chip-4 (release 1.2's
+               bits 30, 26 and 24 at -13.2 to -2.5 ps of hold at SS in      pins, and a partner clock edge over 60 ps fails the check;       layout, no miss); chip-5;
+               every engine (chip-3): one chip clock gate drove 106 CSR     the block needed no change for it                                fails-6 (one leaf a
+               partners, whose hold time then read 109.5 ps                                                                                  domain: refused)
+R4-2  medium   An output's hold counts from the reference register's late   Every output's ``-min`` is minus the late less early arrival at  the specification, Port
+               arrival less the credit for shared clock path, so it can     the reference register, per corner where a session holds one;    hold budgets; slack-3;
+               count from the early one, up to 50 ps before a partner on    the hold ECO judges SS and FF each with its own figure           chip-5; signoff-8
+               its own tree captures (SS)
+R4-3  low      The model read ``m_axi_rdata[191]`` hold 5.3 ps better than  A port buffer beside each of the 39 inputs with more than 12 fF   check-model of signoff-8
+               flat timing at SS on gate-7 (model-5): 17.9 fF of pin wire   of pin wire in gate-7
+===== ======== ============================================================ ================================================================ ==========================
+
+The inputs need no budget change: a partner launches on its early latency, from which the inputs count with no credit for shared clock path, and its own clock-to-output comes on top (at least 28.2 ps at FF in chip-3).

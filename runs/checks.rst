@@ -70,3 +70,13 @@ fails-5
    check-own-fails: PASS
 
 Commit 9ff8d27 changed only what ``check-chip`` prints: with the partners clocked without latency the report's last lines held boundary failures alone, so the target would not have found the expected message in the check's output at the release commit. The check's verdicts are the same.
+
+fails-6
+-------
+
+A third chip-context case joins ``make check-own-fails``: the chip netlist with one leaf buffer for every partner of a clock domain (``CHIP_LEAF_LOADS=1000``), so that each engine's 600-odd ``clk`` partners share one clock edge. Run fails-6 made that call of the target by hand on gate-6 (commit 219a776's scripts), timing ``func`` at SS alone, and the check refused it with the expected message, beside the boundary hold misses that the slow edge causes::
+
+   FAIL chip func ss: u_engine0's clk partners see a clock slew of 451.4 ps, above 60 ps
+   FAIL chip func ss: hold slack -6.8 ps at u_engine0/m_axi_awvalid
+   FAIL chip func ss: hold slack -18.9 ps at u_engine0/m_axi_bready
+   check-chip: FAIL

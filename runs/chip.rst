@@ -108,6 +108,42 @@ Bad inputs
 
 In the development runs the check also failed on a block table written with the macros in the mean (1.7 ps off sign-off at TT), on model sessions that timed no ``clk`` port, and on the 14 unread inputs, whose partners the first version took for nets without parasitics.
 
+Partner clock edges (release 1.3)
+---------------------------------
+
+Run chip-3 read the five CSR misses as a budget fault: the block counts output hold from the early arrival at its reference register, while the partner captures on its late latency, about 50 ps later at SS. That spread cannot explain them. The block alone read ``s_axil_awready`` at +159.4 ps of hold at SS, and the chip at -13.2 ps, 172.6 ps apart. A path report of that output in chip-3's netlist at SS (trace-2, the chip session with one ``report_checks`` added) showed where the rest went::
+
+   476.24   data arrival time
+   371.89   clock network delay (ideal)      chip_csr_0 at the partner
+     8.00   clock uncertainty
+   109.54   library hold time                DFFHQNx1 u_chip_e0_out_s_axil_awready
+   -13.19   slack (VIOLATED)
+
+The partner needs 109.5 ps of hold. The same cell needs 13.4 ps behind a sharp clock edge, in a session of one register, and its hold table ends at 64 to 69 ps at a 320 ps edge. One chip clock gate, an ICGx1, drove the clock pins of all 106 CSR partners of an engine, so their edge lay far beyond the table. The latency at the partner was the ideal one that the notes state, but the timer still takes the slew of the real net. The ``clk`` partners hung on the ideal clock port, with no edge at all, so their hold time read low.
+
+A chip tree ends in leaf buffers, as the block's does. ``scripts/chip_netlist.py`` now hangs every partner's clock pin on a BUFx12 leaf (the cell that the block's tree ends in) of at most 16 clock pins, fed from the clock port or from the CSR gate. The latencies stay the ideal ones of the notes, set on the partner pins. Each chip session writes the slowest clock edge at each engine's partners, and the report fails above 60 ps, the kit's clock-pin limit in sign-off. The edges now read 16.5 ps (``clk``) and 21.8 ps (CSR) at SS, 9.5 and 11.6 at FF, and 11.7 and 14.7 at TT.
+
+On release 1.2's layout (run chip-4, gate-6, with the output budgets below in the block's constraints) the check passes with no listed miss. Worst boundary hold of engine 0, in ps:
+
+========================= ======== ======== ========
+Port group                SS       FF       TT
+========================= ======== ======== ========
+memory                    +37.5    +7.1     +20.5
+match                     +38.4
+CSR (``s_axil_awready``)  +76.3
+========================= ======== ======== ========
+
+The five CSR outputs of chip-3 read +76.3 ps and more. The block's release 1.2 layout therefore met hold in the chip at every corner. What failed was the check's model of the chip's clock network.
+
+Output hold budgets
+-------------------
+
+The spread is still real, and the block's constraints now carry it (the specification, Port hold budgets): every output's ``-min`` is minus the late less the early arrival at the reference register, measured at each corner in the session that reads the constraints. The inputs keep 0. In the block alone the lowest output hold on gate-6 fell from +117.8 to +72.1 ps at SS, from +50.5 to +25.7 ps at FF and from +74.5 to +43.6 ps at TT, all at ``m_axi_wdata[26]``, and the worst of every path did not change.
+
+The flow's repair holds SS and FF in one session, where the larger figure, SS's, serves both. In run gate-7 (the constraints above, the hold ECO judging each corner alone) the repair after the tree took 368 more ends and 802 more buffers than gate-6, at the memory port's and match port's outputs at FF. The hold ECO then found 14 ends under its 14 ps margin at SS and 254 at FF, against 257 at FF alone before. Hold buffers rose from 4.61% to 4.94% of cell area (check-hold-area), within the 7% limit, and SLVT cells from 10.63% to 12.05%. Sign-off's slack and electrical items on gate-7 passed (slack-3): setup +22.6 ps at SS, hold +11.4 ps at FF, +18.3 at SS and +15.7 at TT.
+
+Run chip-5 timed gate-7: every boundary hold positive, the lowest +61.8 ps at SS, +20.7 at FF and +37.6 at TT (``m_axi_rready``), +89.3, +38.5 and +59.1 ps on the CSR port; every inside figure equal to the block alone and every block figure within 0.03 ps of slack-3; models at most 4.6 ps optimistic in the chip (the memory port's hold at FF). ``check-model`` failed on gate-7 (model-5): the model read the hold of ``m_axi_rdata[191]`` 5.3 ps and ``m_axi_rdata[199]`` 5.1 ps better than flat timing at SS, for the reason found at ``scan_in[1]`` in release 1.2. Those pins drive 17.9 and 16.2 fF of wire to an input buffer 70 um inside the block. Among the 437 inputs, the 39 with more than 12 fF of pin wire read up to 5.3 ps optimistic, and the rest at most 3.3 ps. The hold ECO now puts a port buffer beside each of the 39 (``flow/eco.mk``), which gives release 1.3's layout (gate-8, ``runs/signoff.rst``).
+
 Not checked
 -----------
 
