@@ -14,7 +14,7 @@ File                        Corner   How it is made
 ``lmf.gds``                          Final layout streamed out with the standard cells merged; the SRAMs are the kit's abstracts
 ``lmf.lef``                          Abstract of the final database: outline, pins, obstructions, with the M7 stripes left open
 ``lmf.v``                            Final netlist with scan chains, clock tree and repair buffers
-``lmf.sdc``                          Functional constraints as the layout flow wrote them after the final stage
+``lmf.sdc``                          Functional constraints as the layout flow wrote them after the final stage, with the SS output hold figure at every corner
 ``lmf_slow.lib``            SS       Timing model of the extracted layout, 0.63 V, 100 C
 ``lmf_fast.lib``            FF       Timing model of the extracted layout, 0.77 V, 0 C
 ``lmf_typ.lib``             TT       Timing model of the extracted layout, 0.70 V, 25 C
@@ -52,22 +52,22 @@ Ports             Clock        Input and output delay budget
 others            clk          360 ps of 714 ps
 ================= ============ ===================================
 
-Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``. The latencies below are the late and early arrival at the register that the block's constraints take as the mean, counted from the input of a BUFx4 that drives the block's ``clk`` pin, at each corner (run chip-3). A chip tree that reaches its partners at these latencies, with its own 5% variation, meets every budget but the hold of five CSR outputs at SS (Timing in the chip).
+Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``. The latencies below are the late and early arrival at the register that the block's constraints take as the mean, counted from the input of a BUFx4 that drives the block's ``clk`` pin, at each corner (the chip-context check of run signoff-8). A chip tree that reaches its partners at these latencies, with its own 5% variation, meets every budget: every output's hold budget already counts from the partner's late latency, and every input's from its early one (the specification, Port hold budgets). A partner's own hold time belongs to the chip's share, and the chip-context check shows the margins that the block leaves for it.
 
 ======== ======= ======================= =======================
 Corner   Mode    ``clk``, late / early   ``clk_csr``, late / early
 ======== ======= ======================= =======================
-SS       func    355.1 / 306.8           371.9 / 321.9
-FF       func    203.4 / 177.3           208.9 / 182.1
-TT       func    257.5 / 224.8           267.9 / 232.8
-SS       shift   353.9 / 308.3           (CSR registers on ``clk``)
-FF       shift   203.3 / 177.5           (CSR registers on ``clk``)
-TT       shift   259.7 / 222.8           (CSR registers on ``clk``)
+SS       func    358.1 / 303.7           370.5 / 320.8
+FF       func    203.0 / 177.5           208.3 / 181.7
+TT       func    259.5 / 222.6           267.1 / 232.1
+SS       shift   357.9 / 304.3           (CSR registers on ``clk``)
+FF       shift   204.7 / 175.9           (CSR registers on ``clk``)
+TT       shift   257.6 / 224.9           (CSR registers on ``clk``)
 ======== ======= ======================= =======================
 
 Every SRAM clock pin is gated by its own port's accesses, through a clock gate beside the macro whose clock input hangs on the register tree. The SRAM clock pins therefore lie within the block's skew, and the chip need not treat them apart. In ``shift`` the gates' test enable is ``scan_en``, so every SRAM clock runs and the SRAMs take random accesses; their contents are lost across a scan test.
 
-Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. After routing, an ECO gives every end still under 14 ps at FF a buffer at its pin. Sign-off reads +10.4 ps at FF in both modes, and the chip-context timing reads the same inside each engine, so a chip that times the block flat keeps that margin inside it.
+Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. After routing, an ECO gives every end still under 14 ps at SS or at FF a buffer at its pin, each corner judged with its own output budget, and puts a buffer beside each of the 39 inputs that drive more than 12 fF of wire from their pins, so that the timing models stay within 5 ps of flat timing. Sign-off reads +11.4 ps at FF in both modes (run signoff-8), and the chip-context timing reads the same inside each engine, so a chip that times the block flat keeps that margin inside it.
 
 Timing in the chip
 ------------------
@@ -76,22 +76,20 @@ The chip can time the block flat, from ``lmf.v`` and ``lmf_slow.spef`` read unde
 
 OpenSTA does not join a net across an instance's pin. Read under the instance's path, the block's SPEF annotates the block's port nets only up to the port, so the chip's extraction must carry each port net's wire from the block's SPEF, as ``scripts/chip_spef.py`` does for the check.
 
-``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Run chip-3 gives, over the four engines, which read alike, and the check of run signoff-7 reads the same:
+``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The check of run signoff-8 gives, over the four engines, which read alike:
 
 ===== ====== ============================== ============================== ============= ============= ===========
 Mode  Corner Worst boundary setup, ps       Worst boundary hold, ps        Inside setup  Inside hold   Model
 ===== ====== ============================== ============================== ============= ============= ===========
-func  SS     +235.8 ``m_axi_arready``       -13.2 ``s_axil_awready``       +33.2         +26.9         +2.2
-func  FF     +448.6 ``m_axi_arready``       +9.5 ``m_axi_wdata[26]``       +170.5        +10.4         +2.7
-func  TT     +373.0 ``m_axi_arready``       +4.5 ``s_axil_awready``        +132.1        +19.8         +2.3
-shift SS     +4,235.7 ``s_axil_wstrb[0]``   +4.8 ``s_axil_awready``        +4,319.2      +26.9
-shift FF     +4,621.5 ``s_axil_awaddr[8]``  +9.6 ``m_axi_wdata[26]``       +4,456.5      +10.4
-shift TT     +4,492.6 ``s_axil_wstrb[0]``   +12.7 ``s_axil_awready``       +4,418.1      +19.8
+func  SS     +244.7 ``m_axi_arready``       +60.8 ``m_axi_rready``         +32.9         +30.9         +2.2
+func  FF     +453.1 ``rst_n``               +22.3 ``m_axi_rready``         +173.4        +11.4         +2.0
+func  TT     +380.1 ``m_axi_arready``       +37.4 ``m_axi_rready``         +137.9        +20.3         +1.9
+shift SS     +4,379.7 ``s_axil_araddr[9]``  +61.0 ``m_axi_rready``         +4,318.9      +30.9
+shift FF     +4,655.5 ``s_axil_araddr[9]``  +20.7 ``m_axi_rready``         +4,459.4      +11.4
+shift TT     +4,565.4 ``s_axil_araddr[9]``  +39.4 ``m_axi_rready``         +4,423.9      +20.3
 ===== ====== ============================== ============================== ============= ============= ===========
 
-The inside figures equal the block alone at every corner and mode, and the block alone equals the sign-off command's slack within 0.03 ps. The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. The worst setup of the block alone, ``rst_n`` into the divider gate's enable, is a port path, which the chip sees at +271.7 ps from its reset register.
-
-The CSR outputs ``s_axil_awready`` and ``s_axil_bvalid`` miss hold at SS in the chip context, with three bits of ``s_axil_rdata``: -13.2, -9.6, -5.6, -2.9 and -2.5 ps. Their registers launch them close to the early edge of ``clk_csr``, while a CSR partner balanced to the mean captures on its late latency, about 50 ps later, and the block's output budget counts from the early arrival. The chip must repair hold on its side of these ports, by at least 14 ps at SS, as its own hold repair of the partner's inputs would. The other outputs keep enough of the block's hold margin to absorb the same 50 ps. All five stand in ``signoff/pending``.
+The inside figures equal the block alone at every corner and mode, and the block alone equals the sign-off command's slack within 0.03 ps. The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget, and what remains, at least 20.7 ps at FF, is left for the chip's wires and the variation of its own tree beyond the 5% derates.
 
 In ``shift`` the chip times the scan ports flat from the netlist and SPEF; no model of the scan ports is written. The ``shift`` sessions of ``check-chip`` do so at every corner.
 
@@ -105,7 +103,7 @@ Power
 
 The supply pins are the M9 straps, 2 um wide, alternating VSS and VDD every 3.072 um across the block and running its full height. The first VSS strap is centred 2.08 um and the first VDD strap 5.152 um from the west edge. The drop is computed for a bump of each rail every 49.152 um along the die and every 50 um up it, the VSS bumps offset by half of each pitch (the specification, Power grid). A chip grid that feeds the straps less often than that must be analysed with the block's grid.
 
-On the workload at TT the block draws 139.6 mW (runs power-3 and signoff-7), counting each SRAM at its placeholder view's Liberty power plus the specification's 1, 2 or 3 mW:
+On the workload at TT the block draws 140.1 mW (run signoff-8), counting each SRAM at its placeholder view's Liberty power plus the specification's 1, 2 or 3 mW:
 
 ==================================== ========
 Part                                 mW
@@ -113,8 +111,8 @@ Part                                 mW
 SRAMs, 42                            78.1
 Registers                            22.2
 Clock tree and clock gates           18.2
-Other cells                          21.1
-Leakage, included above              5.6
+Other cells                          21.6
+Leakage, included above              5.7
 ==================================== ========
 
 Every SRAM clock is gated by its port's accesses, so the SRAM share follows the traffic. The bank queues take 36.3 mW of it, almost all the specification's figures, and the delay lines 15.4 mW at one write and one read a beat. At those figures the block's own static drop is 1.95% on VDD and 1.21% on VSS, worst at the delay lines on the west edge, with the bumps on the block's straps. The drops of the levels add, so the 2% limit is shared between them: whatever the chip's grid and bumps drop above the straps must fit in the chip's own share, and on VDD the block leaves 0.05 points of its 2%. In ``shift`` every SRAM clock runs, which adds about 45 mW at 200 MHz.
@@ -122,7 +120,7 @@ Every SRAM clock is gated by its port's accesses, so the SRAM share follows the 
 Known limits
 ------------
 
-* Release 1.2 is signed off (README). Every SRAM figure rests on the kit's abstracts with a typical timing view, so the GDS holds no SRAM layout and every SRAM timing and power figure is an estimate, the drop among them.
-* The CSR outputs ``s_axil_awready`` and ``s_axil_bvalid`` need hold repair on the chip's side at SS (Timing in the chip).
-* The chip-context check gives the partners ideal latencies and no chip wires. It shows what a chip balanced to the stated latencies sees, not how close a real chip tree comes to them.
+* Release 1.3 is signed off (README). Every SRAM figure rests on the kit's abstracts with a typical timing view, so the GDS holds no SRAM layout and every SRAM timing and power figure is an estimate, the drop among them.
+* The chip-context check gives the partners ideal latencies on leaf buffers and no chip wires. It shows what a chip balanced to the stated latencies sees, not how close a real chip tree comes to them.
 * The VDD drop keeps 0.05 points of the block's 2% limit at the workload's rate.
+* ``lmf.sdc`` was written by the flow's session, which holds SS and FF at once, so its outputs carry SS's hold figure (-49.7 ps on ``clk``, -46.9 ps on ``clk_csr``) at every corner. The block's own constraints measure each corner's figure when timed one corner at a time (the specification, Port hold budgets).

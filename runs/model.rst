@@ -115,6 +115,16 @@ FF     s_axil_*   setup                            -2.2 ``s_axil_rdata[0]``
 
 The session fixes of this release: an input port without a load, which the new extraction leaves out of the SPEF, is no longer taken for a net without parasitics, and a port's net is found by its name.
 
+Release 1.3: pin wire at the memory port (model-5, model-6)
+-----------------------------------------------------------
+
+Run gate-7 (the output hold budgets of release 1.3) failed ``make check-model`` (model-5)::
+
+   FAIL ss hold: the model is optimistic by +5.3 ps at m_axi_rdata[191] (model 31.4 ps, flat 26.1 ps), limit 5 ps
+   FAIL ss hold: the model is optimistic by +5.1 ps at m_axi_rdata[199] (model 30.8 ps, flat 25.7 ps), limit 5 ps
+
+The cause is the one found at ``scan_in[1]``: these pins on the south edge drive 17.9 and 16.2 fF of wire to an input buffer about 70 um inside the block, and the model lumps that wire into the pin. Over all 437 inputs the optimism follows the pin wire: the 39 inputs with more than 12 fF read up to 5.3 ps optimistic, the others at most 3.3 ps. The hold ECO now puts a BUFx4 2 um inside each of those 39 pins, beside the one at ``scan_in[1]`` (``flow/eco.mk``), and run gate-8 is gate-7 with those buffers. On gate-8 ``make check-model`` passes (model-6), at most 3.2 ps optimistic, at ``m_axi_rdata[219]`` (11.2 fF, no buffer), hold at SS.
+
 Not checked
 -----------
 

@@ -51,3 +51,16 @@ fails-4,561f2b4,4,checks,,,,,,,,,the two new check-chip bad inputs on gate-6 (SP
 signoff-7,0807ea2,4,signoff,132884,20143,71,21.3,0.0,10.4,,0,clean checkout; make signoff with --record on gate-6 rebuilt identically: SIGNOFF PASS (28 passed); own checks pass, check-chip with 5 listed CSR misses; 83 min 36 s
 release-3,0807ea2,4,signoff,132884,20143,71,21.3,0.0,10.4,,0,--release on the signoff-7 build with runs/signoff.csv of 60e72e4: SIGNOFF PASS (29 passed, record among them) in 41 min 47 s
 fails-5,9ff8d27,4,checks,,,,,,,,,make check-own-fails on the signoff-7 build: 14 of 14 bad inputs refused, the two check-chip cases among them, in 23 min 41 s
+trace-2,3362128,4,checks,,,,,,-13.2,,,path report of s_axil_awready hold at SS in chip-3's netlist: the CSR partner's library hold time 109.5 ps under one chip clock gate for 106 partners (13.4 ps at a sharp edge)
+chip-4,219a776,4,checks,,,,33.2,,37.5,,,check-chip with partners on leaf buffers and the output hold budgets on gate-6: PASS with no listed miss; boundary hold +37.5/+7.1/+20.5 ps at SS/FF/TT; s_axil_awready +76.3 ps at SS
+fails-6,219a776,4,checks,,,,,,,,,the new chip-slew case on gate-6 (one leaf for every partner of a domain): refused with a 451.4 ps partner clock edge
+gate-7,0c2a086,4,final,131837,20150,71,,,,,0,constraints with output hold budgets; hold ECO judging SS and FF each with its own budget (14 ends at SS, 254 at FF); 802 more hold buffers after the tree; hold buffers 4.94%
+slack-3,0c2a086,4,signoff,,,,22.6,0.0,11.4,,,sign-off slack and electrical on gate-7: PASS; hold +18.3 ps at SS and +15.7 at TT
+chip-5,0c2a086,4,checks,,,,32.9,,20.7,,,check-chip on gate-7: PASS; boundary hold +61.8/+20.7/+37.6 ps at SS/FF/TT (m_axi_rready); inside equal to the block alone; block alone equal to slack-3
+model-5,0c2a086,4,checks,,,,,,,,,check-model on gate-7: FAIL; m_axi_rdata[191] hold 5.3 ps and m_axi_rdata[199] 5.1 ps optimistic at SS, 17.9 and 16.2 fF of pin wire
+gate-8,e7a35c7,4,final,131849,20152,71,,,,,0,gate-7 with port buffers at the 39 inputs of more than 12 fF of pin wire; ECO 4 ends at SS and 237 at FF, then 1; router violations 0
+model-6,e7a35c7,4,checks,,,,,,,,,check-model on gate-8: PASS; at most 3.2 ps optimistic (m_axi_rdata[219] hold at SS)
+slack-4,e7a35c7,4,signoff,,,,,,,,,sign-off slack and electrical on gate-8: PASS; its sdc audit was stopped after 30 minutes to free the machine for signoff-8
+ci-9,de0e23e,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME beside the signoff-8 run: pass in 20 min 19 s; the tool list now from tools/required.mk
+rebuild-4,0807ea2,4,final,,,,,,,,,release 1.2's commit from a clean clone with an empty build folder: make final in 6 min 23 s; final DEF and netlist equal to signoff-7's
+signoff-8,de0e23e,4,signoff,133735,20234,72,21.8,0.0,11.4,,0,clean checkout; make signoff with --record on gate-8 rebuilt identically: SIGNOFF PASS (28 passed); own checks pass, check-chip with no listed miss and signoff/pending empty; 72 min 52 s

@@ -295,3 +295,38 @@ On the signoff-7 build, in the same clean checkout with the renewed ``runs/signo
    SIGNOFF PASS lmf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The ``lmf_chip:`` rows of ``signoff/pending`` are the project's own, so no item of the command is open and the release bars hold. The record check finds every figure within 2% of ``runs/signoff.csv``.
+
+signoff-8: release 1.3
+----------------------
+
+A clean checkout of commit de0e23e with an empty build folder ran ``make signoff SIGNOFF_ARGS=--record`` in 72 min 52 s: synthesis, layout (gate-8 again) and views in about 11 minutes, the command's whole run in 44 minutes (2,654 s), and the own checks in about 18, most of them ``check-chip``. Its final DEF equals gate-8's byte for byte. ``signoff/pending`` is empty::
+
+   PASS  slack        36 of 36 items passed, 623 s
+   PASS  ir           2 of 2 items passed, 1905 s
+   PASS  mutants      2 of 2 items passed, 2615 s
+   SIGNOFF PASS lmf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   check-model: PASS
+   0 listed misses
+   check-chip: PASS
+   check-own: PASS
+   signoff: command exit 0, own checks exit 0
+
+The run renewed ``runs/signoff.csv`` (commit 6d08999): setup from +21.3 to +21.8 ps, hold from +10.4 to +11.4 ps, cell area from 20,143 to 20,234 um2 and power from 139.6 to 140.1 mW. The sign-off command read each output's hold budget per corner from the constraints: -51.8 ps on ``clk`` and -47.2 ps on ``clk_csr`` at SS, -24.2 and -25.3 at FF, -35.1 and -33.2 at TT, and -51.0, -27.4 and -30.9 ps on every output in ``shift``.
+
+======================== =================== ======================
+Figure                   signoff-7 (gate-6)  signoff-8 (gate-8)
+======================== =================== ======================
+Setup WNS at SS          +21.3 ps            +21.8 ps
+Hold at FF, func / shift +10.4 / +10.4 ps    +11.4 / +11.4 ps
+Hold at TT / SS          +15.2 / +20.7 ps    +17.3 / +18.9 ps
+Shift setup at SS        +2,456 ps           +2,464 ps
+Power on the workload    139.6 mW            140.1 mW
+Static drop VDD / VSS    1.95% / 1.21%       1.95% / 1.21%
+Skew at SS / FF / TT     43.6 / 30.1 / 32.7  41.5 / 27.8 / 30.6 ps
+Insertion at SS, clk     337.6 ps            335.8 ps
+Hold buffers, SLVT       4.61%, 10.63%       4.93%, 12.05%
+Timing models            3.9 ps (SS, FF, TT) 3.2 ps (SS, FF, TT)
+Chip boundary hold       -13.2 ps, 5 listed  +60.8 / +20.7 / +37.4 ps at SS / FF / TT
+Checks passed            28                  28
+Own checks               pass, 5 listed      pass, none listed
+======================== =================== ======================
