@@ -65,6 +65,19 @@ FF       shift   204.7 / 175.9           (CSR registers on ``clk``)
 TT       shift   257.6 / 224.9           (CSR registers on ``clk``)
 ======== ======= ======================= =======================
 
+The outputs' hold budgets count from the partner's late latency: each output's ``-min`` is minus the late less the early arrival at the reference register, which the constraints measure at each corner (the specification, Port hold budgets). The inputs' budget stays 0. The sign-off command read these figures in run signoff-8, in ps:
+
+======== ======= ================ ================
+Corner   Mode    ``clk`` outputs  ``s_axil_*``
+======== ======= ================ ================
+SS       func    -51.8            -47.2
+FF       func    -24.2            -25.3
+TT       func    -35.1            -33.2
+SS       shift   -51.0            -51.0
+FF       shift   -27.4            -27.4
+TT       shift   -30.9            -30.9
+======== ======= ================ ================
+
 Every SRAM clock pin is gated by its own port's accesses, through a clock gate beside the macro whose clock input hangs on the register tree. The SRAM clock pins therefore lie within the block's skew, and the chip need not treat them apart. In ``shift`` the gates' test enable is ``scan_en``, so every SRAM clock runs and the SRAMs take random accesses; their contents are lost across a scan test.
 
 Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. After routing, an ECO gives every end still under 14 ps at SS or at FF a buffer at its pin, each corner judged with its own output budget, and puts a buffer beside each of the 39 inputs that drive more than 12 fF of wire from their pins, so that the timing models stay within 5 ps of flat timing. Sign-off reads +11.4 ps at FF in both modes (run signoff-8), and the chip-context timing reads the same inside each engine, so a chip that times the block flat keeps that margin inside it.

@@ -80,3 +80,15 @@ A third chip-context case joins ``make check-own-fails``: the chip netlist with 
    FAIL chip func ss: hold slack -6.8 ps at u_engine0/m_axi_awvalid
    FAIL chip func ss: hold slack -18.9 ps at u_engine0/m_axi_bready
    check-chip: FAIL
+
+fails-7
+-------
+
+``make check-own-fails`` at commit 6d08999 on the signoff-8 build, in its clean checkout, after the release run (27 min 44 s). All fifteen bad inputs are refused, the three chip-context cases among them::
+
+   pass chip-spef: check-chip failed: FAIL chip func ss: u_engine3 has 136279 nets without parasitics and 0 with parasitics short of a load, first u_engine3/_111773_/Y
+   pass chip-latency: check-chip failed: FAIL chip func ss: 10 partners of u_engine0 on clk arrive at 0.0 to 23.9 ps late and 0.0 to 20.5 ps early, its reference register at 358.1 and 303.7 ps
+   pass chip-slew: check-chip failed: FAIL chip func ss: u_engine0's clk partners see a clock slew of 451.4 ps, above 60 ps
+   check-own-fails: PASS
+
+Without their latency the partners now arrive through their leaf buffers, up to 23.9 ps late, where they sat at the clock port before; the check still refuses them.

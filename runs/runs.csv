@@ -64,3 +64,5 @@ slack-4,e7a35c7,4,signoff,,,,,,,,,sign-off slack and electrical on gate-8: PASS;
 ci-9,de0e23e,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME beside the signoff-8 run: pass in 20 min 19 s; the tool list now from tools/required.mk
 rebuild-4,0807ea2,4,final,,,,,,,,,release 1.2's commit from a clean clone with an empty build folder: make final in 6 min 23 s; final DEF and netlist equal to signoff-7's
 signoff-8,de0e23e,4,signoff,133735,20234,72,21.8,0.0,11.4,,0,clean checkout; make signoff with --record on gate-8 rebuilt identically: SIGNOFF PASS (28 passed); own checks pass, check-chip with no listed miss and signoff/pending empty; 72 min 52 s
+release-4,6d08999,4,signoff,133735,20234,72,21.8,0.0,11.4,,0,--release on the signoff-8 build with runs/signoff.csv of 6d08999: SIGNOFF PASS (29 passed, record among them) in 37 min 26 s
+fails-7,6d08999,4,checks,,,,,,,,,make check-own-fails on the signoff-8 build: 15 of 15 bad inputs refused, the three check-chip cases among them, in 27 min 44 s

@@ -330,3 +330,16 @@ Chip boundary hold       -13.2 ps, 5 listed  +60.8 / +20.7 / +37.4 ps at SS / FF
 Checks passed            28                  28
 Own checks               pass, 5 listed      pass, none listed
 ======================== =================== ======================
+
+release-4: release bars on signoff-8
+------------------------------------
+
+On the signoff-8 build, in the same clean checkout moved on to the renewed ``runs/signoff.csv`` of commit 6d08999, ``signoff run signoff/lmf.toml --release`` ran the whole sign-off again with the release bars, in 37 min 26 s::
+
+   PASS  mutants      2 of 2 items passed, 923 s
+   PASS  power        3 of 3 items passed, 1050 s
+   PASS  ir           2 of 2 items passed, 1195 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lmf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff/pending`` is empty, so no item is open. The record check finds every figure within 2% of ``runs/signoff.csv``.
