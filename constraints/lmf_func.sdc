@@ -53,7 +53,9 @@ source /opt/signoff/sdc.tcl
 # shares with it. The difference is at most the reference register's late
 # less early arrival, which the outputs' -min takes as a negative budget.
 # Each corner in the session gives its own figure; with several, the
-# largest stands for all of them, unless ::lmf_budget_scene names one.
+# smallest stands for all of them, unless ::lmf_budget_scene names one. The
+# layout's repair then holds FF to its own figure, and the hold ECO, which
+# reads each corner alone, brings the slower corners to theirs.
 # A session that has no registers to measure, the timing model's, defines
 # the procedure beforehand from flat timing.
 if {[info commands lmf_partner_spread] eq ""} {
@@ -99,7 +101,7 @@ if {[info commands lmf_partner_spread] eq ""} {
         if {![llength $spread]} {
             error "lmf_partner_spread: no rising arrival of $clock at [get_full_name $pin]"
         }
-        return [tcl::mathfunc::max {*}$spread]
+        return [tcl::mathfunc::min {*}$spread]
     }
 }
 

@@ -41,7 +41,8 @@ source /opt/signoff/sdc.tcl
 # shares with it. The difference is at most the reference register's late
 # less early arrival, which the outputs' -min takes as a negative budget.
 # Each corner in the session gives its own figure; with several, the
-# largest stands for all of them, unless ::lmf_budget_scene names one.
+# smallest stands for all of them, unless ::lmf_budget_scene names one, as
+# in the functional constraints.
 # A session that has no registers to measure, the timing model's, defines
 # the procedure beforehand from flat timing.
 if {[info commands lmf_partner_spread] eq ""} {
@@ -87,7 +88,7 @@ if {[info commands lmf_partner_spread] eq ""} {
         if {![llength $spread]} {
             error "lmf_partner_spread: no rising arrival of $clock at [get_full_name $pin]"
         }
-        return [tcl::mathfunc::max {*}$spread]
+        return [tcl::mathfunc::min {*}$spread]
     }
 }
 
