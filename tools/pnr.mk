@@ -20,7 +20,10 @@ PNR_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(PNR_FLOW
 # every later stage keeps them. At its default price of area the setup
 # repair took back nearly every buffer and size on the placed block
 # (RSZ-9933) with a third of the core free. Equivalence checking wants the
-# reset gates before registers kept.
+# reset gates before registers kept. Timing-driven placement turned the
+# buffer of s_axil_awaddr[5] into an inverter that also feeds its reset
+# gate (gate-10), which sign-off's port_buffers item refuses, so every port
+# keeps a buffer or a lone repeater of its own.
 PNR_SETTINGS = $(PNR_BUILD)/floorplan/laypnr_settings.tcl
 PNR_AREA_PER_PERIOD ?= 10
 
@@ -69,7 +72,7 @@ $(PNR_BUILD)/floorplan/inputs.sha256: pnr-force
 $(PNR_BUILD)/floorplan/lmf_floorplan.odb: $(PNR_BUILD)/floorplan/inputs.sha256
 	mkdir -p $(PNR_RESULTS)
 	printf '%s\n' 'set_opt_config -area_per_period $(PNR_AREA_PER_PERIOD)' \
-	  'set_opt_config -keep_reset_gates 1' > $(PNR_SETTINGS)
+	  'set_opt_config -keep_reset_gates 1' 'set_opt_config -keep_port_buffers 1' > $(PNR_SETTINGS)
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_ORFS) do-1_synth do-floorplan
