@@ -23,3 +23,8 @@ export LMF_ECO_PORT_BUFFERS = scan_in[1] scan_in[2] scan_in[4] \
   m_axi_rdata[253] m_axi_rdata[254] m_axi_rdata[255] m_axi_rid[0] m_axi_rid[2] \
   s_axil_wdata[11] s_axil_wstrb[0]
 export LMF_ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+# SLEW
+# Sign-off's limit at SS is the kit's 320 ps; the ECO aims 20 ps under it.
+export LMF_ECO_SLEW_LIMIT = 300
+export LMF_ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R

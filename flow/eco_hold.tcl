@@ -14,16 +14,25 @@ proc instance_names {} {
 # legalized. The nets on both sides of each buffer lose their wires and are
 # routed again, alone.
 proc place_and_route_new {before} {
-  set locked {}
   set added {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      if {[$inst getPlacementStatus] == "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
+    if {![dict exists $before [$inst getName]]} {
       lappend added $inst
+    }
+  }
+  return [place_and_route $added]
+}
+
+proc place_and_route {changed} {
+  set locked {}
+  set names {}
+  foreach inst $changed {
+    dict set names [$inst getName] 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $names [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
@@ -33,7 +42,7 @@ proc place_and_route_new {before} {
   check_placement -verbose
 
   set touched {}
-  foreach inst $added {
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
@@ -49,7 +58,7 @@ proc place_and_route_new {before} {
     }
   }
   global_route -end_incremental
-  return "[llength $added] buffers, [dict size $touched] nets routed again"
+  return "[llength $changed] cells, [dict size $touched] nets routed again"
 }
 
 # PORT BUFFERS
@@ -57,10 +66,37 @@ proc place_and_route_new {before} {
 # Where the pin drives a long wire, the model then reads hold up to 7 ps
 # better than flat timing, so each input in LMF_ECO_PORT_BUFFERS gets a
 # buffer 2 um inside its pin and the pin drives that buffer alone.
+# Timing-driven placement can also turn a port's buffer into logic (an
+# inverter that feeds the reset gate of s_axil_awaddr[5] in gate-10), where
+# sign-off wants a buffer or a lone repeater between every port and the
+# logic, so every such port gets a buffer in the same way.
 remove_fillers
 set before [instance_names]
 set die [$block getDieArea]
-foreach port_name $::env(LMF_ECO_PORT_BUFFERS) {
+set port_names $::env(LMF_ECO_PORT_BUFFERS)
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] == "INPUT" || [$iterm getIoType] == "OUTPUT"} {
+      lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[llength $cells] == 0 || [lsearch -glob $cells BUF*] >= 0 || [lsearch -glob $cells TIE*] >= 0} {
+    continue
+  }
+  if {[llength $cells] == 1 && [string match INV* [lindex $cells 0]]} {
+    continue
+  }
+  if {[lsearch -exact $port_names [$bterm getName]] < 0} {
+    lappend port_names [$bterm getName]
+    utl::info FLW 966 "port [$bterm getName] meets [lindex $cells 0] with no buffer"
+  }
+}
+foreach port_name $port_names {
   set bterm [$block findBTerm $port_name]
   if {$bterm == "NULL"} {
     utl::error FLW 963 "no port $port_name for a port buffer"
@@ -80,8 +116,40 @@ foreach port_name $::env(LMF_ECO_PORT_BUFFERS) {
   insert_buffer -buffer_cell [get_lib_cells $::env(LMF_ECO_PORT_BUFFER)] -net [get_nets $port_name] \
     -location [list [expr {$x * $microns}] [expr {$y * $microns}]] -buffer_name port_eco -net_name port_eco_net
 }
-if {[llength $::env(LMF_ECO_PORT_BUFFERS)] > 0} {
+if {[llength $port_names] > 0} {
   utl::info FLW 964 "port buffers: [place_and_route_new $before]"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# PARASITICS
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+define_process_corner -ext_model_index 0 X
+
+# SLEW
+# Hold repair after global routing may leave a small buffer driving a long
+# net, such as BUFx2 on seven bank queue pins at 340 ps (gate-9) against
+# the 320 ps limit at SS. Every hold buffer whose output slew exceeds
+# LMF_ECO_SLEW_LIMIT takes LMF_ECO_SLEW_BUFFER in place. This runs ahead of
+# the hold rounds, which then see the faster path.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set strong [get_lib_cells $::env(LMF_ECO_SLEW_BUFFER)]
+set resized {}
+foreach inst [get_cells $::env(LMF_HOLD_CELL_NAMES)] {
+  set cell [get_property $inst ref_name]
+  set slew [get_property [get_pins -of_objects $inst -filter "direction == output"] slew_max]
+  if {$slew <= $::env(LMF_ECO_SLEW_LIMIT) || $cell == $::env(LMF_ECO_SLEW_BUFFER)} {
+    continue
+  }
+  replace_cell $inst $strong
+  lappend resized [sta::sta_to_db_inst $inst]
+  utl::info FLW 968 [format "slew of %s at %.1f ps: %s takes %s" [get_full_name $inst] $slew $cell $::env(LMF_ECO_SLEW_BUFFER)]
+}
+if {[llength $resized] > 0} {
+  utl::info FLW 969 "slew ECO: [place_and_route $resized]"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
@@ -89,8 +157,6 @@ if {[llength $::env(LMF_ECO_PORT_BUFFERS)] > 0} {
 # A buffer at one load of a net speeds up the net's other loads, so each
 # round extracts the layout again and takes the ends that are still under
 # the margin.
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-define_process_corner -ext_model_index 0 X
 set margin $::env(LMF_ECO_HOLD_MARGIN)
 set guard $::env(LMF_ECO_SETUP_GUARD)
 set buffer_cell [get_lib_cells $::env(LMF_ECO_HOLD_BUFFER)]

@@ -188,3 +188,32 @@ Slack, sign-off extraction      +47.1                            +18.6
 The loss lies in the capture clock. In gate-5 the tree builder hangs the divider gate one level higher, three buffers below the clock port instead of four, so that the ``clk_csr`` registers behind it still meet the ``clk`` registers, and the gate's clock arrives 23.7 ps earlier. The ``clk_csr`` tree needs a third level there because global placement of the 1.1 netlist split the 312 CSR registers: 282 moved south (y 35 to 55 um), while the AXI4-Lite and ``hist_mask`` registers stayed north. The gate moved south with them, 169 um from the ``rst_n`` pin instead of 85 um, which costs 9.1 ps of wire and repeaters on the data side; a sharper enable edge wins back 11.2 ps of setup time. The reference register is not the cause: with the flow's SPEF it moves the path by 1.7 ps.
 
 This is not a fault of the flow. The placement scripts, their settings and the synthesis script are the same in both commits, the gate and the CSR registers already lie south after placement, before any script that changed in 1.1 runs, the SRAM clock gates' taps on the gate's clock net make it later rather than earlier, and the hold ECO put nothing on the path. A placement region for ``u_csr`` and ``u_clock_div`` by the AXI4-Lite pins, or a delay ahead of the gate's clock, would win the slack back, but the first changes the whole placement and the second delays all of ``clk_csr``. We leave the path at +18.6 ps. Neither measure was built, and only the func mode at SS was reported.
+
+Release 1.4 layouts (hold-1, grid-1, gate-9 to gate-13)
+-------------------------------------------------------
+
+Release 1.3's repair after the tree and at global route held SS and FF in one session, where one output delay serves both corners, and took SS's figure at both, about -52 ps on ``clk`` against FF's own -24 ps. The constraints now take the smallest figure of the session's corners, so FF repairs to its own, and the hold ECO, which reads each corner alone, brings SS's outputs to SS's figure. The grid over the delay lines is the other change of the release (``runs/power.rst``). Each run below is ``make final`` from an empty build folder, and the sign-off figures are the command's ``slack`` and ``electrical`` checks on its layout.
+
+- hold-1 changed the constraints alone, on release 1.3's flow. The repair after the tree placed 6,013 hold buffers against 6,652, global route 2,184 against 2,301, and the ECO took 5 ends at SS and 235 at FF. Hold buffers fell from 12,424 cells (4.93%) to 11,726 (4.67%), and sign-off read +18.8 ps of setup and +10.3, +17.3 and +19.4 ps of hold at FF, TT and SS.
+- grid-1 changed the grid alone. The placement moved, and hold buffers rose to 12,946 cells (5.20%), with the same repair settings.
+- gate-9 took both. Hold buffers stood at 12,043 cells (4.79%), but sign-off failed two electrical items: a BUFx2 that global route's hold repair put on seven bank queue pins read 335.4 ps of slew at SS (limit 320 ps), and ``s_axil_awaddr[5]`` met logic with no buffer. Setup read +3.4 ps, on ``rst_n`` into ``u_csr``.
+- The port had lost its buffer in global placement, where timing-driven repair turned the buffer into an inverter that also feeds the port's reset gate. gate-10 kept the port buffers out of the repair after placement, which did not help, since they were gone before it; it read +7.4 ps of setup.
+- gate-11 sets the layout tool to keep a buffer or a lone repeater at every port (``tools/pnr.mk``). Every electrical item passes, and sign-off reads +21.4 ps of setup and +12.1, +20.5 and +30.6 ps of hold at FF, TT and SS, with 11,718 hold buffer cells (4.67%).
+- The hold ECO gained two scripted repairs for such leftovers: a buffer at each port that still meets logic with no buffer or lone repeater, and BUFx4 in place of each hold buffer over 300 ps of slew. On gate-9's routed layout (gate-12) they buffered four ports and resized the BUFx2 (340.1 ps in the flow's extraction), and every electrical item passed; the buffer at ``rst_n`` cost that path 36 ps, to -32.9 ps, since the port fed one inverter, which sign-off counts as a repeater. The ECO now leaves a port with a lone inverter as it is.
+- gate-13 is gate-11 with that ECO. Its layout before the ECO is gate-11's, the ECO found no port and no hold buffer to change, and sign-off reads gate-11's figures in both modes. We take gate-13 for the release.
+
+=========================== ========= ========= ========= ========= ========= ========= =========
+Figure                      1.3       hold-1    gate-9    gate-10   gate-11   gate-12   gate-13
+=========================== ========= ========= ========= ========= ========= ========= =========
+Hold buffers, tree          6,652     6,013     6,144     6,612     5,851     6,144     5,851
+Hold buffers, global route  2,301     2,184     1,869     2,247     2,181     1,869     2,181
+Hold ECO ends               242       241       233       230       178       235       178
+Hold buffer cells           4.93%     4.67%     4.79%               4.67%     4.79%     4.67%
+Setup at SS                 +21.8     +18.8     +3.4      +7.4      +21.4     -32.9     +21.4
+Hold at FF                  +11.4     +10.3     +13.0     +10.0     +12.1     +13.0     +12.1
+Hold at TT                  +17.3     +17.3     +15.5     +18.8     +20.5     +14.4     +20.5
+Hold at SS                  +18.9     +19.4     +19.3     +26.9     +30.6     +21.8     +30.6
+Electrical                  pass      pass      2 fail    1 fail    pass      pass      pass
+=========================== ========= ========= ========= ========= ========= ========= =========
+
+Setup and hold are in ps, from sign-off's slack check. Release 1.3's counts come from the rebuild of power-4, which equal gate-8's, and its sign-off figures from signoff-8.
