@@ -107,8 +107,9 @@ $(LAYOUT_PICTURE): $(LAYOUT_DEF) scripts/draw_layout.py
 
 # TIMING MODELS
 # Each corner's model is timed in a wrapper of its own and compared port by
-# port with flat timing of the final netlist under the functional SDC. The
-# flat sessions run side by side, two threads and about 2.3 GB each.
+# port with flat timing of the final netlist, both under the hand-off
+# functional SDC of that corner. The flat sessions run side by side, two
+# threads and about 2.3 GB each.
 MODEL_VIEWS ?= $(CHECKS_ROOT)/build/lmf/views
 MODEL_CORNERS ?= ss ff tt
 MODEL_KIT_ss = SS
@@ -120,13 +121,20 @@ MODEL_LIB_tt ?= $(MODEL_VIEWS)/lmf_typ.lib
 MODEL_PARASITICS_ss ?= $(MODEL_VIEWS)/lmf_slow.spef
 MODEL_PARASITICS_ff ?= $(MODEL_VIEWS)/lmf_fast.spef
 MODEL_PARASITICS_tt ?= $(MODEL_VIEWS)/lmf_slow.spef
+MODEL_SDC_ss ?= $(MODEL_VIEWS)/lmf_func_slow.sdc
+MODEL_SDC_ff ?= $(MODEL_VIEWS)/lmf_func_fast.sdc
+MODEL_SDC_tt ?= $(MODEL_VIEWS)/lmf_func_typ.sdc
 MODEL_LIMIT_PS = 5
+# An output's -min in a hand-off SDC may lie this far from minus the late
+# less the early arrival at its reference register in flat timing.
+SDC_BUDGET_TOLERANCE_PS = 0.01
 MODEL_REPORT ?= $(CHECKS_DIR)/lmf_model_timing.rpt
 
 # The model's session reads the abstract, for the wrapper's link, and the
 # buffer that the SDC drives every input with.
 define model_session
-env LMF_SESSION=$(1) LMF_CORNER=$(2) LMF_SDC=$(CHECKS_ROOT)/constraints/lmf_func.sdc LMF_OUT=$(CHECKS_DIR)/model \
+env LMF_SESSION=$(1) LMF_CORNER=$(2) LMF_SDC=$(MODEL_SDC_$(2)) LMF_OUT=$(CHECKS_DIR)/model \
+  LMF_BUDGET_TOLERANCE_PS=$(SDC_BUDGET_TOLERANCE_PS) \
   $(if $(filter flat,$(1)),LMF_LEFS="$(CHECKS_LEFS)" LMF_LIBS="$(call checks_libs,$(MODEL_KIT_$(2)))" \
     LMF_NETLIST=$(MODEL_VIEWS)/lmf.v LMF_PARASITICS=$(MODEL_PARASITICS_$(2)),\
     LMF_LEFS="$(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(MODEL_VIEWS)/lmf.lef" \

@@ -14,7 +14,12 @@ File                        Corner   How it is made
 ``lmf.gds``                          Final layout streamed out with the standard cells merged; the SRAMs are the kit's abstracts
 ``lmf.lef``                          Abstract of the final database: outline, pins, obstructions, with the M7 stripes left open
 ``lmf.v``                            Final netlist with scan chains, clock tree and repair buffers
-``lmf.sdc``                          Functional constraints as the layout flow wrote them after the final stage, with the SS output hold figure at every corner
+``lmf_func_slow.sdc``       SS       Functional constraints with SS's figures written out
+``lmf_func_fast.sdc``       FF       Functional constraints with FF's figures written out
+``lmf_func_typ.sdc``        TT       Functional constraints with TT's figures written out
+``lmf_shift_slow.sdc``      SS       Shift constraints with SS's figures written out
+``lmf_shift_fast.sdc``      FF       Shift constraints with FF's figures written out
+``lmf_shift_typ.sdc``       TT       Shift constraints with TT's figures written out
 ``lmf_slow.lib``            SS       Timing model of the extracted layout, 0.63 V, 100 C
 ``lmf_fast.lib``            FF       Timing model of the extracted layout, 0.77 V, 0 C
 ``lmf_typ.lib``             TT       Timing model of the extracted layout, 0.70 V, 25 C
@@ -24,7 +29,19 @@ File                        Corner   How it is made
 ``lmf_clock_insertion.rpt`` SS FF TT Insertion delay at every SRAM clock pin and the registers' spread, one timing session a corner
 =========================== ======== ================================================================
 
-Each timing model is written in a session with only its own corner loaded, and from the constraints without ``set_driving_cell``, so that the clock port's driver is not counted into every arc. ``make check-model`` times each model in a wrapper under the functional constraints and compares every port with flat timing of the final netlist and SPEF (runs, model), and ``make check-chip`` compares them again inside the chip (runs, chip). The model gives every arc from ``clk``, so the chip defines the CSR clock at the block's ``clk`` pin as ``clk`` divided by two, as the functional constraints do, and times each port against its own clock alone.
+Each timing model is written in a session with only its own corner loaded, and from the constraints without ``set_driving_cell``, so that the clock port's driver is not counted into every arc. ``make check-model`` times each model in a wrapper under the functional SDC of its corner and compares every port with flat timing of the final netlist and SPEF under the same file (runs, model), and ``make check-chip`` compares them again inside the chip (runs, chip). The model gives every arc from ``clk``, so the chip defines the CSR clock at the block's ``clk`` pin as ``clk`` divided by two, as the functional constraints do, and times each port against its own clock alone.
+
+Each SDC is written by OpenROAD in a session that holds its corner alone, from the block's own constraints as the sign-off command reads them, on the extracted layout. Every value in it is a number, and it sources nothing and defines no procedure. Each port delay counts from the register that the constraints take as the mean clock arrival at that corner (``-reference_pin``), and each output's ``-min`` is that corner's hold budget (see Clocks and reset). The reference register differs from corner to corner, so the chip must read, at each corner and mode, the file of that corner and mode:
+
+======== ========================= =========================
+Corner   ``func``                  ``shift``
+======== ========================= =========================
+SS       ``lmf_func_slow.sdc``     ``lmf_shift_slow.sdc``
+FF       ``lmf_func_fast.sdc``     ``lmf_shift_fast.sdc``
+TT       ``lmf_func_typ.sdc``      ``lmf_shift_typ.sdc``
+======== ========================= =========================
+
+``make check-model`` and ``make check-chip`` time the block under these files, each at its own corner. Both fail where an output's ``-min`` lies more than 0.01 ps from minus the late less the early arrival at its reference register in their own flat timing, so a file of another corner is refused.
 
 ``make check-lef`` reads ``lmf.lef`` back beside the kit's technology LEF alone and checks that every pin lies on the side and layer given under Placement, that no M7 shape of the abstract enters a reserved stripe, and that M8 and M9 carry only the supply.
 
@@ -65,7 +82,7 @@ FF       shift   204.7 / 175.9           (CSR registers on ``clk``)
 TT       shift   257.6 / 224.9           (CSR registers on ``clk``)
 ======== ======= ======================= =======================
 
-The outputs' hold budgets count from the partner's late latency: each output's ``-min`` is minus the late less the early arrival at the reference register, which the constraints measure at each corner (the specification, Port hold budgets). The inputs' budget stays 0. The sign-off command read these figures in run signoff-8, in ps:
+The outputs' hold budgets count from the partner's late latency: each output's ``-min`` is minus the late less the early arrival at the reference register, which the constraints measure at each corner (the specification, Port hold budgets). The inputs' budget stays 0. The hand-off SDCs carry these figures (run handoff-1), the same as the sign-off command read in run signoff-8, in ps:
 
 ======== ======= ================ ================
 Corner   Mode    ``clk`` outputs  ``s_axil_*``
@@ -87,9 +104,11 @@ Timing in the chip
 
 The chip can time the block flat, from ``lmf.v`` and ``lmf_slow.spef`` read under the instance's path, or from the timing models. Either way it applies one rule: its ordinary 5% early and late derates on cell and net delays go on every cell and net, the block's instance included, and no derate goes on timing checks. A Liberty table holds one value for early and late, so a model's delay arcs (clock to output) carry no derate, and the chip's derate supplies it as for any cell. The model's setup and hold arcs are timing checks that already hold the block's derated paths, and a delay derate does not touch a check, so nothing is counted twice. ``check-chip`` applies exactly this rule, and the models read within the figures below of flat timing.
 
+Every port delay in the hand-off SDCs counts from a reference register inside the block. A chip that times the block flat finds that pin under the instance's path. A timing model has no such pin, so a chip that times the models must put the register's late clock arrival at the corner in its place on ``-max`` and the early one on ``-min``, as ``check-model`` does with the arrivals of flat timing.
+
 OpenSTA does not join a net across an instance's pin. Read under the instance's path, the block's SPEF annotates the block's port nets only up to the port, so the chip's extraction must carry each port net's wire from the block's SPEF, as ``scripts/chip_spef.py`` does for the check.
 
-``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The check of run signoff-8 gives, over the four engines, which read alike:
+``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The check of run signoff-8 gives, over the four engines, which read alike, and run handoff-3 read every figure of the table again with the block sessions under the hand-off SDCs:
 
 ===== ====== ============================== ============================== ============= ============= ===========
 Mode  Corner Worst boundary setup, ps       Worst boundary hold, ps        Inside setup  Inside hold   Model
@@ -102,7 +121,7 @@ shift FF     +4,655.5 ``s_axil_araddr[9]``  +20.7 ``m_axi_rready``         +4,45
 shift TT     +4,565.4 ``s_axil_araddr[9]``  +39.4 ``m_axi_rready``         +4,423.9      +20.3
 ===== ====== ============================== ============================== ============= ============= ===========
 
-The inside figures equal the block alone at every corner and mode, and the block alone equals the sign-off command's slack within 0.03 ps. The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget, and what remains, at least 20.7 ps at FF, is left for the chip's wires and the variation of its own tree beyond the 5% derates.
+The inside figures equal the block alone at every corner and mode, and the block alone equals the sign-off command's slack within 0.03 ps (0.04 ps in run handoff-3, as the command's report rounds). The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget, and what remains, at least 20.7 ps at FF, is left for the chip's wires and the variation of its own tree beyond the 5% derates.
 
 In ``shift`` the chip times the scan ports flat from the netlist and SPEF; no model of the scan ports is written. The ``shift`` sessions of ``check-chip`` do so at every corner.
 
@@ -136,4 +155,3 @@ Known limits
 * Release 1.3 is signed off (README). Every SRAM figure rests on the kit's abstracts with a typical timing view, so the GDS holds no SRAM layout and every SRAM timing and power figure is an estimate, the drop among them.
 * The chip-context check gives the partners ideal latencies on leaf buffers and no chip wires. It shows what a chip balanced to the stated latencies sees, not how close a real chip tree comes to them.
 * The VDD drop keeps 0.05 points of the block's 2% limit at the workload's rate.
-* ``lmf.sdc`` was written by the flow's session, which holds SS and FF at once, so its outputs carry SS's hold figure (-49.7 ps on ``clk``, -46.9 ps on ``clk_csr``) at every corner. The block's own constraints measure each corner's figure when timed one corner at a time (the specification, Port hold budgets).

@@ -18,7 +18,7 @@ set session $::env(LMF_SESSION)
 set mode $::env(LMF_MODE)
 set corner $::env(LMF_CORNER)
 switch -- $session {
-  block { set inputs {LMF_NETLIST LMF_PARASITICS} }
+  block { set inputs {LMF_NETLIST LMF_PARASITICS LMF_BUDGET_TOLERANCE_PS} }
   chip { set inputs {LMF_NETLIST LMF_CHIP LMF_PARASITICS LMF_PARTNERS LMF_ENGINES} }
   model { set inputs {LMF_CHIP LMF_MODEL LMF_PARTNERS LMF_ENGINES} }
   default { give_up "LMF_SESSION is $session, not block, chip or model" }
@@ -28,7 +28,7 @@ foreach name $inputs {
   if {![info exists ::env($name)] || $::env($name) == ""} {
     give_up "$name is not set"
   }
-  if {$name != "LMF_ENGINES"} {
+  if {$name ni {LMF_ENGINES LMF_BUDGET_TOLERANCE_PS}} {
     lappend paths $::env($name)
   }
 }
@@ -65,8 +65,7 @@ proc read_rows {path kind} {
 }
 
 # LIBRARIES AND NETLIST
-# The block session runs in OpenROAD, where at_mean_arrival leaves the
-# macros out of the mean as in sign-off, so it reads the LEFs too.
+# The block session runs in OpenROAD, which links against the LEFs.
 if {[info exists ::env(LMF_LEFS)] && $::env(LMF_LEFS) != ""} {
   foreach lef $::env(LMF_LEFS) {
     read_lef $lef
@@ -240,25 +239,57 @@ if {$session != "model"} {
 }
 
 # CONSTRAINTS
-# The block's constraints run in a namespace of their own, so that the
-# references that at_mean_arrival picks are written down. The chip's
-# constraints ask for each engine's measured arrival.
-set ::clock_tree_built 1
+# The block's hand-off SDC runs in a namespace of its own, so that each
+# clock's reference pin and its outputs' hold budget are written down as
+# the port delays are set, and it must stand alone. The chip's constraints
+# ask for each engine's measured arrival.
 namespace eval sdc {
   variable references {}
+  variable budgets {}
+}
 
-  proc source {path} {
-    uplevel #0 [list ::source $path]
+if {$session == "block"} {
+  proc sdc::source {path} {
+    error "the SDC sources $path, and a hand-off SDC must stand alone"
   }
 
-  proc at_mean_arrival {clock} {
+  proc sdc::port_delay {command arguments} {
     variable references
-    set words [::at_mean_arrival $clock]
-    set index [lsearch -exact $words -reference_pin]
-    if {$index >= 0} {
-      dict set references $clock [lindex $words $index+1]
+    variable budgets
+    set at [lsearch -exact $arguments -reference_pin]
+    if {$at >= 0} {
+      set pins [lindex $arguments $at+1]
+      if {[llength $pins] != 1} {
+        error "$command: [llength $pins] reference pins where one is needed"
+      }
+      set clock [get_name [lindex [lindex $arguments [lsearch -exact $arguments -clock]+1] 0]]
+      set pin [get_full_name [lindex $pins 0]]
+      if {[dict exists $references $clock] && [dict get $references $clock] != $pin} {
+        error "$command: $clock counts from [dict get $references $clock] and from $pin"
+      }
+      dict set references $clock $pin
+      if {$command == "set_output_delay" && "-min" in $arguments} {
+        foreach word $arguments {
+          if {[string is double -strict $word]} {
+            dict set budgets $clock $word 1
+            break
+          }
+        }
+      }
     }
-    return $words
+    ::$command {*}$arguments
+  }
+
+  proc sdc::set_input_delay {args} {
+    port_delay set_input_delay $args
+  }
+
+  proc sdc::set_output_delay {args} {
+    port_delay set_output_delay $args
+  }
+
+  proc sdc::proc {name arguments body} {
+    error "the SDC defines the procedure $name, and a hand-off SDC must stand alone"
   }
 }
 
@@ -271,7 +302,7 @@ proc engine_is_model {} {
 }
 
 # The late and early clock arrival at the engine's reference register, the
-# register nearest the mean arrival that the block's own constraints name.
+# register nearest the mean arrival that the block's hand-off SDC names.
 proc engine_arrival {engine clock} {
   if {$::session == "model"} {
     foreach fields $::model_arrivals {
@@ -321,23 +352,45 @@ if {[catch {namespace eval sdc $text} message]} {
 puts "$name: constraints applied, [expr {[clock seconds] - $started}] s"
 
 # REFERENCES
+# Every output's -min must be minus the late less the early arrival at its
+# clock's reference register at this corner, so an SDC of another corner
+# shows up here.
 if {$session == "block"} {
   if {[dict size $sdc::references] == 0} {
-    give_up "the constraints set no port delay against at_mean_arrival"
+    give_up "the constraints set no port delay against a reference pin"
   }
-  dict for {clock pin} $sdc::references {
+  dict for {clock pin_name} $sdc::references {
+    set pin [get_pins $pin_name]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {![string is double -strict $late] || ![string is double -strict $early]} {
-      give_up "no clock arrival at [get_full_name $pin]"
+      give_up "no clock arrival at $pin_name"
     }
-    row reference $clock [get_full_name $pin] [format %.3f $late] [format %.3f $early]
+    if {[dict exists $sdc::budgets $clock]} {
+      foreach budget [dict keys [dict get $sdc::budgets $clock]] {
+        if {abs($budget + $late - $early) > $::env(LMF_BUDGET_TOLERANCE_PS)} {
+          give_up [format "%s %s: the outputs' -min on %s is %.2f ps, but the late less early arrival at %s is %.2f ps" \
+            $mode $corner $clock $budget $pin_name [expr {$late - $early}]]
+        }
+      }
+    }
+    row reference $clock $pin_name [format %.3f $late] [format %.3f $early]
   }
 }
 
 
 # SLACK
+# An input of the block that drives nothing starts no path, but where its
+# delay counts from a reference pin a full timing update gives it minus
+# its arrival as slack, so it is left untimed.
 proc slack {object side} {
+  if {$::session == "block" && [get_property $object direction] == "input"} {
+    set net [get_nets -quiet [get_full_name $object]]
+    if {$net == {} || ([get_pins -quiet -of_objects $net -filter "direction == input"] == {}
+                       && [get_ports -quiet -of_objects $net -filter "direction == output"] == {})} {
+      return untimed
+    }
+  }
   set value [get_property $object slack_$side]
   if {![string is double -strict $value] || abs($value) > 1e6} {
     return untimed

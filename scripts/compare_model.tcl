@@ -5,7 +5,7 @@ proc give_up {message} {
 }
 
 # INPUTS
-foreach name {LMF_SESSION LMF_CORNER LMF_LEFS LMF_LIBS LMF_SDC LMF_OUT} {
+foreach name {LMF_SESSION LMF_CORNER LMF_LEFS LMF_LIBS LMF_SDC LMF_OUT LMF_BUDGET_TOLERANCE_PS} {
   if {![info exists ::env($name)] || $::env($name) == ""} {
     give_up "$name is not set"
   }
@@ -129,36 +129,81 @@ if {$session == "model"} {
 }
 
 # CONSTRAINTS
-# The SDC runs in a namespace of its own, so that the procs below stand in
-# for the helper's at_mean_arrival and for three SDC commands. Files that it
-# sources run at the global level, where they cannot replace them.
-set ::clock_tree_built 1
+# The hand-off SDC gives every port budget as a number, counted from a
+# reference register inside the block. It runs in a namespace of its own,
+# so that the procs below see each port delay, and it must stand alone.
 namespace eval sdc {
   variable references {}
+  variable budgets {}
+}
 
-  proc source {path} {
-    uplevel #0 [list ::source $path]
+proc sdc::source {path} {
+  error "the SDC sources $path, and a hand-off SDC must stand alone"
+}
+
+# A port delay's words: its clock, its reference pin where it has one, the
+# sides it sets, the delay, the ports and the remaining options.
+proc sdc::delay_words {arguments} {
+  set words [dict create clock {} options {} sides {}]
+  set values {}
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    switch -- $word {
+      -clock - -reference_pin {
+        dict set words [string range $word 1 end] [lindex $arguments [incr index]]
+      }
+      -min - -max {
+        dict lappend words sides [string range $word 1 end]
+      }
+      default {
+        if {[string match -* $word] && ![string is double -strict $word]} {
+          dict lappend words options $word
+        } else {
+          lappend values $word
+        }
+      }
+    }
   }
+  if {[dict get $words sides] == {}} {
+    dict set words sides {min max}
+  }
+  lassign $values delay objects
+  dict set words delay $delay
+  dict set words objects $objects
+  return $words
 }
 
 if {$session == "flat"} {
-  proc sdc::at_mean_arrival {clock} {
+  # Each clock's reference pin and its outputs' hold budgets are written
+  # down as the delays are set.
+  proc sdc::port_delay {command arguments} {
     variable references
-    set words [::at_mean_arrival $clock]
-    set index [lsearch -exact $words -reference_pin]
-    if {$index >= 0} {
-      dict set references $clock [lindex $words $index+1]
+    variable budgets
+    set words [delay_words $arguments]
+    if {[dict exists $words reference_pin]} {
+      set pins [dict get $words reference_pin]
+      if {[llength $pins] != 1} {
+        error "$command: [llength $pins] reference pins where one is needed"
+      }
+      set clock [get_name [lindex [dict get $words clock] 0]]
+      set pin [get_full_name [lindex $pins 0]]
+      if {[dict exists $references $clock] && [dict get $references $clock] != $pin} {
+        error "$command: $clock counts from [dict get $references $clock] and from $pin"
+      }
+      dict set references $clock $pin
+      if {$command == "set_output_delay" && "min" in [dict get $words sides]} {
+        dict set budgets $clock [dict get $words delay] 1
+      }
     }
-    return $words
+    ::$command {*}$arguments
   }
 } else {
   # PORT BUDGETS ON THE MODEL
-  # The model has no registers for the helper to measure. A port delay
-  # against the mean arrival takes the flat session's arrival at the same
-  # reference pin instead, late for -max and early for -min, as OpenSTA
-  # counts a reference pin at either end of a path. It delays an input's
-  # launch and an output's capture, so it adds to input delays and comes
-  # off output delays.
+  # The model has no registers, so a port delay against a reference pin
+  # inside the block takes the flat session's arrival at that pin instead,
+  # late for -max and early for -min, as OpenSTA counts a reference pin at
+  # either end of a path. It delays an input's launch and an output's
+  # capture, so it adds to input delays and comes off output delays.
   if {![file readable $arrivals_file]} {
     give_up "no clock arrivals from the flat session at $corner ($arrivals_file)"
   }
@@ -170,87 +215,55 @@ if {$session == "flat"} {
       give_up "unparsed line in $arrivals_file: $line"
     }
     lassign $fields clock pin late early
-    dict set ::sdc::arrivals $clock [dict create max $late min $early]
+    dict set ::sdc::arrivals $clock $pin [dict create max $late min $early]
   }
   close $stream
 
-  proc sdc::at_mean_arrival {clock} {
-    return [list -clock $clock -reference_pin mean_arrival]
-  }
-
-  # The outputs' hold budget is the late less the early arrival at the
-  # reference register (lmf_partner_spread in the constraints), which the
-  # model cannot measure, so the flat session's arrivals give it.
-  proc sdc::lmf_partner_spread {words} {
-    variable arrivals
-    set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
-    if {![dict exists $arrivals $clock]} {
-      error "lmf_partner_spread: no flat arrival for clock $clock"
+  # A pin that the wrapper lacks is one inside the block, and keeps its name.
+  proc sdc::get_pins {args} {
+    set pins [::get_pins -quiet {*}$args]
+    if {$pins != {}} {
+      return $pins
     }
-    return [expr {[dict get $arrivals $clock max] - [dict get $arrivals $clock min]}]
+    return [lmap name [lindex $args end] {string cat inside: $name}]
   }
 
   proc sdc::port_delay {command arguments} {
     variable arrivals
-    set options {}
-    set values {}
-    set sides {}
-    set clock {}
-    set shifted 0
-    for {set index 0} {$index < [llength $arguments]} {incr index} {
-      set word [lindex $arguments $index]
-      switch -- $word {
-        -clock {
-          set clock [lindex $arguments [incr index]]
-          lappend options -clock $clock
-        }
-        -reference_pin {
-          if {[lindex $arguments [incr index]] != "mean_arrival"} {
-            error "$command: a reference pin inside the block, which the model lacks"
-          }
-          set shifted 1
-        }
-        -min - -max {
-          lappend sides [string range $word 1 end]
-        }
-        default {
-          if {[string match -* $word] && ![string is double -strict $word]} {
-            lappend options $word
-          } else {
-            lappend values $word
-          }
-        }
+    set words [delay_words $arguments]
+    set options [dict get $words options]
+    set clock [dict get $words clock]
+    if {$clock != {}} {
+      lappend options -clock $clock
+    }
+    set shift {}
+    if {[dict exists $words reference_pin]} {
+      set pins [dict get $words reference_pin]
+      if {[llength $pins] != 1 || ![string match inside:* [lindex $pins 0]]} {
+        error "$command: a reference pin outside the block"
       }
-    }
-    lassign $values delay objects
-    if {$sides == {}} {
-      set sides {min max}
-    }
-    foreach side $sides {
-      set value $delay
-      if {$shifted} {
-        if {![dict exists $arrivals $clock]} {
-          error "$command: no flat arrival for clock $clock"
-        }
-        set arrival [dict get $arrivals $clock $side]
-        set value [expr {$command == "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+      set pin [string range [lindex $pins 0] [string length inside:] end]
+      set name [get_name [lindex $clock 0]]
+      if {![dict exists $arrivals $name $pin]} {
+        error "$command: no flat arrival of $name at the reference pin $pin"
       }
-      ::$command {*}$options -$side $value $objects
+      set shift [dict get $arrivals $name $pin]
     }
-  }
-
-  proc sdc::set_input_delay {args} {
-    port_delay set_input_delay $args
-  }
-
-  proc sdc::set_output_delay {args} {
-    port_delay set_output_delay $args
+    foreach side [dict get $words sides] {
+      set value [dict get $words delay]
+      if {$shift != {}} {
+        set arrival [dict get $shift $side]
+        set value [expr {$command == "set_input_delay" ? $value + $arrival : $value - $arrival}]
+      }
+      ::$command {*}$options -$side $value [dict get $words objects]
+    }
   }
 
   # A clock generated on a pin inside the block goes onto its source port
   # beside the master, because the model gives every arc from that port.
   proc sdc::create_generated_clock {args} {
-    if {[llength [lindex $args end]] > 0} {
+    set pins [lindex $args end]
+    if {$pins != {} && ![string match inside:* [lindex $pins 0]]} {
       return [::create_generated_clock {*}$args]
     }
     set index [lsearch -exact $args -source]
@@ -259,6 +272,18 @@ if {$session == "flat"} {
     }
     ::create_generated_clock {*}[lrange $args 0 end-1] -add [lindex $args $index+1]
   }
+}
+
+proc sdc::set_input_delay {args} {
+  port_delay set_input_delay $args
+}
+
+proc sdc::set_output_delay {args} {
+  port_delay set_output_delay $args
+}
+
+proc sdc::proc {name arguments body} {
+  error "the SDC defines the procedure $name, and a hand-off SDC must stand alone"
 }
 
 set stream [open $::env(LMF_SDC)]
@@ -282,25 +307,38 @@ if {$session == "model"} {
 }
 
 # REFERENCE ARRIVALS
+# Every output's -min must be minus the late less the early arrival at its
+# clock's reference register at this corner, so an SDC of another corner
+# shows up here.
 if {$session == "flat"} {
   if {[dict size $sdc::references] == 0} {
-    give_up "the SDC set no port delay against at_mean_arrival"
+    give_up "the SDC sets no port delay against a reference pin"
   }
-  set stream [open $arrivals_file w]
-  dict for {clock pin} $sdc::references {
+  set rows {}
+  dict for {clock name} $sdc::references {
+    set pin [get_pins $name]
     set clocks [lmap item [get_property $pin clocks] {get_name $item}]
     if {$clocks != [list $clock]} {
-      give_up "reference pin [get_full_name $pin] of $clock is reached by [join $clocks {, }]"
+      give_up "reference pin $name of $clock is reached by [join $clocks {, }]"
     }
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {![string is double -strict $late] || ![string is double -strict $early]} {
-      give_up "no clock arrival at [get_full_name $pin]"
+      give_up "no clock arrival at $name"
     }
-    puts $stream [format "%s\t%s\t%.3f\t%.3f" $clock [get_full_name $pin] $late $early]
-    puts [format "flat %s: %s budgets count from %s, late %.1f ps, early %.1f ps" \
-      $corner $clock [get_full_name $pin] $late $early]
+    if {[dict exists $sdc::budgets $clock]} {
+      foreach budget [dict keys [dict get $sdc::budgets $clock]] {
+        if {abs($budget + $late - $early) > $::env(LMF_BUDGET_TOLERANCE_PS)} {
+          give_up [format "%s: the outputs' -min on %s is %.2f ps, but the late less early arrival at %s is %.2f ps" \
+            $corner $clock $budget $name [expr {$late - $early}]]
+        }
+      }
+    }
+    lappend rows [format "%s\t%s\t%.3f\t%.3f" $clock $name $late $early]
+    puts [format "flat %s: %s budgets count from %s, late %.1f ps, early %.1f ps" $corner $clock $name $late $early]
   }
+  set stream [open $arrivals_file w]
+  puts $stream [join $rows \n]
   close $stream
 }
 
@@ -317,7 +355,17 @@ foreach clock [all_clocks] {
   }
 }
 
+# An input that drives nothing starts no path, but where its delay counts
+# from a reference pin a full timing update gives it minus its arrival as
+# slack (-616 ps at SS), so it is left untimed.
 proc slack {port side} {
+  if {[get_property $port direction] == "input"} {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net == {} || ([get_pins -quiet -of_objects $net -filter "direction == input"] == {}
+                       && [get_ports -quiet -of_objects $net -filter "direction == output"] == {})} {
+      return untimed
+    }
+  }
   set value [get_property $port slack_$side]
   if {![string is double -strict $value] || abs($value) > 1e6} {
     return untimed
