@@ -218,9 +218,9 @@ check-ir:
 # its references and its own figures. The kit's clock gates carry a 'when'
 # on ENA and SE that the timer reads as no clock while scan_en holds them
 # open, so these sessions read a copy of the register libraries without it,
-# as the sign-off command's timing does. The block sessions run in OpenROAD,
-# whose at_mean_arrival leaves the macros out of the mean as sign-off does;
-# the chip sessions, in OpenSTA alone, take their references from them.
+# as the sign-off command's timing does. The block sessions run in OpenROAD
+# under the hand-off SDC of their corner and mode, and the chip sessions, in
+# OpenSTA alone, take the reference registers that those name.
 CHIP_VIEWS ?= $(MODEL_VIEWS)
 CHIP_ENGINES ?= u_engine0 u_engine1 u_engine2 u_engine3
 CHIP_MODES ?= func shift
@@ -229,6 +229,9 @@ CHIP_MODEL_CORNERS ?= ss ff tt
 CHIP_KIT_ss = SS
 CHIP_KIT_ff = FF
 CHIP_KIT_tt = TT
+CHIP_VIEW_ss = slow
+CHIP_VIEW_ff = fast
+CHIP_VIEW_tt = typ
 CHIP_MODEL_ss ?= $(CHIP_VIEWS)/lmf_slow.lib
 CHIP_MODEL_ff ?= $(CHIP_VIEWS)/lmf_fast.lib
 CHIP_MODEL_tt ?= $(CHIP_VIEWS)/lmf_typ.lib
@@ -247,12 +250,15 @@ CHIP_STA ?= sta
 CHIP_DIR = $(CHECKS_DIR)/chip
 
 chip_libs = $(foreach lib,$(call checks_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(CHIP_DIR)/liberty/$(notdir $(lib)),$(lib)))
+# mode, corner
+chip_block_sdc = $(CHIP_VIEWS)/lmf_$(1)_$(CHIP_VIEW_$(2)).sdc
 
 # session, mode, corner
 define chip_session
 { env LMF_SESSION=$(1) LMF_MODE=$(2) LMF_CORNER=$(3) LMF_OUT=$(CHIP_DIR) \
   LMF_LIBS="$(call chip_libs,$(CHIP_KIT_$(3)))" LMF_PARTNERS=$(CHIP_DIR)/partners.tsv LMF_ENGINES="$(CHIP_ENGINES)" \
-  LMF_SDC=$(if $(filter block,$(1)),$(CHECKS_ROOT)/constraints/lmf_$(2).sdc,$(CHIP_SDC_$(2))) \
+  LMF_SDC=$(if $(filter block,$(1)),$(call chip_block_sdc,$(2),$(3)),$(CHIP_SDC_$(2))) \
+  LMF_BUDGET_TOLERANCE_PS=$(SDC_BUDGET_TOLERANCE_PS) \
   LMF_NETLIST=$(CHIP_VIEWS)/lmf.v LMF_CHIP=$(CHIP_DIR)/lmf_chip.v LMF_MODEL=$(CHIP_MODEL_$(3)) \
   LMF_PARASITICS=$(CHIP_PARASITICS) LMF_CHIP_PARASITICS=$(CHIP_DIR)/lmf_chip_ports.spef LMF_SPEF_PATHS="$(CHIP_SPEF_PATHS)" \
   $(if $(filter block,$(1)),LMF_LEFS="$(CHECKS_LEFS)") \
@@ -266,7 +272,8 @@ endef
 check-chip:
 	@rm -rf $(CHIP_DIR)
 	@mkdir -p $(CHIP_DIR)/liberty
-	@for file in $(CHIP_VIEWS)/lmf.v $(CHIP_PARASITICS) $(foreach corner,$(CHIP_MODEL_CORNERS),$(CHIP_MODEL_$(corner))); do \
+	@for file in $(CHIP_VIEWS)/lmf.v $(CHIP_PARASITICS) $(foreach corner,$(CHIP_MODEL_CORNERS),$(CHIP_MODEL_$(corner))) \
+	  $(foreach mode,$(CHIP_MODES),$(foreach corner,$(CHIP_CORNERS),$(call chip_block_sdc,$(mode),$(corner)))); do \
 	  test -f $$file || { echo "check-chip: no $$file"; echo "check-chip: FAIL"; exit 1; }; done
 	@for lib in $(filter %.lib,$(foreach kit,$(sort $(foreach corner,$(CHIP_CORNERS),$(CHIP_KIT_$(corner)))),$(call checks_libs,$(kit)))); do \
 	  case $$lib in *_SEQ_*) \
@@ -319,7 +326,8 @@ report-path:
 # BAD INPUTS
 # Each own check runs once on an input that it must refuse, and this target
 # fails where one passes or fails without its expected message. The IR drop
-# count case gives every SRAM ten times its specification figure.
+# count case gives every SRAM ten times its specification figure, and the
+# model's corner case times FF under the hand-off SDC of SS.
 FAILS_DIR = $(CHECKS_DIR)/fails
 FAILS_PLACE_DEF ?= $(CHECKS_ROOT)/build/lmf/place/lmf_place.def
 FAILS_CASES = $(CHECKS_ROOT)/tests/cases
@@ -358,6 +366,7 @@ check-own-fails:
 	$(call expect_failure,lef-supply,check-lef,LEF_ABSTRACT=$(FAILS_DIR)/lef_supply.lef,^FAIL supply)
 	@python3 $(CHECKS_ROOT)/scripts/bad_model.py $(MODEL_LIB_ss) $(FAILS_DIR)/lmf_slow_stream.lib --pins 's_axis_*' --setup-ps -20
 	$(call expect_failure,model,check-model,MODEL_CORNERS=ss MODEL_LIB_ss=$(FAILS_DIR)/lmf_slow_stream.lib,^FAIL ss setup: the model is optimistic)
+	$(call expect_failure,model-corner,check-model,MODEL_CORNERS=ff MODEL_SDC_ff=$(MODEL_SDC_ss),^FAIL ff: the outputs. -min on clk)
 	@grep -v 'set_clock_latency -m' $(CHIP_SDC_func) > $(FAILS_DIR)/lmf_chip_no_latency.sdc
 	$(call expect_failure,chip-spef,check-chip,$(CHIP_FAILS_RUN) CHIP_SPEF_PATHS="u_engine0 u_engine1 u_engine2 u_engine2",^FAIL .*u_engine3 has [0-9]+ nets without parasitics)
 	$(call expect_failure,chip-latency,check-chip,$(CHIP_FAILS_RUN) CHIP_SDC_func=$(FAILS_DIR)/lmf_chip_no_latency.sdc,^FAIL .*partners of u_engine0 on clk arrive)

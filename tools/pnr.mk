@@ -44,7 +44,6 @@ PNR_GRT_INPUTS = $(PNR_BUILD)/cts/inputs.sha256 $(PNR_ROOT)/flow/grt_layers.tcl
 PNR_ROUTE_INPUTS = $(PNR_BUILD)/grt/inputs.sha256 $(PNR_ROOT)/flow/check_m7.tcl
 PNR_ECO_INPUTS = $(PNR_BUILD)/route/inputs.sha256 $(PNR_ROOT)/flow/eco.mk $(PNR_ROOT)/flow/eco_hold.tcl
 PNR_FINAL_INPUTS = $(PNR_BUILD)/eco/inputs.sha256 $(PNR_ROOT)/flow/supply_rc.tcl $(PNR_ROOT)/flow/extract.tcl
-PNR_VIEWS_INPUTS = $(PNR_BUILD)/final/inputs.sha256 $(PNR_ROOT)/flow/write_views.tcl $(PNR_ROOT)/flow/views.mk
 
 # laypnr's tree builder spends skew on data paths unless it is bounded, and
 # with a bound its timing repair keeps the tree within it.
@@ -206,34 +205,6 @@ $(PNR_FINAL) &: $(PNR_BUILD)/final/inputs.sha256 $(PNR_BUILD)/eco/lmf_eco.odb
 	cp $(PNR_RESULTS)/6_final.v $(@D)/lmf.v
 	cp $(PNR_RESULTS)/6_final.sdc $(@D)/lmf.sdc
 	cp $(PNR_RESULTS)/6_final.odb $(@D)/lmf.odb
-
-# HAND-OFF VIEWS
-# The timing views are written from the constraints without the driving
-# cells, which would count the clock port's driver into every arc.
-# The kit's extraction rules hold one RC corner, so every model reads the
-# one extraction.
-# The insertion report at every SRAM clock pin comes from the clock check,
-# which times SS, FF and TT each in a session of its own.
-PNR_VIEWS = $(addprefix $(PNR_BUILD)/views/lmf,.lef _slow.lib _fast.lib _typ.lib .gds .v .sdc _slow.spef _fast.spef _scan_chains.rpt _clock_insertion.rpt)
-
-views: $(PNR_VIEWS)
-
-$(PNR_BUILD)/views/inputs.sha256: pnr-force $(PNR_BUILD)/final/inputs.sha256
-	$(call pnr_hash,$@,$(PNR_VIEWS_INPUTS))
-
-$(PNR_VIEWS) &: $(PNR_BUILD)/views/inputs.sha256 $(PNR_FINAL)
-	mkdir -p $(@D) $(PNR_RESULTS)
-	cp $(PNR_BUILD)/final/lmf.odb $(PNR_RESULTS)/6_final.odb
-	grep -v '^set_driving_cell' $(PNR_BUILD)/final/lmf.sdc > $(PNR_RESULTS)/6_views.sdc
-	for corner in slow fast typ; do \
-	  cp $(PNR_BUILD)/final/lmf_slow.spef $(PNR_RESULTS)/6_final_$$corner.spef; \
-	  $(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    CORNERS=$$corner LMF_VIEWS=$(@D) || exit 1; \
-	done
-	cp $(addprefix $(PNR_BUILD)/final/lmf,.gds .v .sdc _slow.spef _fast.spef) $(@D)/
-	cp $(PNR_BUILD)/place/scan_chains.rpt $(@D)/lmf_scan_chains.rpt
-	$(MAKE) --no-print-directory check-clock FINAL_DIR=$(PNR_BUILD)/final CHECKS_DIR=$(PNR_BUILD)/views/checks \
-	  CLOCK_REPORT=$(@D)/lmf_clock_insertion.rpt
 
 # PICTURE AND CHECK
 picture: $(PNR_BUILD)/place/lmf_place.png
