@@ -1,0 +1,107 @@
+Releases
+========
+
+This file holds the released versions of ``lmf``, newest first, each with its commit, the runs that judged it, what changed from the one before and why, and a before-and-after table. Every figure names the run that made it, and ``runs/`` records each run with its commit.
+
+Release 1.3
+-----------
+
+Version 1.3 releases the design of commit de0e23e. It is release 1.1's RTL (commit b8a0a1e) under constraints whose outputs count hold from the partner's late latency, laid out by the flow as run gate-8, with the hand-off views that ``make views`` writes from it. The RTL, the testbench and every limit are those of release 1.2.
+
+* Run signoff-8 built it from a clean checkout of that commit with an empty build folder and ran ``make signoff SIGNOFF_ARGS=--record`` (72 min 52 s). It ended **SIGNOFF PASS** with 28 checks passed, and every own check passed, ``check-chip`` among them with no listed miss. ``signoff/pending`` is empty. The renewed ``runs/signoff.csv`` is commit 6d08999.
+* Run release-4 then ran ``signoff run signoff/lmf.toml --release`` on the same build (37 min 26 s) and ended **SIGNOFF PASS** with 29 checks passed, the record check among them.
+* Run fails-7 showed every own check failing on its bad input on that build, ``check-chip``'s new partner clock case among them, with 15 of 15 refused (27 min 44 s).
+* A clean-clone CI run passed in 20 min 19 s (ci-9). Release 1.2's commit still builds as it did, since a clean clone of 0807ea2 gave signoff-7's final DEF and netlist again (rebuild-4).
+
+What changed from 1.2, and why:
+
+* The five CSR hold misses of release 1.2 in the chip's context were the check's own fault. A path report of ``s_axil_awready`` at SS (trace-2) showed the chip's CSR partner needing 109.5 ps of hold where the cell needs 13.4 ps behind a sharp clock edge, because one chip clock gate drove all 106 CSR partners of an engine. Every partner now hangs on a leaf buffer of at most 16 clock pins, at the latencies that the integration notes state, and the check fails on a partner clock edge over 60 ps. On release 1.2's own layout every boundary hold is then positive, with ``s_axil_awready`` at +76.3 ps at SS (chip-4, ``runs/chip.rst``).
+* The spread that release 1.2's notes blamed is real all the same, if smaller than the misses. The block times an output's hold against its reference register with credit for the common clock path, so the check could count from that register's early arrival, while a partner on its own tree captures on its late latency. Every output's ``-min`` is now minus the late less early arrival at the reference register, measured at each corner in the session that reads the constraints. The inputs keep 0, since they count from the early arrival without that credit, as a partner launches (the specification, Port hold budgets). The review table gains rows R4-1 to R4-3.
+* The flow's repair holds SS and FF in one session and takes SS's figure at both, which asked 368 more ends for hold buffers at FF. The hold ECO on the routed database now reads the constraints once for each corner and buffers the ends under 14 ps at SS or FF. Before, it looked at FF alone.
+* In the layout, the repair after the tree placed 6,652 hold buffers against 5,850 in gate-6, the hold ECO 242 against 258, and port buffers stand at 40 inputs against 1, so hold buffers take 4.93% of cell area against 4.61% (limit 7%). At SS the outputs keep 96.0 ps of setup on the memory port (budget 285 ps, ``m_axi_wdata[158]``), 120.2 ps on the stream port (360 ps), 82.6 ps on the match port (320 ps), 272.9 ps on the CSR port (785 ps of 1,428) and 29.5 ps at ``scan_out[8]`` (360 ps), against 126.2, 98.9, 157.0, 259.5 and 64.9 ps in gate-6 (the block sessions of ``check-chip`` in signoff-7 and signoff-8).
+* With those changes (gate-7) the timing model read the hold of ``m_axi_rdata[191]`` 5.3 ps better than flat timing (model-5), from 17.9 fF of wire between the pin and its input buffer. The ECO now puts a buffer beside each of the 39 inputs with more than 12 fF of pin wire, as it did at ``scan_in[1]`` (gate-8, model-6).
+* ``.ci/run`` no longer names the team's tools. ``tools/required.mk`` lists the commands that CI checks first.
+
+===================================  =======================================================================================  ===================================================================
+Figure                               Release 1.2 (signoff-7, chip-3, chip-4)                                                  Release 1.3 (signoff-8)
+===================================  =======================================================================================  ===================================================================
+Boundary hold in the chip, SS        -13.2 ps (five CSR outputs listed), +37.5 ps with the partners on leaf buffers (chip-4)  +60.8 ps
+Boundary hold in the chip, FF        +9.5 ps, +7.1 ps on leaf buffers                                                         +20.7 ps
+Boundary hold in the chip, TT        +4.5 ps, +20.5 ps on leaf buffers                                                        +37.4 ps
+Output hold budget (``-min``)        0                                                                                        -47.2 to -51.8 ps at SS, -24.2 to -25.3 at FF, -33.2 to -35.1 at TT
+Hold buffers                         4.61% (11,558 cells)                                                                     4.93% (12,424 cells)
+Port buffers                         1                                                                                        40
+Setup WNS at SS                      +21.3 ps                                                                                 +21.8 ps
+Hold at FF / TT / SS                 +10.4 / +15.2 / +20.7 ps                                                                 +11.4 / +17.3 / +18.9 ps
+SLVT share                           10.63%                                                                                   12.05%
+Timing models, most optimistic port  3.9 ps (check-model), 2.7 ps in the chip                                                 3.2 ps (check-model), 2.2 ps in the chip
+Power on the workload, TT            139.6 mW                                                                                 140.1 mW
+Static drop VDD / VSS                1.95% / 1.21%                                                                            1.95% / 1.21%
+===================================  =======================================================================================  ===================================================================
+
+Release 1.2
+-----------
+
+Version 1.2 releases the design of commit 0807ea2. It is release 1.1's RTL (commit b8a0a1e), laid out by the flow as run gate-6, with the hand-off views that ``make views`` writes from it. The RTL, the constraints of the block and every limit are those of release 1.1.
+
+* Run signoff-7 built it from a clean checkout of that commit with an empty build folder and ran ``make signoff SIGNOFF_ARGS=--record`` (83 min 36 s). It ended **SIGNOFF PASS** with 28 checks passed, and every own check passed, ``check-chip`` among them with five listed misses. The renewed ``runs/signoff.csv`` is commit 60e72e4.
+* Run release-3 then ran ``signoff run signoff/lmf.toml --release`` on the same build (41 min 47 s) and ended **SIGNOFF PASS** with 29 checks passed, the record check among them.
+* Run fails-5 showed every own check failing on its bad input on that build, ``check-chip``'s two new cases among them.
+* A clean-clone CI run passed in 22 min 27 s (ci-8). Release 1.1's commit still builds as it did, since a clean clone of 8dccc78 gave gate-5's DEF and netlist again (rebuild-3).
+
+What changed from 1.1, and why:
+
+* The block was timed inside a chip netlist of the four engines for the first time (``make check-chip``, ``runs/chip.rst``). Each engine reads the block's final netlist and SPEF under its own instance path, and a partner register on the chip's clock sits at every port bit, balanced to the block's mean clock arrival. Inside each engine every figure equals the block alone, and the block alone equals the sign-off command's slack, at SS, FF and TT in both modes. At the boundary five CSR outputs miss hold at SS, by 2.5 to 13.2 ps, because a partner balanced to the mean captures on its late latency. The chip must repair hold there, and ``signoff/pending`` lists them.
+* The hand-off SPEF is now OpenROAD's extraction of the final DEF, which equals the sign-off command's. The layout tool's own extraction read hold 2.0 ps better at SS (run chip-1).
+* ``make views`` also writes a TT model, ``lmf_typ.lib``, and ``check-model`` compares SS, FF and TT. On the new SPEF the model read the hold of ``scan_in[1]`` 6.7 ps better than flat timing, since the pin drove 19.4 fF of wire straight into its first cell (model-2). The hold ECO now places a buffer beside that pin (gate-6), and every model reads within 3.9 ps of flat timing (model-4), and within 2.7 ps in the chip.
+* The models' derates follow one rule, which the integration notes give. The chip derates every cell and net by 5%, the block's instance included, and no timing check. The models' check arcs already hold the block's derated paths, and a delay derate does not touch a check.
+* The setup loss of release 1.1 on ``rst_n`` was traced (trace-1, ``runs/route.rst``). The divider gate hangs one level higher in the clock tree since global placement moved most CSR registers south, and its clock arrives 23.7 ps earlier. It is not a fault of the flow, and the path keeps +21.3 ps in gate-6.
+
+===================================  ================================================  ===============================
+Figure                               Release 1.1 (signoff-6)                           Release 1.2 (signoff-7)
+===================================  ================================================  ===============================
+Setup WNS at SS                      +18.6 ps, ``rst_n`` to the divider gate's enable  +21.3 ps, the same path
+Hold at FF, both modes               +10.4 ps                                          +10.4 ps
+Hold buffers                         4.61%                                             4.61%
+Power on the workload, TT            139.6 mW                                          139.6 mW
+Static drop VDD / VSS                1.95% / 1.21%                                     1.95% / 1.21%
+Timing models, most optimistic port  3.7 ps (SS, FF)                                   3.9 ps (SS, FF, TT)
+Hand-off SPEF                        the layout tool's extraction                      OpenROAD's, equal to sign-off's
+===================================  ================================================  ===============================
+
+Release 1.1
+-----------
+
+Version 1.1 releases the design of commit 8dccc78. It is the RTL of commit b8a0a1e, with a clock gate at every SRAM clock pin, laid out by the flow as run gate-5, with the hand-off views that ``make views`` writes from it (the integration notes name each).
+
+* Run signoff-6 built it from a clean checkout of that commit with an empty build folder and ran ``make signoff SIGNOFF_ARGS=--record`` (55 min 43 s). It ended **SIGNOFF PASS** with 28 checks passed, and every own check passed. The renewed ``runs/signoff.csv`` is commit 98ea077.
+* Run release-2 then ran ``signoff run signoff/lmf.toml --release`` on the same build (43 min 6 s) and ended **SIGNOFF PASS** with 29 checks passed, the record check among them.
+* Run fails-3 showed every own check failing on its bad input on that build, and a clean-clone CI run (ci-7) passed in 17 min 50 s.
+
+What changed from 1.0, and why:
+
+* Run power-2 measured release 1.0 under the lock's new SRAM count at 413.7 mW on the workload, 351.7 mW of it in the SRAMs and 290 mW of that the clock power of 77 SRAM clock pins that ran on every edge. The 32 bank queues, idle on almost every edge, drew 245 mW along the south edge, where the command's drop reached 6.27% on VDD and 5.75% on VSS. This reopened the frozen RTL.
+* Each memory wrapper now gates its macro's clocks by that port's accesses, a register file's write and read clocks apart and a single-port SRAM's clock by its enable. The test enable is ``scan_en``, as for the register clock gates (the specification, Clocks and reset, says why). The locked bench passes unchanged on the RTL and both netlists, and both netlists are equivalent to the RTL.
+* The layout sizes the gates to ICGx8DC, stands each beside its macro's clock pin and hangs it on the register tree, tuned at the macro pin (runs gate-1 and gate-2). A new hold ECO on the routed database buffers the ends that sign-off read under +10.1 ps at FF (gate-3 to gate-5).
+* The review table has a section for the change, and the integration notes give the new power.
+
+==================================  ================================  ====================================
+Figure                              Release 1.0 (power-2, signoff-5)  Release 1.1 (power-3, signoff-6)
+==================================  ================================  ====================================
+Power on the workload, TT           413.7 mW                          139.6 mW
+SRAMs                               351.7 mW                          78.1 mW
+Bank queues                         277.3 mW                          36.3 mW
+Static drop VDD / VSS, the command  6.27% / 5.75%                     1.95% / 1.21%
+Worst drop                          bank queue clusters, south edge   delay line register files, west edge
+Setup WNS at SS                     +24.5 ps                          +18.6 ps
+Hold at FF                          +10.1 ps                          +10.4 ps
+Skew at SS                          48.6 ps                           42.6 ps
+Hold buffers                        4.67%                             4.61%
+==================================  ================================  ====================================
+
+The command signed it off with every check of the whole run, power and IR drop among them. Beyond what any check here can judge, every SRAM timing and power figure rests on the kit's placeholder views, and the kit has no antenna rules, so the antenna check is not applicable.
+
+Release 1.0
+-----------
+
+Version 1.0 released the design of commit ac96fc1, the RTL frozen at commit a9993bb laid out as run route-7. It is **not signed off**. Run signoff-5 (a clean checkout with an empty build folder, ``make signoff``) ended SIGNOFF OPEN with 26 checks passed and every own check passed. Run release-1 (``--release`` on that build) ended SIGNOFF FAIL with 27 checks passed. The command's power and IR drop checks refused the limits of that time, which gave each SRAM its specification figure less its placeholder view's clock power, a figure below zero. Run rebuild-2 built that commit again from a clean clone with an empty build folder, and its final DEF equals signoff-5's.
