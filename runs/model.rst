@@ -125,6 +125,27 @@ Run gate-7 (the output hold budgets of release 1.3) failed ``make check-model`` 
 
 The cause is the one found at ``scan_in[1]``: these pins on the south edge drive 17.9 and 16.2 fF of wire to an input buffer about 70 um inside the block, and the model lumps that wire into the pin. Over all 437 inputs the optimism follows the pin wire: the 39 inputs with more than 12 fF read up to 5.3 ps optimistic, the others at most 3.3 ps. The hold ECO now puts a BUFx4 2 um inside each of those 39 pins, beside the one at ``scan_in[1]`` (``flow/eco.mk``), and run gate-8 is gate-7 with those buffers. On gate-8 ``make check-model`` passes (model-6), at most 3.2 ps optimistic, at ``m_axi_rdata[219]`` (11.2 fF, no buffer), hold at SS.
 
+Hand-off SDC per corner (handoff-1, handoff-2, model-7)
+-------------------------------------------------------
+
+Until release 1.3 both sessions of ``check-model`` read the block's own constraints, which measure each output's hold figure in the session, while the hand-off ``lmf.sdc`` came from the layout's two-corner session with SS's figure at every corner. ``make views`` now writes one SDC for each corner and mode, and ``check-model`` reads the functional one of each corner in both its sessions. The flat session learns each clock's reference register from the file's ``-reference_pin`` and fails where an output's ``-min`` lies more than 0.01 ps from minus the late less early arrival at that register, and the model session shifts each port delay by the flat arrival at that pin.
+
+- handoff-1 wrote the six files on release 1.3's layout (the rebuild of power-4). The layout tool, holding FF alone, took ``u_verify.job_end[476]`` as the reference register of ``clk`` where sign-off takes ``u_admit.ctx_job[191][1]``, and wrote -27.05 ps where sign-off measures -24.20 ps, so OpenROAD writes the files. Its nine ``-min`` figures then equal signoff-8's to 0.1 ps: -51.84 and -47.15 ps at SS, -24.20 and -25.31 at FF, -35.05 and -33.16 at TT on ``clk`` and ``clk_csr``, and -51.01, -27.39 and -30.86 ps in shift.
+- handoff-2 ran ``check-model`` on those files: PASS, at most 3.2 ps optimistic, as model-6. Its first try failed on the 14 unread inputs, such as ``m_axi_bid``, to which a literal reference pin gives a slack of minus their arrival though no path starts there; an input that drives nothing is now untimed.
+- model-7 ran ``check-model`` on gate-13: PASS, at most 2.3 ps optimistic (``scan_in[0]`` hold at TT). The layout tool now keeps every input's buffer at its pin, so no input drives a long wire into the model's pin.
+
+======== ================== ================== ================== ==================
+Corner   ``clk``, 1.3       ``clk_csr``, 1.3   ``clk``, gate-13   ``clk_csr``, gate-13
+======== ================== ================== ================== ==================
+SS       -51.84             -47.15             -51.69             -45.65
+FF       -24.20             -25.31             -28.08             -25.21
+TT       -35.05             -33.16             -36.92             -32.76
+======== ================== ================== ================== ==================
+
+The table gives each hand-off SDC's output ``-min`` in ps (``func``; handoff-1 and gate-13's views). ``check-own-fails`` gained the model-corner case: FF timed under SS's file must fail, and does (handoff-4, which reads the reference register that SS's file names)::
+
+   FAIL ff: the outputs' -min on clk is -51.84 ps, but the late less early arrival at u_match_out.queue_word[24][14]$_DFFE_PP_/CLK is 27.32 ps
+
 Not checked
 -----------
 

@@ -66,3 +66,20 @@ rebuild-4,0807ea2,4,final,,,,,,,,,release 1.2's commit from a clean clone with a
 signoff-8,de0e23e,4,signoff,133735,20234,72,21.8,0.0,11.4,,0,clean checkout; make signoff with --record on gate-8 rebuilt identically: SIGNOFF PASS (28 passed); own checks pass, check-chip with no listed miss and signoff/pending empty; 72 min 52 s
 release-4,6d08999,4,signoff,133735,20234,72,21.8,0.0,11.4,,0,--release on the signoff-8 build with runs/signoff.csv of 6d08999: SIGNOFF PASS (29 passed, record among them) in 37 min 26 s
 fails-7,6d08999,4,checks,,,,,,,,,make check-own-fails on the signoff-8 build: 15 of 15 bad inputs refused, the three check-chip cases among them, in 27 min 44 s
+power-4,ade2a14,4,signoff,,,,,,,,,power and ir of command 1.6d on a rebuild of release 1.3 (gate-8's counts): PASS; 140.1 mW; drop 1.95% VDD / 1.21% VSS at u_line256_hi; maps read by tile and by layer (runs/power.rst)
+hold-1,ed2ec56,4,final,,,,18.8,0.0,10.3,,0,release 1.3 with the smallest output hold figure in two-corner sessions: hold buffers 6013 after the tree and 2184 at global route against 6652 and 2301; 11726 cells (4.67%) against 12424 (4.93%); slack and electrical PASS
+grid-1,4e3a49a,4,final,,,,,,,1,0,release 1.3's constraints with the delay lines' macro grid alone: hold buffers 12946 cells (5.20%); router violations 0
+power-5,4e3a49a,4,signoff,,,,,,,,,power and ir on grid-1: PASS; 139.3 mW; drop 1.557% VDD at u_line256_hi / 0.973% VSS at clkbuf_macro_tap_41
+gate-9,4e3a49a,4,final,,,,3.4,0.0,13.0,25,0,output hold change and macro grid together: hold buffers 12043 cells (4.79%); electrical FAIL (335.4 ps slew at a global-route hold buffer; s_axil_awaddr[5] without a port buffer)
+power-6,4e3a49a,4,signoff,,,,,,,,,power and ir on gate-9: PASS; 139.4 mW; drop 1.557% VDD at u_line256_hi / 0.981% VSS at clkbuf_macro_tap_41
+gate-10,4e3a49a,4,final,,,,7.4,0.0,10.0,,0,gate-9 with the port buffers kept out of the repair after placement (not committed): electrical FAIL (s_axil_awaddr[5] buffer already gone in global placement)
+gate-11,8d75f4a,4,final,,,,21.4,0.0,12.1,17,0,gate-9 with the layout tool keeping a buffer or lone repeater at every port: slack and electrical PASS; hold 12.1/20.5/30.6 ps at FF/TT/SS; hold buffers 11718 cells (4.67%)
+gate-12,a3adf91,4,final,,,,-32.9,,13.0,25,0,gate-9's layout with the ECO's port query and slew repair (port setting off): 4 ports buffered and one BUFx2 at 340.1 ps resized; electrical PASS; rst_n setup -32.9 ps from its port buffer, so lone inverters are now left alone
+gate-13,a3adf91,4,final,,,,21.4,0.0,12.1,17,0,gate-11 with the ECO's port query and slew repair, which changed nothing: slack and electrical PASS; the release candidate
+handoff-1,663460f,4,views,,,,,,,,,make views of the six per-corner SDCs on release 1.3's layout: nine -min figures equal signoff-8's to 0.1 ps; the layout tool's own SDC at FF took another reference register (-27.05 against -24.20 ps)
+handoff-2,663460f,4,checks,,,,,,,,,check-model under the per-corner SDCs on release 1.3's layout: PASS; at most 3.2 ps optimistic
+handoff-3,663460f,4,checks,,,,,,,,,check-chip with block sessions under the per-corner SDCs on release 1.3's layout: PASS; block alone equal to sign-off within 0.04 ps; no listed miss; 13 min 28 s
+handoff-4,663460f,4,checks,,,,,,,,,check-own-fails on release 1.3's layout: 14 of 16 refused, model-corner among them; clock failed for want of the placed DEF in that build (refused in handoff-5) and ir-count for want of a sign-off power run (unchecked)
+handoff-5,663460f,4,checks,,,,,,,,,the clock case of check-own-fails alone with the placed DEF written: refused
+rebuild-5,de0e23e,4,final,,,,,,,,,release 1.3's commit from a clean clone with an empty build folder: make final in 6 min 38 s; final DEF and netlist equal to power-4's rebuild, whose figures equal signoff-8's
+model-7,effd5fb,4,checks,,,,,,,,,check-model on gate-13 under its per-corner SDCs: PASS; at most 2.3 ps optimistic (scan_in[0] hold at TT)
