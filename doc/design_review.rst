@@ -105,3 +105,25 @@ R4-3  low      The model read ``m_axi_rdata[191]`` hold 5.3 ps better than  A po
 ===== ======== ============================================================ ================================================================ ==========================
 
 The inputs need no budget change: a partner launches on its early latency, from which the inputs count with no credit for shared clock path, and its own clock-to-output comes on top (at least 28.2 ps at FF in chip-3).
+
+Supply margin and output hold at FF
+-----------------------------------
+
+Release 1.3 was read as a block owner's hand-off, and two of its figures were worked through in the same way: the drop map of its layout (run power-4) and the hold budget that its repair and its SDC gave the outputs at FF.
+
+===== ======== ============================================================ ================================================================ ==========================
+Id    Severity Failing case                                                 Fix                                                              Covered by
+===== ======== ============================================================ ================================================================ ==========================
+R5-1  medium   The static drop on VDD reads 1.95% (13.7 mV) at              The delay lines' register files take a macro grid of their own   power-4 (failing case);
+               ``u_line256_hi``, 0.05 points under the limit, on            with M5 straps every 0.9 um and M6 every 1.8 um: 77 V4 cuts and  power-5, power-6;
+               placeholder SRAM views: 6.9 mA leave its bars through 33     63 V5 arrays, and the drop falls to 1.56% on VDD and 0.98% on    signoff-9
+               single-cut V4 vias and nine two-cut V5 arrays (about 8 mV),  VSS. The column stays at the stream pins, so VDD keeps about
+               and the VDD bumps stand 20 to 30 um east where a VSS bump    4 mV more than VSS there
+               lies over the column (power-4)
+R5-2  medium   The repair's two-corner session times FF's outputs against   With several corners in a session the smallest figure stands     hold-1; gate-13;
+               SS's hold figure, -51.8 ps on ``clk`` against FF's own       for all; the hold ECO reads each corner alone and brings SS's    check-model's
+               -24.2 ps: 368 more ends and about 800 more hold buffers      outputs to SS's figure. The hand-off views hold one SDC per      model-corner case;
+               (gate-7). The hand-off SDC carries SS's figure at every      corner and mode with that corner's figure, which check-model     signoff-9
+               corner, so a chip timing the block at FF from it asks 27.6   and check-chip read
+               ps too much of each output
+===== ======== ============================================================ ================================================================ ==========================

@@ -69,35 +69,35 @@ Ports             Clock        Input and output delay budget
 others            clk          360 ps of 714 ps
 ================= ============ ===================================
 
-Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``. The latencies below are the late and early arrival at the register that the block's constraints take as the mean, counted from the input of a BUFx4 that drives the block's ``clk`` pin, at each corner (the chip-context check of run signoff-8). A chip tree that reaches its partners at these latencies, with its own 5% variation, meets every budget: every output's hold budget already counts from the partner's late latency, and every input's from its early one (the specification, Port hold budgets). A partner's own hold time belongs to the chip's share, and the chip-context check shows the margins that the block leaves for it.
+Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``. The latencies below are the late and early arrival at the register that the block's constraints take as the mean, counted from the input of a BUFx4 that drives the block's ``clk`` pin, at each corner (the chip-context check of run signoff-9). A chip tree that reaches its partners at these latencies, with its own 5% variation, meets every budget: every output's hold budget already counts from the partner's late latency, and every input's from its early one (the specification, Port hold budgets). A partner's own hold time belongs to the chip's share, and the chip-context check shows the margins that the block leaves for it.
 
 ======== ======= ======================= =======================
 Corner   Mode    ``clk``, late / early   ``clk_csr``, late / early
 ======== ======= ======================= =======================
-SS       func    358.1 / 303.7           370.5 / 320.8
-FF       func    203.0 / 177.5           208.3 / 181.7
-TT       func    259.5 / 222.6           267.1 / 232.1
-SS       shift   357.9 / 304.3           (CSR registers on ``clk``)
-FF       shift   204.7 / 175.9           (CSR registers on ``clk``)
-TT       shift   257.6 / 224.9           (CSR registers on ``clk``)
+SS       func    349.6 / 295.4           363.7 / 315.5
+FF       func    200.6 / 171.2           208.3 / 181.7
+TT       func    254.8 / 216.0           264.8 / 230.2
+SS       shift   349.1 / 296.3           (CSR registers on ``clk``)
+FF       shift   200.6 / 171.5           (CSR registers on ``clk``)
+TT       shift   254.6 / 216.5           (CSR registers on ``clk``)
 ======== ======= ======================= =======================
 
-The outputs' hold budgets count from the partner's late latency: each output's ``-min`` is minus the late less the early arrival at the reference register, which the constraints measure at each corner (the specification, Port hold budgets). The inputs' budget stays 0. The hand-off SDCs carry these figures (run handoff-1), the same as the sign-off command read in run signoff-8, in ps:
+The outputs' hold budgets count from the partner's late latency: each output's ``-min`` is minus the late less the early arrival at the reference register, which the constraints measure at each corner (the specification, Port hold budgets). The inputs' budget stays 0. The hand-off SDCs of run signoff-9 carry these figures, in ps:
 
 ======== ======= ================ ================
 Corner   Mode    ``clk`` outputs  ``s_axil_*``
 ======== ======= ================ ================
-SS       func    -51.8            -47.2
-FF       func    -24.2            -25.3
-TT       func    -35.1            -33.2
-SS       shift   -51.0            -51.0
-FF       shift   -27.4            -27.4
-TT       shift   -30.9            -30.9
+SS       func    -51.7            -45.7
+FF       func    -28.1            -25.2
+TT       func    -36.9            -32.8
+SS       shift   -50.2            -50.2
+FF       shift   -27.7            -27.7
+TT       shift   -36.2            -36.2
 ======== ======= ================ ================
 
 Every SRAM clock pin is gated by its own port's accesses, through a clock gate beside the macro whose clock input hangs on the register tree. The SRAM clock pins therefore lie within the block's skew, and the chip need not treat them apart. In ``shift`` the gates' test enable is ``scan_en``, so every SRAM clock runs and the SRAMs take random accesses; their contents are lost across a scan test.
 
-Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. After routing, an ECO gives every end still under 14 ps at SS or at FF a buffer at its pin, each corner judged with its own output budget, and puts a buffer beside each of the 39 inputs that drive more than 12 fF of wire from their pins, so that the timing models stay within 5 ps of flat timing. Sign-off reads +11.4 ps at FF in both modes (run signoff-8), and the chip-context timing reads the same inside each engine, so a chip that times the block flat keeps that margin inside it.
+Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. The repair holds SS and FF in one session and gives the outputs FF's budget there. After routing, an ECO gives every end still under 14 ps at SS or at FF a buffer at its pin, each corner judged with its own output budget, so that SS's outputs meet SS's. It also puts a buffer beside each of the 39 inputs that drove more than 12 fF of wire from their pins in release 1.3, so that the timing models stay within 5 ps of flat timing, and beside any port that meets logic with neither a buffer nor a lone repeater. Sign-off reads +12.1 ps at FF in both modes (run signoff-9), and the chip-context timing reads the same inside each engine, so a chip that times the block flat keeps that margin inside it.
 
 Timing in the chip
 ------------------
@@ -108,20 +108,20 @@ Every port delay in the hand-off SDCs counts from a reference register inside th
 
 OpenSTA does not join a net across an instance's pin. Read under the instance's path, the block's SPEF annotates the block's port nets only up to the port, so the chip's extraction must carry each port net's wire from the block's SPEF, as ``scripts/chip_spef.py`` does for the check.
 
-``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The check of run signoff-8 gives, over the four engines, which read alike, and run handoff-3 read every figure of the table again with the block sessions under the hand-off SDCs:
+``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The check of run signoff-9, with the block sessions under the hand-off SDCs, gives over the four engines, which read alike:
 
 ===== ====== ============================== ============================== ============= ============= ===========
 Mode  Corner Worst boundary setup, ps       Worst boundary hold, ps        Inside setup  Inside hold   Model
 ===== ====== ============================== ============================== ============= ============= ===========
-func  SS     +244.7 ``m_axi_arready``       +60.8 ``m_axi_rready``         +32.9         +30.9         +2.2
-func  FF     +453.1 ``rst_n``               +22.3 ``m_axi_rready``         +173.4        +11.4         +2.0
-func  TT     +380.1 ``m_axi_arready``       +37.4 ``m_axi_rready``         +137.9        +20.3         +1.9
-shift SS     +4,379.7 ``s_axil_araddr[9]``  +61.0 ``m_axi_rready``         +4,318.9      +30.9
-shift FF     +4,655.5 ``s_axil_araddr[9]``  +20.7 ``m_axi_rready``         +4,459.4      +11.4
-shift TT     +4,565.4 ``s_axil_araddr[9]``  +39.4 ``m_axi_rready``         +4,423.9      +20.3
+func  SS     +227.5 ``m_axi_arready``       +63.2 ``s_axil_bvalid``        +32.3         +30.6         +1.9
+func  FF     +455.8 ``m_axi_arready``       +20.0 ``s_axil_bvalid``        +192.3        +12.1         +2.0
+func  TT     +374.1 ``m_axi_arready``       +37.8 ``s_axil_bvalid``        +139.2        +20.5         +2.0
+shift SS     +4,374.6 ``s_axil_araddr[11]`` +72.4 ``m_axi_wdata[250]``     +4,318.3      +30.6
+shift FF     +4,635.5 ``s_axil_araddr[7]``  +22.2 ``m_axi_wdata[250]``     +4,478.3      +12.1
+shift TT     +4,546.4 ``s_axil_araddr[7]``  +40.4 ``m_axi_wdata[250]``     +4,425.2      +20.5
 ===== ====== ============================== ============================== ============= ============= ===========
 
-The inside figures equal the block alone at every corner and mode, and the block alone equals the sign-off command's slack within 0.03 ps (0.04 ps in run handoff-3, as the command's report rounds). The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget, and what remains, at least 20.7 ps at FF, is left for the chip's wires and the variation of its own tree beyond the 5% derates.
+The inside figures equal the block alone at every corner and mode, and the block alone under each hand-off SDC equals the sign-off command's slack within 0.04 ps, as the command's report rounds. The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget, and what remains, at least 20.0 ps at FF, is left for the chip's wires and the variation of its own tree beyond the 5% derates.
 
 In ``shift`` the chip times the scan ports flat from the netlist and SPEF; no model of the scan ports is written. The ``shift`` sessions of ``check-chip`` do so at every corner.
 
@@ -152,6 +152,6 @@ Every SRAM clock is gated by its port's accesses, so the SRAM share follows the 
 Known limits
 ------------
 
-* Release 1.3 is signed off (README). Every SRAM figure rests on the kit's abstracts with a typical timing view, so the GDS holds no SRAM layout and every SRAM timing and power figure is an estimate, the drop among them.
+* Release 1.4 is signed off (README). Every SRAM figure rests on the kit's abstracts with a typical timing view, so the GDS holds no SRAM layout and every SRAM timing and power figure is an estimate, the drop among them.
 * The chip-context check gives the partners ideal latencies on leaf buffers and no chip wires. It shows what a chip balanced to the stated latencies sees, not how close a real chip tree comes to them.
-* The VDD drop keeps 0.05 points of the block's 2% limit at the workload's rate.
+* The block's VDD drop is 1.56% at the delay lines, so it keeps 0.44 points of the 2% limit for the chip's grid and bumps.

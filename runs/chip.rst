@@ -144,6 +144,23 @@ The flow's repair holds SS and FF in one session, where the larger figure, SS's,
 
 Run chip-5 timed gate-7: every boundary hold positive, the lowest +61.8 ps at SS, +20.7 at FF and +37.6 at TT (``m_axi_rready``), +89.3, +38.5 and +59.1 ps on the CSR port; every inside figure equal to the block alone and every block figure within 0.03 ps of slack-3; models at most 4.6 ps optimistic in the chip (the memory port's hold at FF). ``check-model`` failed on gate-7 (model-5): the model read the hold of ``m_axi_rdata[191]`` 5.3 ps and ``m_axi_rdata[199]`` 5.1 ps better than flat timing at SS, for the reason found at ``scan_in[1]`` in release 1.2. Those pins drive 17.9 and 16.2 fF of wire to an input buffer 70 um inside the block. Among the 437 inputs, the 39 with more than 12 fF of pin wire read up to 5.3 ps optimistic, and the rest at most 3.3 ps. The hold ECO now puts a port buffer beside each of the 39 (``flow/eco.mk``), which gives release 1.3's layout (gate-8, ``runs/signoff.rst``).
 
+Per-corner hand-off SDC (handoff-3, chip-6)
+-------------------------------------------
+
+The block sessions now read the hand-off SDC of their corner and mode (``lmf_func_fast.sdc`` at FF and so on) instead of the block's own constraints, so the comparison with the sign-off command's slack shows that each file times the block as sign-off does. They learn each clock's reference register from the file and fail where an output's ``-min`` is not that corner's figure.
+
+- handoff-3 ran ``make check-chip`` on release 1.3's layout with the six files of handoff-1 (13 min 28 s): PASS with no listed miss. The block alone equals the command's slack within 0.04 ps at every corner and mode (func SS setup +21.76 ps, hold +18.90 ps, FF hold +11.37 ps), and the boundary and model figures are signoff-8's.
+- chip-6 ran it on gate-13 (16 min 34 s), with gate-13's slack check (``--only slack,electrical``) as the sign-off figures: PASS with no listed miss. The block alone equals the command to 0.04 ps in both modes (func SS setup +21.40 ps, hold +30.56 ps; FF hold +12.12 ps; TT hold +20.55 ps). Every boundary hold is positive, the lowest +63.2 ps at SS, +20.0 ps at FF and +37.8 ps at TT in ``func`` (+72.4, +22.2 and +40.4 ps in ``shift``), and the models read at most 2.0 ps optimistic inside the chip.
+
+============================== ====================== ======================
+Figure                         signoff-8 (1.3)        chip-6 (gate-13)
+============================== ====================== ======================
+Lowest boundary hold, SS       +60.8 ps               +63.2 ps
+Lowest boundary hold, FF       +20.7 ps               +20.0 ps
+Lowest boundary hold, TT       +37.4 ps               +37.8 ps
+Models inside the chip         2.2 ps                 2.0 ps
+============================== ====================== ======================
+
 Not checked
 -----------
 

@@ -83,3 +83,6 @@ handoff-4,663460f,4,checks,,,,,,,,,check-own-fails on release 1.3's layout: 14 o
 handoff-5,663460f,4,checks,,,,,,,,,the clock case of check-own-fails alone with the placed DEF written: refused
 rebuild-5,de0e23e,4,final,,,,,,,,,release 1.3's commit from a clean clone with an empty build folder: make final in 6 min 38 s; final DEF and netlist equal to power-4's rebuild, whose figures equal signoff-8's
 model-7,effd5fb,4,checks,,,,,,,,,check-model on gate-13 under its per-corner SDCs: PASS; at most 2.3 ps optimistic (scan_in[0] hold at TT)
+chip-6,effd5fb,4,checks,,,,,,,,,check-chip on gate-13 with block sessions under the per-corner hand-off SDCs: PASS; block alone equal to sign-off within 0.04 ps; boundary hold +63.2/+20.0/+37.8 ps at SS/FF/TT; no listed miss; 16 min 34 s
+ci-10,94701f1,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME beside signoff-9's build: pass in 21 min 55 s (its layout files equal those of the release commit)
+signoff-9,aa088e5,4,signoff,134562,20238,72,21.4,0.0,12.1,,0,clean checkout; make signoff with --record on gate-13 rebuilt identically: SIGNOFF PASS (28 passed); own checks pass, check-chip with no listed miss and signoff/pending empty; drop 1.559% VDD / 0.874% VSS; 85 min 11 s

@@ -343,3 +343,38 @@ On the signoff-8 build, in the same clean checkout moved on to the renewed ``run
    SIGNOFF PASS lmf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``signoff/pending`` is empty, so no item is open. The record check finds every figure within 2% of ``runs/signoff.csv``.
+
+signoff-9: release 1.4
+----------------------
+
+A clean checkout of commit aa088e5 with an empty build folder ran ``make signoff SIGNOFF_ARGS=--record`` in 85 min 11 s: 15 min for the layout and the views, 48 for the command and 22 for the own checks. Its layout equals gate-13's, DEF for DEF::
+
+   PASS  slack        36 of 36 items passed, 440 s
+   PASS  electrical   13 of 13 items passed, 436 s
+   PASS  ir           2 of 2 items passed, 1612 s
+   PASS  gatesim      24 of 24 items passed, 2138 s
+   PASS  sdc          20 of 20 items passed, 2862 s
+   SIGNOFF PASS lmf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   check-chip: PASS, report in /work/rel14/build/lmf/checks/lmf_chip_timing.rpt
+   check-own: PASS
+   signoff: command exit 0, own checks exit 0
+
+Every own check passes: ``check-model`` at most 2.3 ps optimistic, ``check-chip`` with no listed miss and its block sessions under the hand-off SDCs equal to the command, and the rest as before. ``signoff/pending`` is empty. The drop reads 1.559% on VDD at ``u_line256_hi`` and 0.874% on VSS at a clock buffer beside the query context SRAM.
+
+======================== ======================== ========================
+Figure                   signoff-8 (gate-8)       signoff-9 (gate-13)
+======================== ======================== ========================
+Setup WNS at SS          +21.8 ps                 +21.4 ps
+Hold at FF, func / shift +11.4 / +11.4 ps         +12.1 / +12.1 ps
+Hold at TT / SS          +17.3 / +18.9 ps         +20.5 / +30.6 ps
+Shift setup at SS        +2,464 ps                +2,457 ps
+Power on the workload    140.1 mW                 139.9 mW
+Static drop VDD / VSS    1.95% / 1.21%            1.56% / 0.87%
+Skew at SS / FF / TT     41.5 / 27.8 / 30.6 ps    43.3 / 30.7 / 34.2 ps
+Insertion at SS, clk     335.8 ps                 328.5 ps
+Hold buffers, SLVT       4.93%, 12.05%            4.67%, 10.92%
+Timing models            3.2 ps (SS, FF, TT)      2.3 ps (SS, FF, TT)
+Chip boundary hold       +60.8 / +20.7 / +37.4 ps +63.2 / +20.0 / +37.8 ps
+Checks passed            28                       28
+Own checks               pass, none listed        pass, none listed
+======================== ======================== ========================
