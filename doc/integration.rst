@@ -135,19 +135,19 @@ Power
 
 The supply pins are the M9 straps, 2 um wide, alternating VSS and VDD every 3.072 um across the block and running its full height. The first VSS strap is centred 2.08 um and the first VDD strap 5.152 um from the west edge. The drop is computed for a bump of each rail every 49.152 um along the die and every 50 um up it, the VSS bumps offset by half of each pitch (the specification, Power grid). A chip grid that feeds the straps less often than that must be analysed with the block's grid.
 
-On the workload at TT the block draws 140.1 mW (run signoff-8), counting each SRAM at its placeholder view's Liberty power plus the specification's 1, 2 or 3 mW:
+On the workload at TT the block draws 139.9 mW (run signoff-9), counting each SRAM at its placeholder view's Liberty power plus the specification's 1, 2 or 3 mW:
 
 ==================================== ========
 Part                                 mW
 ==================================== ========
 SRAMs, 42                            78.1
-Registers                            22.2
-Clock tree and clock gates           18.2
-Other cells                          21.6
-Leakage, included above              5.7
+Registers                            22.3
+Clock tree and clock gates           18.1
+Other cells                          21.4
+Leakage, included above              5.6
 ==================================== ========
 
-Every SRAM clock is gated by its port's accesses, so the SRAM share follows the traffic. The bank queues take 36.3 mW of it, almost all the specification's figures, and the delay lines 15.4 mW at one write and one read a beat. At those figures the block's own static drop is 1.95% on VDD and 1.21% on VSS, worst at the delay lines on the west edge, with the bumps on the block's straps. The drops of the levels add, so the 2% limit is shared between them: whatever the chip's grid and bumps drop above the straps must fit in the chip's own share, and on VDD the block leaves 0.05 points of its 2%. In ``shift`` every SRAM clock runs, which adds about 45 mW at 200 MHz.
+Every SRAM clock is gated by its port's accesses, so the SRAM share follows the traffic. The bank queues take 36.3 mW of it, almost all the specification's figures, and the delay lines 15.4 mW at one write and one read a beat. At those figures the block's own static drop is 1.56% on VDD, worst at the delay lines on the west edge, and 0.87% on VSS, with the bumps on the block's straps (run signoff-9). The delay lines' register files have a denser grid of their own (M5 every 0.9 um, M6 every 1.8 um). The drops of the levels add, so the 2% limit is shared between them: whatever the chip's grid and bumps drop above the straps must fit in the chip's own share, and on VDD the block leaves 0.44 points of its 2%. In ``shift`` every SRAM clock runs, which adds about 45 mW at 200 MHz.
 
 Known limits
 ------------

@@ -3,6 +3,40 @@ Releases
 
 This file holds the released versions of ``lmf``, newest first, each with its commit, the runs that judged it, what changed from the one before and why, and a before-and-after table. Every figure names the run that made it, and ``runs/`` records each run with its commit.
 
+Release 1.4
+-----------
+
+Version 1.4 releases the design of commit aa088e5. It is release 1.1's RTL (commit b8a0a1e) under release 1.3's constraints, whose two-corner sessions now take the smallest output hold figure, laid out by the flow as run gate-13 with a grid of their own over the delay lines' register files, and with one hand-off SDC for each corner and mode. The RTL, the testbench and every limit are those of release 1.3.
+
+* Run signoff-9 built it from a clean checkout of that commit with an empty build folder and ran ``make signoff SIGNOFF_ARGS=--record`` (85 min 11 s). It ended **SIGNOFF PASS** with 28 checks passed, and every own check passed, ``check-chip`` among them with no listed miss. ``signoff/pending`` is empty. The renewed ``runs/signoff.csv`` is commit dfc2275.
+* Run release-5 then ran ``signoff run signoff/lmf.toml --release`` on the same build (40 min 16 s) and ended **SIGNOFF PASS** with 29 checks passed, the record check among them.
+* Run fails-8 showed every own check failing on its bad input on that build, the new model-corner case among them, with 16 of 16 refused (33 min 21 s).
+* A clean-clone CI run passed in 21 min 55 s (ci-10). Release 1.3's commit still builds as it did, since a clean clone of de0e23e gave the final DEF and netlist of power-4's rebuild again, whose figures are signoff-8's (rebuild-5).
+
+What changed from 1.3, and why:
+
+* The static drop on VDD read 1.95% at ``u_line256_hi``, 0.05 points under the limit on placeholder SRAM views. Its map (power-4, ``runs/power.rst``) showed 6.9 mA leaving each 32 x 46 register file's bars through 33 single-cut V4 vias and reaching M6 through nine two-cut V5 arrays, about 8 mV of the 13.7 mV. VDD read 5.2 mV more than VSS because a VSS bump lies over the column and the VDD bumps stand 20 to 30 um east. The three delay-line register files now take a macro grid with M5 straps every 0.9 um and M6 straps every 1.8 um, and the drop falls to 1.56% on VDD and 0.87% on VSS. The column stays by the stream pins, so VDD keeps about 4 mV more than VSS there.
+* The repair after the tree and at global route held SS and FF in one session with SS's output hold figure at both, -51.8 ps on ``clk`` where FF's own is -24.2 ps. Such a session now takes the smallest figure of its corners, so FF repairs to its own, and the hold ECO, which reads each corner alone, brings SS's outputs to SS's. On release 1.3's layout that alone saved 698 hold buffer cells (hold-1, ``runs/route.rst``).
+* The hand-off ``lmf.sdc`` carried SS's figure at every corner. ``make views`` now writes ``lmf_func_slow.sdc``, ``lmf_func_fast.sdc``, ``lmf_func_typ.sdc`` and the three of ``shift``, each from the sign-off constraints at its corner alone, as numbers, and the integration notes name the file for each corner and mode. ``check-model`` and ``check-chip`` read them, and ``check-own-fails`` refuses FF timed under SS's file (``runs/model.rst``, ``runs/chip.rst``).
+* With the new grid, timing-driven placement turned the buffer of ``s_axil_awaddr[5]`` into an inverter that also feeds its reset gate, and a hold buffer from global route drove seven bank queue pins at 335 ps of slew at SS (gate-9). The layout tool now keeps a buffer or a lone repeater at every port, and the hold ECO buffers any port that still meets logic and gives BUFx4 to any hold buffer over 300 ps of slew (gate-11 to gate-13).
+* The README is short, and the history of releases moves to this file.
+
+==================================  ====================================================  ====================================================
+Figure                              Release 1.3 (signoff-8, power-4)                      Release 1.4 (signoff-9)
+==================================  ====================================================  ====================================================
+Static drop VDD, worst tile         1.95% (13.7 mV), 0-25 x 100-125 um                    1.56% (10.9 mV), 0-25 x 100-125 um
+Static drop VSS, worst tile         1.21% (8.5 mV), 0-25 x 100-125 um                     0.87% (6.1 mV), 75-100 x 50-75 um
+Hold buffers                        12,424 cells, 4.93% of cell area                      11,718 cells, 4.67% of cell area
+Hold buffers by stage               6,652 after the tree, 2,301 at global route, 242 ECO  5,851 after the tree, 2,181 at global route, 178 ECO
+Hold at FF / TT / SS                +11.4 / +17.3 / +18.9 ps                              +12.1 / +20.5 / +30.6 ps
+Setup WNS at SS                     +21.8 ps                                              +21.4 ps
+Skew at SS / FF / TT, ``clk``       41.5 / 27.8 / 30.6 ps                                 43.3 / 30.7 / 34.2 ps
+Power on the workload, TT           140.1 mW                                              139.9 mW
+Output ``-min`` in the SDC at FF    -51.8 ps on ``clk`` (SS's figure, one file)           -28.1 ps on ``clk`` (FF's own, one file a corner)
+Timing models, most optimistic      3.2 ps (check-model), 2.2 ps in the chip              2.3 ps (check-model), 2.0 ps in the chip
+Lowest boundary hold in the chip    +60.8 / +20.7 / +37.4 ps at SS / FF / TT              +63.2 / +20.0 / +37.8 ps at SS / FF / TT
+==================================  ====================================================  ====================================================
+
 Release 1.3
 -----------
 

@@ -92,3 +92,15 @@ fails-7
    check-own-fails: PASS
 
 Without their latency the partners now arrive through their leaf buffers, up to 23.9 ps late, where they sat at the clock port before; the check still refuses them.
+
+handoff-4 and fails-8
+---------------------
+
+The model-corner case is new: ``check-model`` at FF under the hand-off SDC of SS must fail on the outputs' hold figure. handoff-4 ran ``make check-own-fails`` on release 1.3's layout with the new checks (25 min 40 s): 14 of 16 cases were refused, the model-corner case among them. The clock case failed for want of the placed DEF, which that build no longer held, and was refused once the DEF was written (handoff-5). The ir-count case could not run, since that build held no sign-off power run, so it was not checked there.
+
+fails-8 ran ``make check-own-fails`` at commit dfc2275 on the signoff-9 build, in its clean checkout, after the release run (33 min 21 s). All sixteen bad inputs are refused::
+
+   pass model-corner: check-model failed: FAIL ff: the outputs' -min on clk is -51.69 ps, but the late less early arrival at u_match_out.queue_word[14][31]$_DFFE_PP_/CLK is 28.02 ps
+   pass ir-count: check-ir failed: FAIL VDD: worst drop 50.6 mV (7.24% of 0.70 V, limit 2%) at u_batcher.g_queue\[24\].u_queue.u_macro (253.5780, 9.3360), 262823 nodes
+   pass chip-latency: check-chip failed: FAIL chip func ss: 10 partners of u_engine0 on clk arrive at 0.0 to 23.9 ps late and 0.0 to 20.5 ps early, its reference register at 349.6 and 295.4 ps
+   check-own-fails: PASS

@@ -86,3 +86,5 @@ model-7,effd5fb,4,checks,,,,,,,,,check-model on gate-13 under its per-corner SDC
 chip-6,effd5fb,4,checks,,,,,,,,,check-chip on gate-13 with block sessions under the per-corner hand-off SDCs: PASS; block alone equal to sign-off within 0.04 ps; boundary hold +63.2/+20.0/+37.8 ps at SS/FF/TT; no listed miss; 16 min 34 s
 ci-10,94701f1,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME beside signoff-9's build: pass in 21 min 55 s (its layout files equal those of the release commit)
 signoff-9,aa088e5,4,signoff,134562,20238,72,21.4,0.0,12.1,,0,clean checkout; make signoff with --record on gate-13 rebuilt identically: SIGNOFF PASS (28 passed); own checks pass, check-chip with no listed miss and signoff/pending empty; drop 1.559% VDD / 0.874% VSS; 85 min 11 s
+release-5,dfc2275,4,signoff,134562,20238,72,21.4,0.0,12.1,,0,--release on the signoff-9 build with runs/signoff.csv of dfc2275: SIGNOFF PASS (29 passed, record among them) in 40 min 16 s
+fails-8,dfc2275,4,checks,,,,,,,,,make check-own-fails on the signoff-9 build: 16 of 16 bad inputs refused, the new model-corner case among them, in 33 min 21 s

@@ -378,3 +378,16 @@ Chip boundary hold       +60.8 / +20.7 / +37.4 ps +63.2 / +20.0 / +37.8 ps
 Checks passed            28                       28
 Own checks               pass, none listed        pass, none listed
 ======================== ======================== ========================
+
+release-5: release bars on signoff-9
+------------------------------------
+
+On the signoff-9 build, in the same clean checkout moved on to the renewed ``runs/signoff.csv`` of commit dfc2275, ``signoff run signoff/lmf.toml --release`` ran the whole sign-off again with the release bars, in 40 min 16 s::
+
+   PASS  mutants      2 of 2 items passed, 1089 s
+   PASS  power        3 of 3 items passed, 1246 s
+   PASS  ir           2 of 2 items passed, 1417 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lmf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff/pending`` is empty, so no item is open. The record check finds every figure within its tolerance of ``runs/signoff.csv``. Without the extra context bench the mutants read 28 of 30, as in release-4.
