@@ -1,5 +1,5 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-CHECKS_DIR ?= $(CHECKS_ROOT)/build/lmf/checks
+CHECKS_DIR ?= $(CHECKS_ROOT)/build/$(GRADE)/checks
 CHECKS_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECKS_OPENROAD ?= openroad
 CHECKS_LAYPNR ?= laypnr
@@ -8,7 +8,7 @@ CHECKS_TIMEOUT ?= 3600
 CHECKS_SIM_TIMEOUT ?= 1200
 
 # FINAL LAYOUT
-FINAL_DIR ?= $(CHECKS_ROOT)/build/lmf/final
+FINAL_DIR ?= $(CHECKS_ROOT)/build/$(GRADE)/final
 FINAL_DEF ?= $(FINAL_DIR)/lmf.def
 FINAL_NETLIST ?= $(FINAL_DIR)/lmf.v
 
@@ -30,7 +30,7 @@ checks_libs = $(foreach vt,RVT LVT SLVT, \
     $(CHECKS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(foreach macro,$(CHECKS_MACROS),$(CHECKS_LIB_DIR)/$(macro).lib)
 
-.PHONY: check-own check-chip check-clock check-hold-area check-slvt check-scan check-xprop check-ir checks-place-netlist
+.PHONY: check-own check-own-grade check-chip check-clock check-hold-area check-slvt check-scan check-xprop check-ir checks-place-netlist
 
 # OWN CHECKS
 # check-ir stands in for the command's ir check and runs only while
@@ -38,14 +38,23 @@ checks_libs = $(foreach vt,RVT LVT SLVT, \
 OWN_CHECKS ?= check-clock check-hold-area check-slvt check-scan check-xprop check-ir check-lef check-model check-chip
 IR_PENDING ?= $(CHECKS_ROOT)/signoff/pending
 
+# Every own check of each grade.
 check-own:
 	@status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory check-own-grade GRADE=$$grade || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-own: FAIL"; else echo "check-own: PASS"; fi; \
+	exit $$status
+
+check-own-grade:
+	@echo "check-own: grade $(GRADE)"; status=0; \
 	for target in $(OWN_CHECKS); do \
-	  if [ $$target = check-ir ] && ! grep -Eq '^lmf:ir[[:space:]]' $(IR_PENDING) 2>/dev/null; then \
+	  if [ $$target = check-ir ] && ! grep -Eq '^$(GRADE):ir[[:space:]]' $(IR_PENDING) 2>/dev/null; then \
 	    echo "check-ir: not run, the command's ir check is not pending"; continue; fi; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "check-own: FAIL"; else echo "check-own: PASS"; fi; \
+	if [ $$status -ne 0 ]; then echo "check-own: $(GRADE) FAIL"; else echo "check-own: $(GRADE) PASS"; fi; \
 	exit $$status
 
 # CLOCK TREE
@@ -152,8 +161,8 @@ $(CHECKS_DIR)/cells/cells.f: $(CHECKS_CELL_FILES) $(CHECKS_ROOT)/tools/checks.mk
 # laypnr writes the netlist of the placed database, the first with
 # stitched chains, for runs before the final layout exists.
 SCAN_NETLIST ?= $(FINAL_NETLIST)
-SCAN_CHAINS ?= $(CHECKS_ROOT)/build/lmf/place/scan_chains.rpt
-PLACE_ODB ?= $(CHECKS_ROOT)/build/lmf/place/lmf_place.odb
+SCAN_CHAINS ?= $(CHECKS_ROOT)/build/$(GRADE)/place/scan_chains.rpt
+PLACE_ODB ?= $(CHECKS_ROOT)/build/$(GRADE)/place/lmf_place.odb
 
 checks-place-netlist:
 	@test -f $(PLACE_ODB) || { echo "checks-place-netlist: no $(PLACE_ODB)"; exit 1; }
@@ -197,8 +206,12 @@ check-xprop: $(CHECKS_DIR)/cells/cells.f
 # Each SRAM counts the specification's figure for its kind, and every cell
 # its power on the sign-off run's workload, so the check runs after that run.
 IR_DEF ?= $(FINAL_DEF)
-IR_POWER ?= $(CHECKS_ROOT)/build/signoff/lmf/power/instances.tsv
-IR_SRAM_MW ?= fakeregfile_32x46 1.0 fakeregfile_128x64 2.0 fakeram_256x64 2.0 fakeram_256x128 3.0 fakeram7_64x256 3.0
+IR_POWER ?= $(CHECKS_ROOT)/build/signoff/$(GRADE)/power/instances.tsv
+# The DDR5-6400 grade counts them times 1.6/1.4, rounded up (the
+# specification, Grades).
+IR_SRAM_MW_lmf = fakeregfile_32x46 1.0 fakeregfile_128x64 2.0 fakeram_256x64 2.0 fakeram_256x128 3.0 fakeram7_64x256 3.0
+IR_SRAM_MW_lmf_6400 = fakeregfile_32x46 1.15 fakeregfile_128x64 2.29 fakeram_256x64 2.29 fakeram_256x128 3.43 fakeram7_64x256 3.43
+IR_SRAM_MW ?= $(IR_SRAM_MW_$(GRADE))
 
 check-ir:
 	@mkdir -p $(CHECKS_DIR)/ir
@@ -245,7 +258,7 @@ CHIP_PARTNER_SLEW_PS = 60
 CHIP_LEAF_LOADS ?= 16
 CHIP_REPORT ?= $(CHECKS_DIR)/lmf_chip_timing.rpt
 CHIP_PENDING ?= $(CHECKS_ROOT)/signoff/pending
-CHIP_SIGNOFF_REPORT ?= $(CHECKS_ROOT)/build/signoff/lmf/report.json
+CHIP_SIGNOFF_REPORT ?= $(CHECKS_ROOT)/build/signoff/$(GRADE)/report.json
 CHIP_STA ?= sta
 CHIP_DIR = $(CHECKS_DIR)/chip
 
@@ -329,7 +342,7 @@ report-path:
 # count case gives every SRAM ten times its specification figure, and the
 # model's corner case times FF under the hand-off SDC of SS.
 FAILS_DIR = $(CHECKS_DIR)/fails
-FAILS_PLACE_DEF ?= $(CHECKS_ROOT)/build/lmf/place/lmf_place.def
+FAILS_PLACE_DEF ?= $(CHECKS_ROOT)/build/$(GRADE)/place/lmf_place.def
 FAILS_CASES = $(CHECKS_ROOT)/tests/cases
 # The chip-context cases time func at SS alone: one engine's SPEF read under
 # another's path, and partners clocked without their latency.

@@ -1,7 +1,7 @@
 BUILD ?= build
 DESIGN = lmf
 
-EQUIV_DIR = $(BUILD)/$(DESIGN)/equiv
+EQUIV_DIR = $(BUILD)/$(GRADE)/equiv
 NETLIST ?= $(BUILD)/$(DESIGN)/synth/$(DESIGN).v
 EQUIV_HINTS ?= $(BUILD)/$(DESIGN)/synth/hints
 

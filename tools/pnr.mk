@@ -1,6 +1,8 @@
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PNR_BUILD ?= $(PNR_ROOT)/build/lmf
-PNR_NETLIST ?= $(PNR_BUILD)/synth/lmf.v
+# Each grade lays out lmf's synthesized netlist in a build folder of its own.
+PNR_GRADE ?= $(or $(GRADE),lmf)
+PNR_BUILD ?= $(PNR_ROOT)/build/$(PNR_GRADE)
+PNR_NETLIST ?= $(PNR_ROOT)/build/lmf/synth/lmf.v
 PNR_SDC ?= $(PNR_ROOT)/constraints/lmf_func.sdc
 PNR_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 PNR_WORK = $(PNR_BUILD)/flow
@@ -12,7 +14,7 @@ OPENROAD ?= $(shell command -v openroad)
 
 # The ORFS stages run on laypnr, each from the database that the stage
 # before it saved.
-PNR_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(PNR_FLOW_HOME)/Makefile \
+PNR_ORFS = env -u MAKEFLAGS -u MFLAGS LMF_GRADE=$(PNR_GRADE) $(MAKE) --no-print-directory -f $(PNR_FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk WORK_HOME=$(PNR_WORK) OPENROAD_EXE=$(LAYPNR) \
   POST_SYNTH_TCL=$(PNR_SETTINGS)
 
@@ -32,7 +34,8 @@ PNR_LEFS = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_32x46 fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PNR_PLATFORM)/lef/$(macro).lef)
 
-PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_ROOT)/flow/config.mk \
+PNR_FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_ROOT)/constraints/lmf_grade.sdc $(PNR_ROOT)/flow/config.mk \
+  $(sort $(wildcard $(PNR_ROOT)/flow/$(PNR_GRADE)/*)) \
   $(addprefix $(PNR_ROOT)/flow/,outline.tcl scan_swap.tcl macros.tcl pins.tcl tapcell.tcl reserve_m7.tcl pdn.tcl) \
   $(PNR_ROOT)/tools/pnr.mk
 PNR_PLACE_INPUTS = $(PNR_BUILD)/floorplan/inputs.sha256 $(PNR_ROOT)/flow/scan_stitch.tcl \
@@ -57,7 +60,7 @@ PNR_CTS_ARGS ?= -max_skew 40
 # argument adds the stage's own tool settings.
 define pnr_hash
 	@mkdir -p $(dir $(1))
-	@{ $(LAYPNR) -version 2>&1 | head -1; echo area per period $(PNR_AREA_PER_PERIOD); \
+	@{ $(LAYPNR) -version 2>&1 | head -1; echo grade $(PNR_GRADE); echo area per period $(PNR_AREA_PER_PERIOD); \
 	  $(if $(3),echo '$(3)';) for file in $(2); do sha256sum < $$file || exit 1; done; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef

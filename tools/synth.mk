@@ -12,7 +12,9 @@ else
 SYNTH_SOURCES = rtl/$(DESIGN)_pkg.sv $(filter-out rtl/$(DESIGN)_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-SYNTH_INPUTS = $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk
+# Both grades take the netlist synthesized at lmf's period.
+SYNTH_GRADE = lmf
+SYNTH_INPUTS = $(SYNTH_SOURCES) $(SYNTH_SDC) constraints/lmf_grade.sdc tools/synth.tcl tools/synth.mk
 SYNTH_OUTPUTS = $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).sdc $(SYNTH_DIR)/counts.txt
 
 .PHONY: synth synth-inputs
@@ -30,7 +32,7 @@ $(SYNTH_DIR)/inputs.sha256: synth-inputs
 # SYNTHESIS
 $(SYNTH_OUTPUTS) &: $(SYNTH_DIR)/inputs.sha256
 	@rm -f $(SYNTH_OUTPUTS) $(SYNTH_DIR)/$(DESIGN).mapped.v
-	gatesyn --no-guess tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_SOURCES) \
+	env LMF_GRADE=$(SYNTH_GRADE) gatesyn --no-guess tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_SOURCES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $(SYNTH_OUTPUTS); exit 1; }
 	cp $(SYNTH_SDC) $(SYNTH_DIR)/$(DESIGN).sdc
 	@grep -E 'FLOW-04[012]|clock gates moved' $(SYNTH_DIR)/synth.log

@@ -2,7 +2,8 @@
 # These rules stand apart from pnr.mk, which every layout stage hashes, so
 # that a change here redoes the views alone.
 PNR_VIEWS_INPUTS = $(PNR_BUILD)/final/inputs.sha256 $(PNR_ROOT)/flow/write_views.tcl $(PNR_ROOT)/flow/views.mk \
-  $(PNR_ROOT)/flow/views_sdc.tcl $(PNR_ROOT)/constraints/lmf_func.sdc $(PNR_ROOT)/constraints/lmf_shift.sdc \
+  $(PNR_ROOT)/flow/views_sdc.tcl $(PNR_ROOT)/constraints/lmf_grade.sdc $(PNR_ROOT)/constraints/lmf_func.sdc \
+  $(PNR_ROOT)/constraints/lmf_shift.sdc \
   $(PNR_ROOT)/tools/views.mk
 
 # HAND-OFF VIEWS
