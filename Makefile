@@ -2,6 +2,19 @@
 BUILD ?= build
 DESIGN = lmf
 SIGNOFF ?= signoff
+
+# GRADES
+# lmf is the DDR5-5600 grade at 714 ps and lmf_6400 the DDR5-6400 grade at
+# 625 ps (the specification, Grades). GRADE picks the one that the layout,
+# views and checks build, each in build/GRADE; both lay out lmf's
+# synthesized netlist. Every constraint file reads the grade's figures by
+# LMF_GRADE.
+GRADES = lmf lmf_6400
+GRADE ?= lmf
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+export LMF_GRADE = $(GRADE)
 SIGNOFF_ARGS ?=
 
 .DEFAULT_GOAL := help
@@ -29,11 +42,16 @@ lint:
 	  rtl/lint.vlt $(shell cat rtl/rtl.f) tb/models/*.sv -v $(LINT_CELLS)
 
 # SIGN-OFF SUBSETS
+# The lock, the design's files and the bench of each grade, the bench at the
+# grade's period.
 ci-signoff:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(SIGNOFF) run signoff/$$grade.toml --only lock,design,bench -j 3 --out $(BUILD)/signoff/ci_$$grade || status=1; \
+	done; exit $$status
 
 early: synth
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/$(DESIGN)/synth/$(DESIGN).v -j 4 --out $(BUILD)/signoff/early
+	$(SIGNOFF) run signoff/$(GRADE).toml --early $(BUILD)/$(DESIGN)/synth/$(DESIGN).v -j 4 --out $(BUILD)/signoff/early_$(GRADE)
 
 # ROUTED LAYOUT IN CI
 # The router's own violation report must be empty. Placement, supplies and
@@ -41,43 +59,61 @@ early: synth
 # passes only if signoff/pending lists it. Its routing and DRC checks take
 # over an hour at this size and run in the whole sign-off alone.
 ci-layout: final
-	@test -f $(BUILD)/$(DESIGN)/route/5_route_drc.rpt || { echo "ci-layout: no router violation report"; exit 1; }
-	@if [ -s $(BUILD)/$(DESIGN)/route/5_route_drc.rpt ]; then \
-	  echo "ci-layout: the router reports violations"; head -n 20 $(BUILD)/$(DESIGN)/route/5_route_drc.rpt; exit 1; fi
-	@test -f $(BUILD)/$(DESIGN)/eco/5_4_eco_drc.rpt || { echo "ci-layout: no router violation report of the hold ECO"; exit 1; }
-	@if [ -s $(BUILD)/$(DESIGN)/eco/5_4_eco_drc.rpt ]; then \
-	  echo "ci-layout: the router reports violations after the hold ECO"; head -n 20 $(BUILD)/$(DESIGN)/eco/5_4_eco_drc.rpt; exit 1; fi
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only placement,grid,slack -j 4 --out $(BUILD)/signoff/layout
+	@test -f $(BUILD)/$(GRADE)/route/5_route_drc.rpt || { echo "ci-layout: no router violation report"; exit 1; }
+	@if [ -s $(BUILD)/$(GRADE)/route/5_route_drc.rpt ]; then \
+	  echo "ci-layout: the router reports violations"; head -n 20 $(BUILD)/$(GRADE)/route/5_route_drc.rpt; exit 1; fi
+	@test -f $(BUILD)/$(GRADE)/eco/5_4_eco_drc.rpt || { echo "ci-layout: no router violation report of the hold ECO"; exit 1; }
+	@if [ -s $(BUILD)/$(GRADE)/eco/5_4_eco_drc.rpt ]; then \
+	  echo "ci-layout: the router reports violations after the hold ECO"; head -n 20 $(BUILD)/$(GRADE)/eco/5_4_eco_drc.rpt; exit 1; fi
+	$(SIGNOFF) run signoff/$(GRADE).toml --only placement,grid,slack -j 4 --out $(BUILD)/signoff/layout_$(GRADE)
 
 # CI
-# The sign-off subsets and the flow run side by side, the flow through
-# detailed routing with the equivalence of its last netlist.
+# One grade's flow through the hold ECO, with its early check, its layout
+# checks and the equivalence of its last netlist.
 ci-flow: synth place check-floorplan early cts grt route eco ci-layout
-	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/$(DESIGN)/final/$(DESIGN).v
+	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/$(GRADE)/final/$(DESIGN).v
 
+# The sign-off subsets and both grades' flows run side by side, each flow at
+# the layout's pinned four threads, after one synthesis that both share.
 test:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci-signoff > $(BUILD)/ci-signoff.log 2>&1 & signoff_job=$$!; \
-	$(MAKE) --no-print-directory ci-flow; flow_status=$$?; \
+	$(MAKE) --no-print-directory synth; synth_status=$$?; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory ci-flow GRADE=$$grade > $(BUILD)/ci-flow-$$grade.log 2>&1 & eval job_$$grade=$$!; \
+	done; \
+	flow_status=$$synth_status; \
+	for grade in $(GRADES); do \
+	  eval wait \$$job_$$grade || flow_status=1; \
+	  tail -n 40 $(BUILD)/ci-flow-$$grade.log | sed "s/^/$$grade: /"; \
+	done; \
 	wait $$signoff_job; signoff_status=$$?; \
 	cat $(BUILD)/ci-signoff.log; \
-	echo "test: sign-off subsets exit $$signoff_status, flow exit $$flow_status"; \
+	echo "test: sign-off subsets exit $$signoff_status, flows exit $$flow_status"; \
 	test $$signoff_status -eq 0 -a $$flow_status -eq 0
 
 # SIGN-OFF
-# Every stage from the RTL to the hand-off views, the command's whole run and
-# the project's own checks. Both verdicts are printed before make fails.
-signoff: synth place cts grt route eco final views
-	@$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_ARGS); signoff_status=$$?; \
-	$(MAKE) --no-print-directory check-own; own_status=$$?; \
-	echo "signoff: command exit $$signoff_status, own checks exit $$own_status"; \
-	test $$signoff_status -eq 0 -a $$own_status -eq 0
+# Both grades from the RTL to the hand-off views, their layouts side by
+# side; then, a grade at a time, the command's whole run and the project's
+# own checks. Every verdict is printed before make fails.
+signoff: synth
+	@$(MAKE) --no-print-directory views GRADE=lmf > $(BUILD)/signoff-build-lmf.log 2>&1 & lmf_job=$$!; \
+	$(MAKE) --no-print-directory views GRADE=lmf_6400 > $(BUILD)/signoff-build-lmf_6400.log 2>&1; grade_status=$$?; \
+	wait $$lmf_job || { tail -n 30 $(BUILD)/signoff-build-lmf.log; exit 1; }; \
+	if [ $$grade_status -ne 0 ]; then tail -n 30 $(BUILD)/signoff-build-lmf_6400.log; exit 1; fi
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(SIGNOFF) run signoff/$$grade.toml -j 6 $(SIGNOFF_ARGS); command_status=$$?; \
+	  $(MAKE) --no-print-directory check-own-grade GRADE=$$grade; own_status=$$?; \
+	  echo "signoff: $$grade: command exit $$command_status, own checks exit $$own_status"; \
+	  [ $$command_status -eq 0 -a $$own_status -eq 0 ] || status=1; \
+	done; exit $$status
 
 # LEF ABSTRACT
 # The abstract is read beside the technology LEF alone, as the chip's top
 # reads it, and held to the pin plan, the open M7 stripes and the supply on
 # M8 and M9.
-VIEWS_DIR ?= $(CHECKS_ROOT)/build/lmf/views
+VIEWS_DIR ?= $(CHECKS_ROOT)/build/$(GRADE)/views
 LEF_ABSTRACT ?= $(VIEWS_DIR)/lmf.lef
 LEF_NETLIST ?= $(VIEWS_DIR)/lmf.v
 
@@ -110,7 +146,7 @@ $(LAYOUT_PICTURE): $(LAYOUT_DEF) scripts/draw_layout.py
 # port with flat timing of the final netlist, both under the hand-off
 # functional SDC of that corner. The flat sessions run side by side, two
 # threads and about 2.3 GB each.
-MODEL_VIEWS ?= $(CHECKS_ROOT)/build/lmf/views
+MODEL_VIEWS ?= $(CHECKS_ROOT)/build/$(GRADE)/views
 MODEL_CORNERS ?= ss ff tt
 MODEL_KIT_ss = SS
 MODEL_KIT_ff = FF

@@ -1,7 +1,8 @@
 # CHIP CLOCK
-# The chip's clock reaches each engine's clk pin through one BUFx4, the
-# driver that the block is signed off with.
-create_clock -name clk -period 714 [get_ports clk]
+# The chip's clock, at the grade's period, reaches each engine's clk pin
+# through one BUFx4, the driver that the block is signed off with.
+source constraints/lmf_grade.sdc
+create_clock -name clk -period [dict get $::lmf_grade_figures period] [get_ports clk]
 
 # ENGINE CSR CLOCKS
 # An engine's timing model gives every arc from its clk pin, so there the

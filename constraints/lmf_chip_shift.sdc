@@ -1,7 +1,8 @@
 # CHIP CLOCK
 # The chip's clock reaches each engine's clk pin through one BUFx4, the
 # driver that the block is signed off with.
-create_clock -name clk -period 5000 [get_ports clk]
+source constraints/lmf_grade.sdc
+create_clock -name clk -period [dict get $::lmf_shift period] [get_ports clk]
 
 # SHIFT
 # scan_en holds every engine's divider gate open, so the CSR registers

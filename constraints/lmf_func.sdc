@@ -1,5 +1,10 @@
+# GRADE
+# The period of clk and the port delays are the grade's.
+source constraints/lmf_grade.sdc
+set grade $::lmf_grade_figures
+
 # CORE CLOCK
-create_clock -name clk -period 714 [get_ports clk]
+create_clock -name clk -period [dict get $grade period] [get_ports clk]
 
 # CSR CLOCK
 # clk_csr is the divider gate's output, which passes one clk high phase in
@@ -119,41 +124,41 @@ set csr_hold [expr {-[lmf_partner_spread $csr]}]
 set memory_in [get_ports -filter "direction == input" m_axi_*]
 set memory_out [get_ports -filter "direction == output" m_axi_*]
 set_input_delay {*}$core -min 0 $memory_in
-set_input_delay {*}$core -max 285 $memory_in
+set_input_delay {*}$core -max [dict get $grade memory] $memory_in
 set_output_delay {*}$core -min $core_hold $memory_out
-set_output_delay {*}$core -max 285 $memory_out
+set_output_delay {*}$core -max [dict get $grade memory] $memory_out
 
 # STREAM IN
 set stream_in [get_ports -filter "direction == input" s_axis_*]
 set stream_out [get_ports -filter "direction == output" s_axis_*]
 set_input_delay {*}$core -min 0 $stream_in
-set_input_delay {*}$core -max 360 $stream_in
+set_input_delay {*}$core -max [dict get $grade stream] $stream_in
 set_output_delay {*}$core -min $core_hold $stream_out
-set_output_delay {*}$core -max 360 $stream_out
+set_output_delay {*}$core -max [dict get $grade stream] $stream_out
 
 # MATCH OUT
 set match_in [get_ports -filter "direction == input" match_*]
 set match_out [get_ports -filter "direction == output" match_*]
 set_input_delay {*}$core -min 0 $match_in
-set_input_delay {*}$core -max 320 $match_in
+set_input_delay {*}$core -max [dict get $grade match] $match_in
 set_output_delay {*}$core -min $core_hold $match_out
-set_output_delay {*}$core -max 320 $match_out
+set_output_delay {*}$core -max [dict get $grade match] $match_out
 
 # RESET, PHASE AND TEST
 set other_in [get_ports {rst_n scan_en scan_in*}]
 set other_out [get_ports {csr_phase scan_out*}]
 set_input_delay {*}$core -min 0 $other_in
-set_input_delay {*}$core -max 360 $other_in
+set_input_delay {*}$core -max [dict get $grade other] $other_in
 set_output_delay {*}$core -min $core_hold $other_out
-set_output_delay {*}$core -max 360 $other_out
+set_output_delay {*}$core -max [dict get $grade other] $other_out
 
 # CSR PORT
 set csr_in [get_ports -filter "direction == input" s_axil_*]
 set csr_out [get_ports -filter "direction == output" s_axil_*]
 set_input_delay {*}$csr -min 0 $csr_in
-set_input_delay {*}$csr -max 785 $csr_in
+set_input_delay {*}$csr -max [dict get $grade csr] $csr_in
 set_output_delay {*}$csr -min $csr_hold $csr_out
-set_output_delay {*}$csr -max 785 $csr_out
+set_output_delay {*}$csr -max [dict get $grade csr] $csr_out
 
 # In shift the CSR registers run on clk, and these inputs then count from
 # the mean arrival of clk, about 35 ps ahead of the registers' own clock.

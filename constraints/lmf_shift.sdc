@@ -1,5 +1,9 @@
+# GRADE
+# Shift's period and port delays are the same in every grade.
+source constraints/lmf_grade.sdc
+
 # CORE CLOCK
-create_clock -name clk -period 5000 [get_ports clk]
+create_clock -name clk -period [dict get $::lmf_shift period] [get_ports clk]
 
 # UNCERTAINTY AND PROPAGATION
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -102,6 +106,6 @@ set core_hold [expr {-[lmf_partner_spread $core]}]
 # ALL PORTS
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 $inputs
-set_input_delay {*}$core -max 2000 $inputs
+set_input_delay {*}$core -max [dict get $::lmf_shift ports] $inputs
 set_output_delay {*}$core -min $core_hold [all_outputs]
-set_output_delay {*}$core -max 2000 [all_outputs]
+set_output_delay {*}$core -max [dict get $::lmf_shift ports] [all_outputs]

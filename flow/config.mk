@@ -69,3 +69,9 @@ export PRE_FINAL_REPORT_TCL = $(LMF_FLOW)/supply_rc.tcl
 
 # HAND-OFF VIEWS
 include $(LMF_FLOW)/views.mk
+
+# GRADE
+# The settings and hooks that one grade alone takes stand in its own folder
+# and come last (LMF_GRADE: lmf or lmf_6400).
+LMF_GRADE_FLOW = $(LMF_FLOW)/$(LMF_GRADE)
+include $(LMF_GRADE_FLOW)/grade.mk

@@ -8,13 +8,16 @@ def = "build/lmf/final/lmf.def"
 gds = "build/lmf/final/lmf.gds"
 
 # MODES
+# Each mode reads its grade's figures by LMF_GRADE (constraints/lmf_grade.sdc).
 [[mode]]
 name = "func"
 sdc = ["constraints/lmf_func.sdc"]
+vars = { LMF_GRADE = "lmf" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lmf_shift.sdc"]
+vars = { LMF_GRADE = "lmf" }
 
 # MACROS
 [[macro]]
