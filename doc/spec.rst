@@ -59,9 +59,9 @@ The static IR drop counts each SRAM at its specification figure. The sign-off co
 
 The CSR registers live on ``clk_csr`` and the event counters on ``clk``. Values cross between the two clocks as ordinary timed paths, because the two clocks come from one root and have a fixed phase: a ``clk_csr`` edge always coincides with a ``clk`` edge, so each crossing has one ``clk`` period. No synchronizer is used and none is needed.
 
-``rst_n`` is synchronous. The divider and the CSRs, which sit at the north edge next to the ``rst_n`` pin, take it as it is, so that the divider's gate opens at the first reset edge. Every other unit takes it from a register of its own in the top, one edge later. With the 360 ps input budget, a reset tree straight from the pin to some 25,000 registers across the die missed the period by about 20 ps at placement; from nine registers, each unit's tree has a whole period. Datapath registers that are always written before they are read have no reset. ASAP7's scan flops have no reset pin, so every reset is synchronous.
+``rst_n`` is synchronous. The divider and the CSRs' registers on ``clk_csr``, which sit at the north edge next to the ``rst_n`` pin, take it as it is, so that the divider's gate opens at the first reset edge. Every other unit takes it from a register of its own in the top, one edge later, and so do the CSRs' event counters, which run on ``clk`` and count events of those units, none of which signals one while it is in reset. With the 360 ps input budget, a reset tree straight from the pin to some 25,000 registers across the die missed the period by about 20 ps at placement; from ten registers, each unit's tree has a whole period. At 625 ps (Grades) the counters' clock gates, whose enables took ``rst_n`` as it was, missed as well, which is why the counters take it from a register. Datapath registers that are always written before they are read have no reset. ASAP7's scan flops have no reset pin, so every reset is synchronous.
 
-The minimum reset is two ``clk`` edges. Each unit then resets at two edges, the divider and the CSRs at the two edges of ``rst_n`` and the rest one edge later, which clears every register, since every pipeline and handshake resets in one edge. A handshake that completes at the first reset edge is discarded by the units' reset at the next one.
+The minimum reset is two ``clk`` edges. Each unit then resets at two edges, the divider and the CSRs' ``clk_csr`` registers at the two edges of ``rst_n`` and the rest, the event counters too, one edge later, which clears every register, since every pipeline and handshake resets in one edge. A handshake that completes at the first reset edge is discarded by the units' reset at the next one.
 
 Pipeline
 --------

@@ -82,7 +82,10 @@ module lmf
   // The units of the clk domain take rst_n one edge late, each from a
   // register of its own, so that each reset tree starts at a register and
   // has a whole period. The divider and the CSRs take rst_n as it is,
-  // because the divider's gate must open at once.
+  // because the divider's gate must open at once; the CSRs' event counters
+  // run on clk and take it from a register too, since rst_n kept its 360 ps
+  // input budget and reached their clock gates' enables too late at 625 ps.
+  logic reset_counters_n;
   logic reset_ingest_n;
   logic reset_delay_n;
   logic reset_hash_n;
@@ -103,6 +106,7 @@ module lmf
     reset_rank_n <= rst_n;
     reset_verify_n <= rst_n;
     reset_match_n <= rst_n;
+    reset_counters_n <= rst_n;
   end
 
   // CONFIGURATION

@@ -5,6 +5,8 @@ module lmf_csr
   input  logic clk,
   input  logic clk_csr,
   input  logic rst_n,
+  // rst_n one clk edge late, for the event counters
+  input  logic reset_counters_n,
 
   // AXI4-LITE, ON CLK_CSR
   input  logic s_axil_awvalid,
@@ -183,8 +185,10 @@ module lmf_csr
   assign s_axil_rresp = 2'b00;
 
   // EVENT COUNTERS
+  // Every unit whose events they count resets one edge after rst_n, and so
+  // do they: no unit signals an event while it is in reset.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_counters_n)
       counters <= '0;
     else begin
       for (int n = 0; n < COUNTERS; n++)
