@@ -3,14 +3,15 @@ set dbu [$block getDbUnitsPerMicron]
 
 # UNGATED CLOCK TREE
 # Every net that the clock port reaches through buffers alone, keyed by the
-# buffer that drives it. Nets behind clock gates are left out.
+# buffer that drives it. Nets behind clock gates, and buffers that a hook
+# before this one set apart as dont_touch, are left out.
 set tree {}
 set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue] > 0} {
   set queue [lassign $queue net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm getIoType] != "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm getIoType] != "INPUT" || ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set next [[$inst findITerm Y] getNet]

@@ -106,6 +106,24 @@ dict for {kind list} $kinds {
   }
 }
 
+# BETWEEN THE CLOCKS
+# Setup and hold of the worst register-to-register path from each clock to
+# the other, ports left out.
+puts $out "\n== Between clk and clk_csr"
+foreach {from to} {clk clk_csr clk_csr clk clk_csr clk_csr} {
+  foreach delay {max min} {
+    set paths [find_timing_paths -from [all_registers -clock $from] -to [all_registers -clock $to] -path_delay $delay \
+      -corner [expr {$delay eq "max" ? "slow" : "fast"}] -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      puts $out [format "  %-7s -> %-7s %-5s %7.1f ps  %s -> %s" $from $to [expr {$delay eq "max" ? "setup" : "hold"}] \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    } else {
+      puts $out [format "  %-7s -> %-7s %-5s no path" $from $to [expr {$delay eq "max" ? "setup" : "hold"}]]
+    }
+  }
+}
+
 # HISTOGRAM
 # Every endpoint under 100 ps of slack, in 10 ps bins.
 set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 100]

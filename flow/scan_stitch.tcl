@@ -35,7 +35,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lengths [expr {$flop_count / $chains + ($chain < $flop_count % $chains ? 1 : 0)}]
 }
 set columns 4
+set ends_at_ports [expr {[info exists ::env(LMF_SCAN_ENDS_AT_PORTS)] && $::env(LMF_SCAN_ENDS_AT_PORTS)}]
 set per_column [expr {$chains / $columns}]
+
 set by_x [lsort -integer -index 1 $flops]
 set start 0
 set order {}
@@ -52,21 +54,66 @@ for {set column 0} {$column < $columns} {incr column} {
     set members [lrange $by_y $first [expr {$first + [lindex $lengths $chain] - 1}]]
     incr first [lindex $lengths $chain]
 
-    # Snake through strips of eight rows, north to south.
+    # Snake through strips of eight rows, north to south. With
+    # LMF_SCAN_ENDS_AT_PORTS set, the band's half away from the scan ports
+    # runs north to south and the half towards them south to north, so that
+    # both ends of the chain stand at the band's north edge, as near the
+    # scan ports as the band allows.
     set strip [expr {round(2.16 * $dbu)}]
-    set strips {}
-    foreach member $members {
-      dict lappend strips [expr {[lindex $member 2] / $strip}] $member
-    }
     set ordered {}
-    set east 1
-    foreach key [lsort -integer -decreasing [dict keys $strips]] {
-      if {$east} {
-        lappend ordered {*}[lsort -integer -index 1 [dict get $strips $key]]
+    if {$ends_at_ports} {
+      set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+      set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+      set by_member_x [lsort -integer -index 1 $members]
+      set half [expr {[llength $by_member_x] / 2}]
+      set west [lrange $by_member_x 0 [expr {$half - 1}]]
+      set east [lrange $by_member_x $half end]
+      set west_x [lindex [lindex $west end] 1]
+      set east_x [lindex [lindex $east 0] 1]
+      # The half nearer the ports comes last.
+      if {abs($east_x - $port_x) <= abs($west_x - $port_x)} {
+        set halves [list $west decreasing $east increasing]
       } else {
-        lappend ordered {*}[lsort -integer -decreasing -index 1 [dict get $strips $key]]
+        set halves [list $east decreasing $west increasing]
       }
-      set east [expr {!$east}]
+      # The first half starts, and the last half ends, at the side of its
+      # strip nearer the ports.
+      set ports_east [expr {$port_x >= [lindex [lindex $by_member_x $half] 1]}]
+      foreach {part direction} $halves {
+        set strips {}
+        foreach member $part {
+          dict lappend strips [expr {[lindex $member 2] / $strip}] $member
+        }
+        set keys [lsort -integer -$direction [dict keys $strips]]
+        if {$direction eq "decreasing"} {
+          set east_first [expr {!$ports_east}]
+        } else {
+          set last_east $ports_east
+          set east_first [expr {[llength $keys] % 2 ? $last_east : !$last_east}]
+        }
+        foreach key $keys {
+          if {$east_first} {
+            lappend ordered {*}[lsort -integer -index 1 [dict get $strips $key]]
+          } else {
+            lappend ordered {*}[lsort -integer -decreasing -index 1 [dict get $strips $key]]
+          }
+          set east_first [expr {!$east_first}]
+        }
+      }
+    } else {
+      set strips {}
+      foreach member $members {
+        dict lappend strips [expr {[lindex $member 2] / $strip}] $member
+      }
+      set east 1
+      foreach key [lsort -integer -decreasing [dict keys $strips]] {
+        if {$east} {
+          lappend ordered {*}[lsort -integer -index 1 [dict get $strips $key]]
+        } else {
+          lappend ordered {*}[lsort -integer -decreasing -index 1 [dict get $strips $key]]
+        }
+        set east [expr {!$east}]
+      }
     }
     lappend order [lmap member $ordered {lindex $member 0}]
   }
