@@ -345,7 +345,9 @@ FAILS_DIR = $(CHECKS_DIR)/fails
 FAILS_PLACE_DEF ?= $(CHECKS_ROOT)/build/$(GRADE)/place/lmf_place.def
 FAILS_CASES = $(CHECKS_ROOT)/tests/cases
 # The chip-context cases time func at SS alone: one engine's SPEF read under
-# another's path, and partners clocked without their latency.
+# another's path, partners clocked without their latency, and lmf's views in
+# the chip of the DDR5-6400 grade, whose 625 ps they do not meet (a layout
+# that meets 625 ps meets 714 ps, so the reverse would pass).
 CHIP_FAILS_RUN = CHIP_MODES=func CHIP_CORNERS=ss CHIP_MODEL_CORNERS=
 FAILS_IR_SRAM_MW = fakeregfile_32x46 10 fakeregfile_128x64 20 fakeram_256x64 20 fakeram_256x128 30 fakeram7_64x256 30
 
@@ -384,5 +386,6 @@ check-own-fails:
 	$(call expect_failure,chip-spef,check-chip,$(CHIP_FAILS_RUN) CHIP_SPEF_PATHS="u_engine0 u_engine1 u_engine2 u_engine2",^FAIL .*u_engine3 has [0-9]+ nets without parasitics)
 	$(call expect_failure,chip-latency,check-chip,$(CHIP_FAILS_RUN) CHIP_SDC_func=$(FAILS_DIR)/lmf_chip_no_latency.sdc,^FAIL .*partners of u_engine0 on clk arrive)
 	$(call expect_failure,chip-slew,check-chip,$(CHIP_FAILS_RUN) CHIP_LEAF_LOADS=1000,^FAIL .*partners see a clock slew of)
+	$(call expect_failure,grade-chip,check-chip,GRADE=lmf_6400 $(CHIP_FAILS_RUN) CHIP_VIEWS=$(CHECKS_ROOT)/build/lmf/views,^FAIL chip func ss: .*setup slack -[0-9])
 	@if [ -f $(FAILS_DIR)/missed ]; then echo "check-own-fails: FAIL ($$(tr '\n' ' ' < $(FAILS_DIR)/missed))"; exit 1; fi
 	@echo "check-own-fails: PASS"
