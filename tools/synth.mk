@@ -23,11 +23,13 @@ synth: $(SYNTH_OUTPUTS)
 # INPUT STAMP
 # The stamp holds the hashes of every input and the tool's version, and is
 # rewritten only when they change, so dates alone never cause a rebuild.
+# Both grades' flows ask for it side by side, so each writes its own
+# temporary file.
 $(SYNTH_DIR)/inputs.sha256: synth-inputs
 	@mkdir -p $(@D)
 	@for file in $(SYNTH_INPUTS); do test -f $$file || { echo "synth: missing input $$file"; exit 1; }; done
-	@{ gatesyn --version; sha256sum $(SYNTH_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ gatesyn --version; sha256sum $(SYNTH_INPUTS); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # SYNTHESIS
 $(SYNTH_OUTPUTS) &: $(SYNTH_DIR)/inputs.sha256
