@@ -74,11 +74,13 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # DELAY LINES
 # The three delay-line register files are written and read every beat and
 # draw about 5 mW each, the densest load of the block. Their grid takes M5
-# and M6 straps at a third of the core's pitch, so that the current leaves
-# the M4 bars through three times the vias.
+# and M6 straps at a third of the core's pitch (LMF_DELAY_LINE_PITCHES, M5
+# and M6 in um, the grade's), so that the current leaves the M4 bars
+# through three times the vias.
+lassign $::env(LMF_DELAY_LINE_PITCHES) delay_m5_pitch delay_m6_pitch
 define_pdn_grid -name delay_lines -voltage_domains CORE -macro -instances {^u_delay\.} -halo {0.5 0.5}
-add_pdn_stripe -grid delay_lines -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.3
-add_pdn_stripe -grid delay_lines -layer M6 -width 0.288 -spacing 0.096 -pitch 1.8 -offset 0.513
+add_pdn_stripe -grid delay_lines -layer M5 -width 0.12 -spacing 0.072 -pitch $delay_m5_pitch -offset 0.3
+add_pdn_stripe -grid delay_lines -layer M6 -width 0.288 -spacing 0.096 -pitch $delay_m6_pitch -offset 0.513
 add_pdn_connect -grid delay_lines -layers {M4 M5}
 add_pdn_connect -grid delay_lines -layers {M5 M6}
 add_pdn_connect -grid delay_lines -layers {M6 M7} -cut_pitch 0.078

@@ -11,6 +11,14 @@ export POST_FLOORPLAN_TCL = $(LMF_GRADE_FLOW)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(LMF_GRADE_FLOW)/macro_place.tcl
 export LMF_RESET_REGION = 24 8
 
+# DELAY LINES' GRID
+# At 625 ps the delay lines draw 14% more, and VDD read 1.79% at
+# u_line256_hi, within a quarter point of the limit (run g5pir); their V4
+# and V5 vias took 3.1 mV of its 12.5 mV. M5 straps every 0.6 um and M6
+# every 0.9 um over them give about half again and twice the cuts
+# (runs/grade.rst, grade-8).
+export LMF_DELAY_LINE_PITCHES = 0.6 0.9
+
 # DIVIDER GATE CLOCK
 # Buffers ahead of the divider gate's clock pin, after the tree, delay it
 # and clk_csr by at least this many ps (runs/grade.rst, grade-5).
