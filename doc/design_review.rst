@@ -127,3 +127,29 @@ R5-2  medium   The repair's two-corner session times FF's outputs against   With
                corner, so a chip timing the block at FF from it asks 27.6   and check-chip read
                ps too much of each output
 ===== ======== ============================================================ ================================================================ ==========================
+
+DDR5-6400 grade
+---------------
+
+The plan's section on the DDR5-6400 grade and its limits were read against the requirements and release 1.4's figures, hunting faults against the budgets and at the grade's edges. Each finding was shown with a worked case, and the plan and limits carry the fixes. Runs named grade-N are in the runs' record of the grade.
+
+===== ======== ============================================================ ================================================================ ==========================
+Id    Severity Failing case                                                 Fix                                                              Covered by
+===== ======== ============================================================ ================================================================ ==========================
+DR-12 high     Port delays scaled with the period (250 ps at the memory     The grade keeps the specification's 285, 360, 320 and 785 ps, so the sign-off command's
+               port) leave the partners less time over the same chip wires: the block keeps 340, 265, 305 and 465 ps; the grade file holds   timing and port checks on
+               a partner that keeps 285 ps and a block that uses 375 ps     one row per grade, and both rows carry the same delays           lmf_6400; check-chip of
+               make 660 ps against 625 ps, and the CSR path misses by 97 ps                                                                  the grade
+DR-13 medium   The plan took 673 ps as release 1.4's worst path with        Gap restated; the rst_n path is read first (grade-1): it missed  grade-1 reading; sign-off
+               uncertainty; it is 672.6 ps without, so 68 ps must go, and   by 35.7 ps, and two counters' gates by 35.8 and 31.0 ps. Fixes:  timing on lmf_6400
+               the worst path, rst_n into the divider gate's enable, misses SLVT gates, a region beside the pin, the counters' reset from a
+               by about 68 ps at 625 ps, where a rule on register paths     register, and the divider gate's clock 38 ps later
+               above 605 ps never selects it
+DR-14 high     Release 1.4 synthesizes 108,983 cells against the about      Both grades take one netlist synthesized at 714 ps; the RTL      Synthesis, syn-5; both
+               110,000 that one sign-off run fits, with LANES at the bottom change that the grade needed is counted: 109,436 cells (+453),   grades' whole sign-off
+               of its range; 1% growth from synthesis at the tighter clock  564 of room left                                                 runs
+               puts the grade past what one run fits
+DR-15 low      The bad input "the grade's views timed under the 714 ps      The bad input is the reverse: lmf's views in the chip of the     make check-own-fails, case
+               constraints" passes every timing check, since a layout that  grade, which check-chip must refuse at 625 ps                    grade-chip
+               meets 625 ps also meets 714 ps
+===== ======== ============================================================ ================================================================ ==========================

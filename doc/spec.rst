@@ -248,6 +248,41 @@ Budgets
 * Skew 60 ps across flops and SRAM clock pins; insertion 380 ps on ``clk`` and 450 ps on ``clk_csr``. Each SRAM clock gate is placed beside its macro's clock pin, taken off the tree builder's tree and hung on the register tree, so that the macro pin behind it lies 5 ps ahead of the registers' mean arrival.
 * Static IR drop 2% per rail, with 1 mW per 32 x 46 register file, 2 mW per 128 x 64 or 256 x 64, and 3 mW per 256 x 128 or 64 x 256 memory.
 
+Grades
+------
+
+The block has two speed grades, built from one commit, one RTL and one synthesized netlist. ``lmf``, the DDR5-5600 grade, runs ``clk`` at 714 ps, the half-rate clock of a DDR5-5600 controller; ``lmf_6400``, the DDR5-6400 grade, runs it at 625 ps, since the card's next controller drives its channel at DDR5-6400, and 256 bits a cycle again match that channel's peak (51.2 GB/s). Both are the same design: ``LANES`` = 4, the same ports, clocks (``clk``, ``clk_csr`` = ``clk`` / 2), modes (``func``, ``shift``), 42 macros, outline, pin sides, bump plan, M7 reservation and supply-only M8 and M9, so either takes the same place in the chip. Each grade has its own limits, sign-off configuration, layout, build folder and hand-off views.
+
+The chip's wires and partners stand where they did, so the partners keep the same input and output delays in picoseconds, and the grade leaves the block less time at its ports:
+
+============================== ====================== ======================
+Figure                         ``lmf`` (DDR5-5600)    ``lmf_6400`` (DDR5-6400)
+============================== ====================== ======================
+``clk``, ``clk_csr`` in func   714, 1,428 ps          625, 1,250 ps
+Memory port delay              285 ps                 285 ps
+Stream port delay              360 ps                 360 ps
+Match port delay               320 ps                 320 ps
+CSR port delay (``clk_csr``)   785 ps                 785 ps
+Other ports (reset, phase,     360 ps                 360 ps
+scan)
+Time left in the block         429, 354, 394, 643,    340, 265, 305, 465,
+(memory, stream, match, CSR,   354 ps                 265 ps
+other)
+SRAM power counted in the drop 1, 2, 3 mW             1.15, 2.29, 3.43 mW
+============================== ====================== ======================
+
+An SRAM's power follows its access rate, so the grade counts the figures of Budgets times 1.6/1.4, rounded up. Everything else stays as specified for both grades: shift at 200 MHz with 2 ns at every port, uncertainty 20 ps for setup and 8 ps for hold, 5% derates, skew 60 ps, insertion 380 ps on ``clk`` and 450 ps on ``clk_csr``, hold buffers under 7% of cell area, SLVT at most 32% of cells, static drop 2% per rail, one byte per lane per cycle and an anchor latency of at most 11 cycles. An SRAM read keeps 240 ps of derated clock-to-output out of the 605 ps that a register path has at 625 ps.
+
+The constraints take each grade's period and port delays from one file, the grade file, which every mode's constraints read; ``LMF_GRADE`` names the grade (the constraints, Grades). The grade closes 625 ps in placement, sizing, threshold voltage and the place of the divider gate's clock, not in synthesis: the sign-off command fits about 110,000 synthesized cells on one machine and ``LANES`` is at the bottom of its range.
+
+The grade's layout differs from ``lmf``'s in five settings, each from a reading of its paths or its drop (runs, DDR5-6400 grade):
+
+* The clock gate whose enable ``rst_n`` reaches through logic, the divider's since the event counters take the reset from a register, is an SLVT cell, and it stands with the divider's registers and the units' reset registers in a region of 24 x 8 um beside the ``rst_n`` pin.
+* The divider gate captures ``rst_n`` at its own clock pin, which the balanced tree feeds about 190 ps ahead of the registers' mean. After the tree one buffer ahead of that pin delays it by 38 ps at SS, and ``clk_csr`` moves with it: its registers lie about 33 ps after ``clk``'s mean at SS, within its 450 ps insertion target.
+* Each scan chain runs down the half of its band away from the scan ports and up the half towards them, so that both its ends stand at the band's north edge; ``scan_in`` and ``scan_out`` are timed in ``func`` against the 360 ps budget too.
+* The delay lines' macro grid takes M5 straps every 0.6 um and M6 every 0.9 um (0.9 and 1.8 um in ``lmf``), since they draw 14% more at 625 ps.
+* The hold ECO buffers no input by the list that ``lmf``'s wires gave.
+
 Port hold budgets
 -----------------
 

@@ -88,3 +88,15 @@ ci-10,94701f1,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME beside signoff
 signoff-9,aa088e5,4,signoff,134562,20238,72,21.4,0.0,12.1,,0,clean checkout; make signoff with --record on gate-13 rebuilt identically: SIGNOFF PASS (28 passed); own checks pass, check-chip with no listed miss and signoff/pending empty; drop 1.559% VDD / 0.874% VSS; 85 min 11 s
 release-5,dfc2275,4,signoff,134562,20238,72,21.4,0.0,12.1,,0,--release on the signoff-9 build with runs/signoff.csv of dfc2275: SIGNOFF PASS (29 passed, record among them) in 40 min 16 s
 fails-8,dfc2275,4,checks,,,,,,,,,make check-own-fails on the signoff-9 build: 16 of 16 bad inputs refused, the new model-corner case among them, in 33 min 21 s
+syn-5,428deee,4,synthesis,109436,15890,,,,,,,both grades' netlist; the event counters take rst_n from a register (+453 cells against release 1.4's 108983)
+grade-1,3821b9b,4,grt,132158,20483,72,-35.8,-518.5,4.5,21,,lmf_6400 at 625 ps with release 1.4's netlist and flow; reading of rst_n into the divider gate (-35.7 ps) and the worst 200 ends by kind; SLVT 29.8%
+grade-2,3821b9b,4,grt,130863,20110,,-17.2,-55.9,,17,,work tree: SLVT on the three clock gates that rst_n reaches through logic; SLVT 24.9%
+grade-3,3821b9b,4,final,131908,20138,,-14.7,,12.0,17,0,work tree: grade-2 and a region beside rst_n and scan chains ending north; sign-off slack g3 on it: setup -14.7 ps (scan_in to a chain's first flop) with 5 ends missing
+grade-4,428deee,4,final,,,,-18.2,-96.0,,,0,work tree: counters' reset from a register and a reset port buffer of its own for the divider gate (dropped); figures at global route
+grade-5,428deee,4,final,130044,20040,,6.7,0.0,10.7,5,0,work tree: the divider gate's clock 38.4 ps later; reset registers in the region; chains start and end near the ports; sign-off slack g5 PASS; g5pir: 162.4 mW and VDD 1.79%
+grade-6,428deee,4,final,131938,20129,,1.8,0.0,-16.8,,0,work tree: chains of one full-height column and a 72 ps lag; flow's final report; hold lost; not taken
+grade-7,99be859,4,final,130044,20040,,6.7,0.0,10.7,5,0,grade-5's settings from the committed files; DEF equal to grade-5's; a second build without the tree builder's useful skew option gave the same DEF
+grade-8,79507e9,4,final,,,,1.7,0.0,7.1,,0,grade-7 with M5 every 0.6 um and M6 every 0.9 um over the delay lines; sign-off slack g8 PASS; g8pir: 161.2 mW and VDD 1.67% VSS 0.97%
+gate-14,428deee,4,final,129802,20111,,27.2,0.0,11.0,,0,lmf at 714 ps with the counters' reset from a register; sign-off slack r1 PASS; SLVT 25.0% after the repair's last pass at the tree
+ci-11,317328a,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME, both grades' flows side by side: pass in 20 min 22 s
+rebuild-6,aa088e5,4,final,,,,,,,,,clean clone of release 1.4's commit with an empty build folder: final DEF and netlist equal signoff-9's byte for byte
