@@ -104,3 +104,14 @@ fails-8 ran ``make check-own-fails`` at commit dfc2275 on the signoff-9 build, i
    pass ir-count: check-ir failed: FAIL VDD: worst drop 50.6 mV (7.24% of 0.70 V, limit 2%) at u_batcher.g_queue\[24\].u_queue.u_macro (253.5780, 9.3360), 262823 nodes
    pass chip-latency: check-chip failed: FAIL chip func ss: 10 partners of u_engine0 on clk arrive at 0.0 to 23.9 ps late and 0.0 to 20.5 ps early, its reference register at 349.6 and 295.4 ps
    check-own-fails: PASS
+
+gradechip-1: the DDR5-6400 grade's bad input
+--------------------------------------------
+
+The grade's own case times ``lmf``'s views in the chip of the DDR5-6400 grade: ``check-chip`` with ``GRADE=lmf_6400``, func at SS alone, reads the block sessions under ``lmf``'s hand-off SDC and the four engines under the chip's constraints at 625 ps. A layout that meets 625 ps meets 714 ps, so the reverse input (the grade's views at 714 ps) would pass every timing check; this one must fail. Run gradechip-1 (commit 1f6ed59, ``lmf`` of gate-14, the grade's sign-off report of g8) refused it in 9 minutes, on the chip's 625 ps and on the block sessions' disagreement with the grade's sign-off::
+
+   FAIL chip func ss: u_engine0 inside setup slack -38.8 ps
+   FAIL block func ss: worst setup 27.19 ps, sign-off 1.74 ps
+   check-chip: FAIL
+
+``make check-own-fails`` runs it as case grade-chip and expects ``^FAIL chip func ss: .*setup slack -``.

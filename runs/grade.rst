@@ -143,3 +143,5 @@ Router violations              0            0
 ============================== ============ ============
 
 The worst setup end at SS is now ``rst_n`` into the CSR register ``table_base_lo[50]`` at +1.7 ps (it was +14.8 ps on grade-5), through the reset's tree to the CSRs' 312 registers, and the stream inputs, whose pins face the column, follow at +4.8 ps (``s_axis_tdata[57]``); the divider gate's enable has +113.8 ps at FF and no longer leads at SS. The worst hold end is +7.1 ps at FF, ``rst_n`` into ``u_csr.hist_base_hi[4]``. The drop keeps 0.33 points to the limit, and grade-8 is the grade's layout of release 1.5 (commit 79507e9).
+
+What threshold voltage cost. The grade ends at 24.40% SLVT (check-slvt on grade-8) against ``lmf``'s 10.92% in release 1.4; its leakage at TT is 5.8 mW of 161.2 mW (g8pir), against 5.6 mW in release 1.4's ``lmf`` and 5.8 mW in this release's ``lmf`` (signoff-10), whose own share rose to 24.64% with the RTL change (gate-14). The faster cells speed short paths too, but hold did not suffer for it: the grade's hold buffers are 11,126 cells, 4.44% of cell area (check-hold-area), against release 1.4's 11,718 (4.67%), and hold at FF reads +7.1 ps (g8).

@@ -100,3 +100,4 @@ grade-8,79507e9,4,final,,,,1.7,0.0,7.1,,0,grade-7 with M5 every 0.6 um and M6 ev
 gate-14,428deee,4,final,129802,20111,,27.2,0.0,11.0,,0,lmf at 714 ps with the counters' reset from a register; sign-off slack r1 PASS; SLVT 25.0% after the repair's last pass at the tree
 ci-11,317328a,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME, both grades' flows side by side: pass in 20 min 22 s
 rebuild-6,aa088e5,4,final,,,,,,,,,clean clone of release 1.4's commit with an empty build folder: final DEF and netlist equal signoff-9's byte for byte
+gradechip-1,1f6ed59,4,checks,,,,,,,,,check-chip GRADE=lmf_6400 on lmf's views (func SS): refused, inside setup -38.8 ps at 625 ps
