@@ -94,11 +94,12 @@ test:
 
 # SIGN-OFF
 # Both grades from the RTL to the hand-off views, their layouts side by
-# side; then, a grade at a time, the command's whole run and the project's
-# own checks. Every verdict is printed before make fails.
+# side, with the placed DEF that check-own-fails reads; then, a grade at a
+# time, the command's whole run and the project's own checks. Every verdict
+# is printed before make fails.
 signoff: synth
-	@$(MAKE) --no-print-directory views GRADE=lmf > $(BUILD)/signoff-build-lmf.log 2>&1 & lmf_job=$$!; \
-	$(MAKE) --no-print-directory views GRADE=lmf_6400 > $(BUILD)/signoff-build-lmf_6400.log 2>&1; grade_status=$$?; \
+	@$(MAKE) --no-print-directory place views GRADE=lmf > $(BUILD)/signoff-build-lmf.log 2>&1 & lmf_job=$$!; \
+	$(MAKE) --no-print-directory place views GRADE=lmf_6400 > $(BUILD)/signoff-build-lmf_6400.log 2>&1; grade_status=$$?; \
 	wait $$lmf_job || { tail -n 30 $(BUILD)/signoff-build-lmf.log; exit 1; }; \
 	if [ $$grade_status -ne 0 ]; then tail -n 30 $(BUILD)/signoff-build-lmf_6400.log; exit 1; fi
 	@status=0; \
