@@ -1,12 +1,12 @@
 Vanilla-LMF integration notes
 =============================
 
-``lmf`` is one flat hard block on ASAP7, 308.34 um x 155.25 um, with its signal pins on M4 (west and east) and M5 (south and north), its supply on M9 straps, and signal routing on M1 to M7. These notes give what the chip needs to place, connect, time and power it. The ports and their behaviour are in the interface document, the design and its budgets in the specification.
+``lmf`` is one flat hard block on ASAP7, 308.34 um x 155.25 um, in two speed grades (Grades), with its signal pins on M4 (west and east) and M5 (south and north), its supply on M9 straps, and signal routing on M1 to M7. These notes give what the chip needs to place, connect, time and power it. The ports and their behaviour are in the interface document, the design and its budgets in the specification.
 
 Hand-off views
 --------------
 
-``make views`` writes every hand-off file of the final layout into ``build/lmf/views/``. The views of a release come from one build, and none is edited by hand.
+``make views`` writes every hand-off file of the final layout into ``build/GRADE/views/``: ``build/lmf/views/`` for the DDR5-5600 grade ``lmf`` and ``build/lmf_6400/views/`` for the DDR5-6400 grade (``make views GRADE=lmf_6400``). Both folders hold the files below under the same names; Grades says what differs. The views of a release come from one build, and none is edited by hand.
 
 =========================== ======== ================================================================
 File                        Corner   How it is made
@@ -47,6 +47,45 @@ TT       ``lmf_func_typ.sdc``      ``lmf_shift_typ.sdc``
 
 The SRAMs have the kit's placeholder views: a typical timing view, which serves every corner, and an abstract without layout. Every figure at an SRAM pin is therefore an estimate. This covers the timing models' arcs through SRAMs, the SRAM lines of the insertion report, the SRAMs' power and the drop that it causes.
 
+Grades
+------
+
+The block comes in two grades from one commit (the specification, Grades): ``lmf`` at ``clk`` = 714 ps for a DDR5-5600 controller and ``lmf_6400`` at 625 ps for a DDR5-6400 one. Both are the cell ``lmf`` with the same ports, outline, pin plan, M7 stripes, supply and bump plan, so either takes the same place in the chip, and the chip reads one grade's folder whole:
+
+============================== ============================ ============================
+Files                          DDR5-5600 (``lmf``)          DDR5-6400 (``lmf_6400``)
+============================== ============================ ============================
+Folder                         ``build/lmf/views/``         ``build/lmf_6400/views/``
+Abstract, GDS, netlist, SPEF   ``lmf.lef``, ``lmf.gds``,    the same names, of the
+                               ``lmf.v``, ``lmf_*.spef``    grade's own layout
+Timing models                  ``lmf_slow.lib``, ``_fast``, the same names
+                               ``_typ``
+Constraints, func              ``lmf_func_{slow,fast,typ}`` the same names, ``clk`` at
+                               ``.sdc``, ``clk`` at 714 ps  625 ps
+Constraints, shift             ``lmf_shift_*.sdc``, 5 ns    the same, 5 ns
+Insertion report               ``lmf_clock_insertion.rpt``  the same name
+============================== ============================ ============================
+
+What differs between the grades:
+
+* The period: every functional SDC and timing model of ``lmf_6400`` is at 625 ps, and ``clk_csr`` at 1,250 ps. The partners' input and output delays are the same in both (285, 360, 320, 785 and 360 ps), so the chip's budgets on its side of each port do not change.
+* The layout: each grade is placed, clocked and routed for its own period, so the abstract's pins are the same (checked by ``check-lef`` on both) but its obstructions, the netlist, the SPEF and every model arc differ. A chip built for one grade takes the other's views whole, never a mix.
+* The CSR clock: in ``lmf_6400`` the divider gate's clock pin is delayed after the tree, so ``clk_csr`` arrives about 33 ps after ``clk``'s registers' mean at SS (insertion 345.3 ps at SS against 328.8 ps on ``clk``; in ``lmf`` 307.9 and 333.2 ps). The CSR partners' latency in each grade is that grade's own reference arrival (Clocks and reset), which the grade's SDC names.
+* The output hold budgets: each grade's ``-min`` comes from its own tree (Clocks and reset), in ps:
+
+====== ====== ============== ============== ==============
+Grade  Mode   SS             FF             TT
+====== ====== ============== ============== ==============
+lmf    func   -49.3 / -45.3  -27.6 / -25.3  -35.4 / -32.7
+lmf    shift  -48.7          -24.3          -35.8
+6400   func   -50.2 / -50.6  -27.3 / -28.9  -35.3 / -36.6
+6400   shift  -43.8          -27.1          -33.4
+====== ====== ============== ============== ==============
+
+(``clk`` outputs / ``s_axil_*`` outputs in func; every output on ``clk`` in shift; ``6400`` is ``lmf_6400``; run signoff-10.)
+
+* Power and drop: the grade draws more at the faster clock and counts each SRAM at 1.6/1.4 of the figure (the specification, Grades); the release's figures are in the README.
+
 Placement
 ---------
 
@@ -57,47 +96,40 @@ Placement
 Clocks and reset
 ----------------
 
-Every port but ``s_axil_*`` is timed on ``clk`` at 714 ps, and the AXI4-Lite port on ``clk_csr``, which the block makes by dividing ``clk`` by two and gating it. The chip must clock its CSR master from a clock of the same phase. ``csr_phase`` gives that phase at the boundary: it is high in the ``clk`` cycle that ends on a ``clk_csr`` rising edge. The chip-context check gates ``clk`` with a clock gate enabled from the captured ``csr_phase`` and defines the CSR master's clock at its output with the block's own edges (1, 2 and 5 of ``clk``). ``rst_n`` is synchronous to ``clk``, comes from a chip reset register on ``clk`` with the 360 ps budget, and needs two ``clk`` edges.
+Every port but ``s_axil_*`` is timed on ``clk`` at the grade's period, 714 ps in ``lmf`` and 625 ps in ``lmf_6400``, and the AXI4-Lite port on ``clk_csr``, which the block makes by dividing ``clk`` by two and gating it. The chip must clock its CSR master from a clock of the same phase. ``csr_phase`` gives that phase at the boundary: it is high in the ``clk`` cycle that ends on a ``clk_csr`` rising edge. The chip-context check gates ``clk`` with a clock gate enabled from the captured ``csr_phase`` and defines the CSR master's clock at its output with the block's own edges (1, 2 and 5 of ``clk``). ``rst_n`` is synchronous to ``clk``, comes from a chip reset register on ``clk`` with the 360 ps budget, and needs two ``clk`` edges.
 
-================= ============ ===================================
-Ports             Clock        Input and output delay budget
-================= ============ ===================================
-``m_axi_*``       clk          285 ps of 714 ps
-``s_axis_*``      clk          360 ps of 714 ps
-``match_*``       clk          320 ps of 714 ps
-``s_axil_*``      clk_csr      785 ps of 1,428 ps
-others            clk          360 ps of 714 ps
-================= ============ ===================================
+================= ============ ============================ ============================
+Ports             Clock        Budget, ``lmf``              Budget, ``lmf_6400``
+================= ============ ============================ ============================
+``m_axi_*``       clk          285 ps of 714 ps             285 ps of 625 ps
+``s_axis_*``      clk          360 ps of 714 ps             360 ps of 625 ps
+``match_*``       clk          320 ps of 714 ps             320 ps of 625 ps
+``s_axil_*``      clk_csr      785 ps of 1,428 ps           785 ps of 1,250 ps
+others            clk          360 ps of 714 ps             360 ps of 625 ps
+================= ============ ============================ ============================
 
-Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``. The latencies below are the late and early arrival at the register that the block's constraints take as the mean, counted from the input of a BUFx4 that drives the block's ``clk`` pin, at each corner (the chip-context check of run signoff-9). A chip tree that reaches its partners at these latencies, with its own 5% variation, meets every budget: every output's hold budget already counts from the partner's late latency, and every input's from its early one (the specification, Port hold budgets). A partner's own hold time belongs to the chip's share, and the chip-context check shows the margins that the block leaves for it.
+Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``. The latencies below are the late and early arrival at the register that the block's constraints take as the mean, counted from the input of a BUFx4 that drives the block's ``clk`` pin, at each corner, for each grade (the chip-context checks of run signoff-10). A chip tree that reaches its partners at these latencies, with its own 5% variation, meets every budget: every output's hold budget already counts from the partner's late latency, and every input's from its early one (the specification, Port hold budgets). A partner's own hold time belongs to the chip's share, and the chip-context check shows the margins that the block leaves for it.
 
-======== ======= ======================= =======================
-Corner   Mode    ``clk``, late / early   ``clk_csr``, late / early
-======== ======= ======================= =======================
-SS       func    349.6 / 295.4           363.7 / 315.5
-FF       func    200.6 / 171.2           208.3 / 181.7
-TT       func    254.8 / 216.0           264.8 / 230.2
-SS       shift   349.1 / 296.3           (CSR registers on ``clk``)
-FF       shift   200.6 / 171.5           (CSR registers on ``clk``)
-TT       shift   254.6 / 216.5           (CSR registers on ``clk``)
-======== ======= ======================= =======================
+======== ======= ============== ============== ============== ==============
+                 ``lmf``                       ``lmf_6400``
+---------------- ----------------------------- -----------------------------
+Corner   Mode    ``clk``        ``clk_csr``    ``clk``        ``clk_csr``
+======== ======= ============== ============== ============== ==============
+SS       func    351.1 / 299.2  347.3 / 299.4  354.2 / 301.4  388.1 / 334.9
+FF       func    204.2 / 175.2  202.7 / 176.1  204.8 / 176.2  230.5 / 200.2
+TT       func    257.4 / 220.2  255.3 / 220.8  258.7 / 221.6  287.9 / 249.4
+SS       shift   350.8 / 299.5  (on ``clk``)   351.5 / 305.0  (on ``clk``)
+FF       shift   202.5 / 176.8  (on ``clk``)   205.0 / 176.6  (on ``clk``)
+TT       shift   257.6 / 220.0  (on ``clk``)   258.1 / 222.9  (on ``clk``)
+======== ======= ============== ============== ============== ==============
 
-The outputs' hold budgets count from the partner's late latency: each output's ``-min`` is minus the late less the early arrival at the reference register, which the constraints measure at each corner (the specification, Port hold budgets). The inputs' budget stays 0. The hand-off SDCs of run signoff-9 carry these figures, in ps:
+(Late / early, ps. In ``lmf_6400`` the CSR partners' latency is about 34 ps later than in ``lmf``, since the grade delays the divider gate's clock pin; see Grades.)
 
-======== ======= ================ ================
-Corner   Mode    ``clk`` outputs  ``s_axil_*``
-======== ======= ================ ================
-SS       func    -51.7            -45.7
-FF       func    -28.1            -25.2
-TT       func    -36.9            -32.8
-SS       shift   -50.2            -50.2
-FF       shift   -27.7            -27.7
-TT       shift   -36.2            -36.2
-======== ======= ================ ================
+The outputs' hold budgets count from the partner's late latency: each output's ``-min`` is minus the late less the early arrival at the reference register, which the constraints measure at each corner (the specification, Port hold budgets). The inputs' budget stays 0. The hand-off SDCs of run signoff-10 carry each grade's figures, which Grades lists.
 
 Every SRAM clock pin is gated by its own port's accesses, through a clock gate beside the macro whose clock input hangs on the register tree. The SRAM clock pins therefore lie within the block's skew, and the chip need not treat them apart. In ``shift`` the gates' test enable is ``scan_en``, so every SRAM clock runs and the SRAMs take random accesses; their contents are lost across a scan test.
 
-Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. The repair holds SS and FF in one session and gives the outputs FF's budget there. After routing, an ECO gives every end still under 14 ps at SS or at FF a buffer at its pin, each corner judged with its own output budget, so that SS's outputs meet SS's. It also puts a buffer beside each of the 39 inputs that drove more than 12 fF of wire from their pins in release 1.3, so that the timing models stay within 5 ps of flat timing, and beside any port that meets logic with neither a buffer nor a lone repeater. Sign-off reads +12.1 ps at FF in both modes (run signoff-9), and the chip-context timing reads the same inside each engine, so a chip that times the block flat keeps that margin inside it.
+Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. The repair holds SS and FF in one session and gives the outputs FF's budget there. After routing, an ECO gives every end still under 14 ps at SS or at FF a buffer at its pin, each corner judged with its own output budget, so that SS's outputs meet SS's. In ``lmf`` it also puts a buffer beside each of the 39 inputs that drove more than 12 fF of wire from their pins in release 1.3, so that the timing models stay within 5 ps of flat timing (``lmf_6400``'s models keep within 1.0 ps without them), and beside any port that meets logic with neither a buffer nor a lone repeater. Sign-off reads +11.0 ps at FF in ``lmf`` and +7.1 ps in ``lmf_6400`` (run signoff-10), and the chip-context timing reads the same inside each engine, so a chip that times the block flat keeps that margin inside it.
 
 Timing in the chip
 ------------------
@@ -108,20 +140,35 @@ Every port delay in the hand-off SDCs counts from a reference register inside th
 
 OpenSTA does not join a net across an instance's pin. Read under the instance's path, the block's SPEF annotates the block's port nets only up to the port, so the chip's extraction must carry each port net's wire from the block's SPEF, as ``scripts/chip_spef.py`` does for the check.
 
-``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The check of run signoff-9, with the block sessions under the hand-off SDCs, gives over the four engines, which read alike:
+``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The checks of run signoff-10, with the block sessions under each grade's hand-off SDCs at the grade's period, give over the four engines, which read alike:
+
+``lmf``:
 
 ===== ====== ============================== ============================== ============= ============= ===========
 Mode  Corner Worst boundary setup, ps       Worst boundary hold, ps        Inside setup  Inside hold   Model
 ===== ====== ============================== ============================== ============= ============= ===========
-func  SS     +227.5 ``m_axi_arready``       +63.2 ``s_axil_bvalid``        +32.3         +30.6         +1.9
-func  FF     +455.8 ``m_axi_arready``       +20.0 ``s_axil_bvalid``        +192.3        +12.1         +2.0
-func  TT     +374.1 ``m_axi_arready``       +37.8 ``s_axil_bvalid``        +139.2        +20.5         +2.0
-shift SS     +4,374.6 ``s_axil_araddr[11]`` +72.4 ``m_axi_wdata[250]``     +4,318.3      +30.6
-shift FF     +4,635.5 ``s_axil_araddr[7]``  +22.2 ``m_axi_wdata[250]``     +4,478.3      +12.1
-shift TT     +4,546.4 ``s_axil_araddr[7]``  +40.4 ``m_axi_wdata[250]``     +4,425.2      +20.5
+func  SS     +231.0 ``m_axi_awready``       +57.8 ``s_axil_rdata[29]``     +50.2         +30.2         +2.1
+func  FF     +452.9 ``m_axi_arready``       +16.9 ``m_axi_wdata[242]``     +191.7        +11.0         +2.1
+func  TT     +373.0 ``m_axi_arready``       +34.7 ``m_axi_wdata[147]``     +144.9        +20.7         +2.0
+shift SS     +4,371.0 ``s_axil_araddr[2]``  +54.4 ``s_axil_rdata[29]``     +4,336.2      +30.2
+shift FF     +4,667.5 ``s_axil_araddr[9]``  +18.5 ``m_axi_wdata[242]``     +4,477.7      +11.0
+shift TT     +4,563.2 ``s_axil_araddr[2]``  +32.7 ``s_axil_rdata[29]``     +4,430.9      +20.7
 ===== ====== ============================== ============================== ============= ============= ===========
 
-The inside figures equal the block alone at every corner and mode, and the block alone under each hand-off SDC equals the sign-off command's slack within 0.04 ps, as the command's report rounds. The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget, and what remains, at least 20.0 ps at FF, is left for the chip's wires and the variation of its own tree beyond the 5% derates.
+``lmf_6400``:
+
+===== ====== ============================== ============================== ============= ============= ===========
+Mode  Corner Worst boundary setup, ps       Worst boundary hold, ps        Inside setup  Inside hold   Model
+===== ====== ============================== ============================== ============= ============= ===========
+func  SS     +215.6 ``m_axi_arready``       +48.2 ``scan_out[2]``          +13.3         +22.3         +1.0
+func  FF     +395.7 ``m_axi_arready``       +14.2 ``s_axil_rdata[27]``     +155.9        +12.9         +1.0
+func  TT     +335.9 ``m_axi_arready``       +28.3 ``s_axil_rdata[27]``     +112.2        +20.3         +1.0
+shift SS     +4,491.6 ``s_axil_wstrb[3]``   +51.0 ``scan_out[2]``          +4,388.4      +22.3
+shift FF     +4,721.1 ``s_axil_araddr[8]``  +19.8 ``scan_out[10]``         +4,530.9      +12.9
+shift TT     +4,644.5 ``s_axil_araddr[8]``  +32.1 ``scan_out[2]``          +4,487.2      +20.3
+===== ====== ============================== ============================== ============= ============= ===========
+
+The inside figures equal the block alone at every corner and mode, and the block alone under each hand-off SDC equals the sign-off command's slack within 0.04 ps, as the command's report rounds. The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget, and what remains, at least 16.9 ps at FF in ``lmf`` and 14.2 ps in ``lmf_6400``, is left for the chip's wires and the variation of its own tree beyond the 5% derates.
 
 In ``shift`` the chip times the scan ports flat from the netlist and SPEF; no model of the scan ports is written. The ``shift`` sessions of ``check-chip`` do so at every corner.
 
@@ -135,23 +182,23 @@ Power
 
 The supply pins are the M9 straps, 2 um wide, alternating VSS and VDD every 3.072 um across the block and running its full height. The first VSS strap is centred 2.08 um and the first VDD strap 5.152 um from the west edge. The drop is computed for a bump of each rail every 49.152 um along the die and every 50 um up it, the VSS bumps offset by half of each pitch (the specification, Power grid). A chip grid that feeds the straps less often than that must be analysed with the block's grid.
 
-On the workload at TT the block draws 139.9 mW (run signoff-9), counting each SRAM at its placeholder view's Liberty power plus the specification's 1, 2 or 3 mW:
+On the workload at TT the block draws 142.1 mW in ``lmf`` and 161.2 mW in ``lmf_6400`` (run signoff-10), counting each SRAM at its placeholder view's Liberty power plus the specification's figure, 1, 2 or 3 mW in ``lmf`` and 1.15, 2.29 or 3.43 mW in ``lmf_6400``:
 
-==================================== ========
-Part                                 mW
-==================================== ========
-SRAMs, 42                            78.1
-Registers                            22.3
-Clock tree and clock gates           18.1
-Other cells                          21.4
-Leakage, included above              5.6
-==================================== ========
+==================================== ======== ============
+Part, mW                             ``lmf``  ``lmf_6400``
+==================================== ======== ============
+SRAMs, 42                            78.1     88.7
+Registers                            22.1     25.1
+Clock tree and clock gates           18.3     21.3
+Other cells                          23.7     26.1
+Leakage, included above              5.8      5.8
+==================================== ======== ============
 
-Every SRAM clock is gated by its port's accesses, so the SRAM share follows the traffic. The bank queues take 36.3 mW of it, almost all the specification's figures, and the delay lines 15.4 mW at one write and one read a beat. At those figures the block's own static drop is 1.56% on VDD, worst at the delay lines on the west edge, and 0.87% on VSS, with the bumps on the block's straps (run signoff-9). The delay lines' register files have a denser grid of their own (M5 every 0.9 um, M6 every 1.8 um). The drops of the levels add, so the 2% limit is shared between them: whatever the chip's grid and bumps drop above the straps must fit in the chip's own share, and on VDD the block leaves 0.44 points of its 2%. In ``shift`` every SRAM clock runs, which adds about 45 mW at 200 MHz.
+Every SRAM clock is gated by its port's accesses, so the SRAM share follows the traffic. At those figures the block's own static drop is 1.60% on VDD and 1.16% on VSS in ``lmf``, and 1.67% and 0.97% in ``lmf_6400``, worst on VDD at the delay lines on the west edge, with the bumps on the block's straps (run signoff-10). The delay lines' register files have a denser grid of their own: M5 every 0.9 um and M6 every 1.8 um in ``lmf``, M5 every 0.6 um and M6 every 0.9 um in ``lmf_6400``. The drops of the levels add, so the 2% limit is shared between them: whatever the chip's grid and bumps drop above the straps must fit in the chip's own share, and on VDD the block leaves 0.40 points of its 2% in ``lmf`` and 0.33 points in ``lmf_6400``. In ``shift`` every SRAM clock runs, which adds about 45 mW at 200 MHz.
 
 Known limits
 ------------
 
-* Release 1.4 is signed off (README). Every SRAM figure rests on the kit's abstracts with a typical timing view, so the GDS holds no SRAM layout and every SRAM timing and power figure is an estimate, the drop among them.
+* Release 1.5 holds both grades (README). Every SRAM figure rests on the kit's abstracts with a typical timing view, so the GDS holds no SRAM layout and every SRAM timing and power figure is an estimate, the drop among them.
 * The chip-context check gives the partners ideal latencies on leaf buffers and no chip wires. It shows what a chip balanced to the stated latencies sees, not how close a real chip tree comes to them.
-* The block's VDD drop is 1.56% at the delay lines, so it keeps 0.44 points of the 2% limit for the chip's grid and bumps.
+* The block's VDD drop is 1.60% (``lmf``) and 1.67% (``lmf_6400``) at the delay lines, so it keeps 0.40 and 0.33 points of the 2% limit for the chip's grid and bumps.

@@ -391,3 +391,34 @@ On the signoff-9 build, in the same clean checkout moved on to the renewed ``run
    SIGNOFF PASS lmf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``signoff/pending`` is empty, so no item is open. The record check finds every figure within its tolerance of ``runs/signoff.csv``. Without the extra context bench the mutants read 28 of 30, as in release-4.
+
+signoff-10: release 1.5, both grades
+------------------------------------
+
+A clean checkout of commit 79507e9 with an empty build folder ran ``make signoff SIGNOFF_ARGS=--record`` in 139 min 11 s: both grades' layouts and views side by side, then ``lmf``'s command run and own checks, then ``lmf_6400``'s. Its ``lmf`` layout equals gate-14 and its ``lmf_6400`` layout grade-8, byte for byte, and its twelve hand-off SDCs equal those of the work tree's builds::
+
+   SIGNOFF PASS lmf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   check-own: lmf PASS
+   SIGNOFF PASS lmf_6400: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   check-own: lmf_6400 PASS
+
+``signoff/pending`` is empty, and the lock's check passes for both (the checkout stands beside the lock). The renewed record of both grades is commit b9e3e80.
+
+======================== ======================== ======================== ========================
+Figure                   ``lmf``, signoff-9       ``lmf``, signoff-10      ``lmf_6400``, signoff-10
+======================== ======================== ======================== ========================
+Period                   714 ps                   714 ps                   625 ps
+Setup at SS              +21.4 ps                 +27.2 ps                 +1.7 ps
+Hold at FF               +12.1 ps                 +11.0 ps                 +7.1 ps
+Hold at TT / SS          +20.5 / +30.6 ps         +20.7 / +30.2 ps         +11.0 / +22.3 ps
+Shift setup at SS        +2,457 ps                +2,453.5 ps              +2,589.8 ps
+Power on the workload    139.9 mW                 142.1 mW                 161.2 mW
+Static drop VDD / VSS    1.56% / 0.87%            1.60% / 1.16%            1.67% / 0.97%
+Skew at SS / FF / TT     43.3 / 30.7 / 34.2 ps    46.7 / 31.1 / 36.6 ps    40.1 / 29.0 / 31.9 ps
+Insertion at SS, clk     328.5 ps                 333.2 ps                 328.8 ps
+Hold buffers, SLVT       4.67%, 10.92%            4.27%, 24.64%            4.44%, 24.40%
+Timing models            2.3 ps                   2.1 ps                   1.0 ps
+Chip boundary hold       +63.2 / +20.0 / +37.8 ps +57.8 / +16.9 / +34.7 ps +48.2 / +14.2 / +28.3 ps
+Checks passed            28                       28                       28
+Own checks               pass, none listed        pass, none listed        pass, none listed
+======================== ======================== ======================== ========================
