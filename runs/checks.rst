@@ -115,3 +115,15 @@ The grade's own case times ``lmf``'s views in the chip of the DDR5-6400 grade: `
    check-chip: FAIL
 
 ``make check-own-fails`` runs it as case grade-chip and expects ``^FAIL chip func ss: .*setup slack -``.
+
+fails-9: release 1.5
+--------------------
+
+fails-9 ran ``make check-own-fails`` at commit b9e3e80 on the signoff-10 build, in its clean checkout, side by side with the release run of ``lmf`` (51 min 6 s). That run empties ``build/signoff/lmf``, so fails-9 read signoff-10's ``lmf`` report and power table from a copy (``IR_POWER=`` and ``CHIP_SIGNOFF_REPORT=`` on the command line), and ``make place`` first wrote the placed DEF that the clock case reads, which that build's ``make signoff`` had not written (the target writes it since commit 78e184d). All seventeen bad inputs are refused, the grade's own case among them::
+
+   pass model-corner: check-model failed: FAIL ff: the outputs' -min on clk is -49.31 ps, but the late less early arrival at u_match_out.match_word[9]$_DFFE_PP_/CLK is 27.07 ps
+   pass chip-slew: check-chip failed: FAIL chip func ss: u_engine0's clk partners see a clock slew of 451.4 ps, above 60 ps
+   pass grade-chip: check-chip failed: FAIL chip func ss: u_engine0 inside setup slack -38.8 ps
+   check-own-fails: PASS
+
+With ``CHIP_SIGNOFF_REPORT`` set on the command line, the grade-chip case compared its block sessions with ``lmf``'s sign-off, which they match, so it failed on the chip's 625 ps alone.

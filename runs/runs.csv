@@ -101,3 +101,7 @@ gate-14,428deee,4,final,129802,20111,,27.2,0.0,11.0,,0,lmf at 714 ps with the co
 ci-11,317328a,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME, both grades' flows side by side: pass in 20 min 22 s
 rebuild-6,aa088e5,4,final,,,,,,,,,clean clone of release 1.4's commit with an empty build folder: final DEF and netlist equal signoff-9's byte for byte
 gradechip-1,1f6ed59,4,checks,,,,,,,,,check-chip GRADE=lmf_6400 on lmf's views (func SS): refused, inside setup -38.8 ps at 625 ps
+signoff-10,79507e9,4,signoff,131688,20194,72,27.2,0.0,11.0,,0,clean checkout; make signoff --record of both grades: lmf SIGNOFF PASS (28 passed) on gate-14 rebuilt identically; lmf_6400 SIGNOFF PASS (28 passed) on grade-8 rebuilt identically (setup +1.7 ps, hold +7.1 ps, VDD 1.67%); own checks of both pass; 139 min 11 s
+release-6,b9e3e80,4,signoff,,,,,,,,,--release of lmf on the signoff-10 build: killed by the out-of-memory killer after 414 s beside a second sign-off run started by a dry run of make signoff; not counted
+release-7,b9e3e80,4,signoff,131688,20194,72,27.2,0.0,11.0,,0,--release of lmf on the signoff-10 build: SIGNOFF PASS (29 passed, record among them) in 39 min 32 s
+fails-9,b9e3e80,4,checks,,,,,,,,,make check-own-fails on the signoff-10 build beside the lmf release run: 17 of 17 bad inputs refused, grade-chip among them, in 51 min 6 s

@@ -422,3 +422,16 @@ Chip boundary hold       +63.2 / +20.0 / +37.8 ps +57.8 / +16.9 / +34.7 ps +48.2
 Checks passed            28                       28                       28
 Own checks               pass, none listed        pass, none listed        pass, none listed
 ======================== ======================== ======================== ========================
+
+release-6 to release-8: release bars on signoff-10
+--------------------------------------------------
+
+On the signoff-10 build, in the same clean checkout moved on to the renewed ``runs/signoff.csv`` of commit b9e3e80, ``signoff run signoff/NAME.toml --release`` ran each grade's whole sign-off again with the release bars.
+
+release-6, the first run for ``lmf``, was killed by the kernel's out-of-memory killer after 414 s: a dry run of ``make signoff`` in the work tree (``make -n`` still runs the recipe lines that call make) had started a second sign-off run beside it and beside fails-9. Nothing of it is counted. release-7 ran it again, beside the end of fails-9, in 39 min 32 s::
+
+   PASS  mutants      2 of 2 items passed, 1111 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lmf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Without the extra context bench the mutants read 28 of 30, as in release-5.
