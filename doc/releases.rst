@@ -1,7 +1,54 @@
 Releases
 ========
 
-This file holds the released versions of ``lmf``, newest first, each with its commit, the runs that judged it, what changed from the one before and why, and a before-and-after table. Every figure names the run that made it, and ``runs/`` records each run with its commit.
+This file holds the released versions of ``lmf`` (and, from 1.5, of its DDR5-6400 grade ``lmf_6400``), newest first, each with its commit, the runs that judged it, what changed from the one before and why, and a before-and-after table. Every figure names the run that made it, and ``runs/`` records each run with its commit.
+
+Release 1.5
+-----------
+
+Version 1.5 releases two grades of the design from commit 79507e9: ``lmf``, the DDR5-5600 grade at 714 ps, and ``lmf_6400``, the DDR5-6400 grade at 625 ps. Both lay out one netlist, synthesized at 714 ps from RTL whose event counters take ``rst_n`` from a register (commit 428deee); ``lmf``'s layout is run gate-14, ``lmf_6400``'s run grade-8 (commit 79507e9). The testbench is the locked one, and ``lmf``'s limits are release 1.4's; ``lmf_6400``'s are the lock's new file.
+
+* Run signoff-10 built both grades from a clean checkout of that commit with an empty build folder and ran ``make signoff SIGNOFF_ARGS=--record`` (139 min 11 s). It ended **SIGNOFF PASS** for ``lmf`` (28 checks passed) and for ``lmf_6400`` (28 checks passed), every own check of both grades passed, ``check-chip`` among them with no listed miss, and ``signoff/pending`` is empty. Its ``lmf`` layout equals gate-14 and its ``lmf_6400`` layout grade-8, byte for byte. The renewed ``runs/signoff.csv`` is commit b9e3e80.
+* Run release-7 then ran ``signoff run signoff/lmf.toml --release`` on the same build (39 min 32 s) and ended **SIGNOFF PASS** with 29 checks passed, the record check among them. Its first attempt, release-6, was killed by the out-of-memory killer beside a second run that a dry run of ``make signoff`` had started, and is not counted. Run release-8 ran ``signoff run signoff/lmf_6400.toml --release`` (42 min 40 s) and ended **SIGNOFF PASS** with 29 checks passed, the record check among them.
+* Run fails-9 showed every own check failing on its bad input on that build, the grade's case grade-chip among them, with 17 of 17 refused (51 min 6 s).
+* A clean-clone CI run of both grades passed in 20 min 22 s (ci-11, commit 317328a). Release 1.4's commit still builds as it did: a clean clone of aa088e5 with an empty build folder gave signoff-9's final DEF and netlist byte for byte (rebuild-6).
+
+What changed from 1.4, and why:
+
+* The grade. The card's next memory controller runs its channel at DDR5-6400, whose half-rate clock is 1.6 GHz, so the block gains a second grade, ``lmf_6400``, at 625 ps beside ``lmf`` at 714 ps: the same design, ports, clocks, modes, macros, outline, pins and bump plan, with its own limits (the lock's ``signoff/lmf_6400.limits.toml``), sign-off configuration, design file (the bench at 625 ps), layout, build folder and hand-off views. ``make signoff`` builds and signs off both, ``make check-own`` runs every own check for both, and ``make test`` runs both grades' flows side by side.
+* Constraints by grade. Each mode's constraints read the period and port delays from one grade file, ``constraints/lmf_grade.sdc``, whose row ``LMF_GRADE`` names; the sign-off configurations set it per mode and the Makefile exports it. The partners keep the specification's port delays in both grades. On an unchanged layout ``lmf``'s six hand-off SDCs came out byte for byte as release 1.4's, and its DEF and netlist too.
+* Reading before changing. ``lmf``'s netlist at 625 ps with release 1.4's flow (grade-1) missed by 35.8 ps at global route, all at ports: ``rst_n`` into three clock gates' enables and into the event counters, and two scan outputs. No register, SRAM or bank-pick path failed. ``make read-paths`` writes that reading (``runs/grade.rst``).
+* Threshold voltage first: repair already swapped the logic to SLVT (29.8% of cells), and the grade swaps the one clock gate that captures ``rst_n`` (grade-2). Placement next: that gate, the divider's registers and the units' reset registers stand beside the ``rst_n`` pin, and each scan chain starts and ends at its band's north edge, by the scan ports (grade-3, grade-5). RTL last: the event counters take ``rst_n`` from a register of their own, one edge late like the units they count (grade-4); the locked bench passes at both periods, and synthesis gives 109,436 cells, 453 more. The divider gate itself still missed by 18 ps, since the balanced tree fed its clock pin 191 ps ahead of the registers' mean; one buffer after the tree delays that pin and ``clk_csr`` by 38 ps (grade-5).
+* The drop: at 625 ps the delay lines draw 14% more, and VDD read 1.79% (g5pir), within a quarter point of the limit. The grade's grid takes M5 every 0.6 um and M6 every 0.9 um over them, and VDD reads 1.67% (grade-8, g8pir).
+* ``lmf`` takes the RTL change too and is signed off again at 714 ps on its new layout (gate-14). Its repair after the tree ended on a pass that swapped 30,782 cells' threshold voltage for a 1.4 ps miss, so its SLVT share rose from 10.9% to 25.0% and its leakage with it; every limit holds.
+* Own checks: ``check-own-fails`` gains a case of the grade, ``lmf``'s views in the grade's chip at 625 ps, which check-chip refuses. The design review's four findings on the grade are rows DR-12 to DR-15.
+
+``lmf`` before and after, and the new grade (``clk`` outputs first where two figures stand; hold at FF, TT and SS):
+
+==================================  ==========================================  ==========================================  ==========================================
+Figure                              ``lmf``, release 1.4 (signoff-9)            ``lmf``, release 1.5 (signoff-10)           ``lmf_6400``, release 1.5 (signoff-10)
+==================================  ==========================================  ==========================================  ==========================================
+Period of ``clk``                   714 ps                                      714 ps (unchanged)                          625 ps
+Synthesized cells                   108,983                                     109,436                                     109,436 (the same netlist)
+Setup WNS at SS                     +21.4 ps                                    +27.2 ps                                    +1.7 ps
+Hold at FF / TT / SS                +12.1 / +20.5 / +30.6 ps                    +11.0 / +20.7 / +30.2 ps                    +7.1 / +11.0 / +22.3 ps
+Shift setup at SS                   +2,457 ps                                   +2,453.5 ps                                 +2,589.8 ps
+Skew at SS / FF / TT, ``clk``       43.3 / 30.7 / 34.2 ps                       46.7 / 31.1 / 36.6 ps                       40.1 / 29.0 / 31.9 ps
+Skew on ``clk_csr`` at SS           14.2 ps                                     5.8 ps                                      3.2 ps
+Insertion at SS, clk / clk_csr      328.5 / 323.9 ps                            333.2 / 307.9 ps                            328.8 / 345.3 ps
+Hold buffers                        11,718 cells, 4.67% of cell area            10,604 cells, 4.27%                         11,126 cells, 4.44%
+SLVT share of cells                 10.92%                                      24.64%                                      24.40%
+Power on the workload, TT           139.9 mW                                    142.1 mW, 5.8 mW leakage                    161.2 mW, 5.8 mW leakage
+Drop VDD, worst 25 um tile          1.56% (10.9 mV), 0-25 x 100-125 um          1.60% (11.2 mV), 0-25 x 100-125 um          1.67% (11.7 mV), 0-25 x 100-125 um
+Drop VSS, worst 25 um tile          0.87% (6.1 mV), 75-100 x 50-75 um           1.16% (8.1 mV), 75-100 x 75-100 um          0.97% (6.8 mV), 75-100 x 75-100 um
+SRAM figures in the drop            1, 2, 3 mW                                  1, 2, 3 mW (unchanged)                      1.15, 2.29, 3.43 mW
+Timing models, most optimistic      2.3 ps (check-model)                        2.1 ps (check-model)                        1.0 ps (check-model)
+Lowest boundary hold in the chip    +63.2 / +20.0 / +37.8 ps at SS / FF / TT    +57.8 / +16.9 / +34.7 ps at SS / FF / TT                                  +48.2 / +14.2 / +28.3 ps at SS / FF / TT
+Coverage, lines / branches          99.8% / 99.1%                               99.8% / 99.1% (unchanged)                   the same RTL and bench at 625 ps
+Mutants, all / control              96.7% / 95%                                 96.7% / 95% (unchanged)                     the same
+==================================  ==========================================  ==========================================  ==========================================
+
+``lmf``'s drop on VSS rose from 0.87% to 1.16% at a clock buffer of the SRAM taps (75-100 x 75-100 um): the new layout placed the taps differently; both rails stay under the release's aim of 1.75%.
 
 Release 1.4
 -----------

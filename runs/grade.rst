@@ -8,13 +8,13 @@ grade-1: reading before any change
 
 grade-1 took release 1.4's flow (commit 3821b9b, the grade's settings empty) through placement, clock tree and global route at 625 ps, with scan flops, clock gates, OCV derates and uncertainty in. Its reading, ``make read-paths GRADE=lmf_6400``:
 
-========================== ========== ========== ==========
-Stage                      WNS (ps)   TNS (ps)   SLVT share
-========================== ========== ========== ==========
-Placement (after repair)   -4.6       -22.4      --
-Clock tree                 -54.7      -2,669.2   10.0%
-Global route (after repair) -35.8     -518.5     29.8%
-========================== ========== ========== ==========
+============================ ========== ========== ==========
+Stage                        WNS (ps)   TNS (ps)   SLVT share
+============================ ========== ========== ==========
+Placement (after repair)     -4.6       -22.4      --
+Clock tree                   -54.7      -2,669.2   10.0%
+Global route (after repair)  -35.8      -518.5     29.8%
+============================ ========== ========== ==========
 
 The release's worst path, ``rst_n`` into the enable of the CSR divider's gate, read -35.7 ps, not the -68 ps that the plan expected, since repair had already swapped its cells to SLVT. Its stages at SS::
 

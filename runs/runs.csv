@@ -105,3 +105,4 @@ signoff-10,79507e9,4,signoff,131688,20194,72,27.2,0.0,11.0,,0,clean checkout; ma
 release-6,b9e3e80,4,signoff,,,,,,,,,--release of lmf on the signoff-10 build: killed by the out-of-memory killer after 414 s beside a second sign-off run started by a dry run of make signoff; not counted
 release-7,b9e3e80,4,signoff,131688,20194,72,27.2,0.0,11.0,,0,--release of lmf on the signoff-10 build: SIGNOFF PASS (29 passed, record among them) in 39 min 32 s
 fails-9,b9e3e80,4,checks,,,,,,,,,make check-own-fails on the signoff-10 build beside the lmf release run: 17 of 17 bad inputs refused, grade-chip among them, in 51 min 6 s
+release-8,b9e3e80,4,signoff,132606,20176,72,1.7,0.0,7.1,,0,--release of lmf_6400 on the signoff-10 build: SIGNOFF PASS (29 passed, record among them) in 42 min 40 s

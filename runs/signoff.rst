@@ -435,3 +435,10 @@ release-6, the first run for ``lmf``, was killed by the kernel's out-of-memory k
    SIGNOFF PASS lmf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Without the extra context bench the mutants read 28 of 30, as in release-5.
+
+release-8 ran the release bars on ``lmf_6400`` after it, in 42 min 40 s::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lmf_6400: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff/pending`` is empty, so no item of either grade is open.
