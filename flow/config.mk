@@ -64,6 +64,9 @@ include $(LMF_FLOW)/route.mk
 # HOLD ECO
 include $(LMF_FLOW)/eco.mk
 
+# SPARE CELLS
+include $(LMF_FLOW)/spares.mk
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LMF_FLOW)/supply_rc.tcl
 

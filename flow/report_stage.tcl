@@ -120,19 +120,26 @@ report_clock_skew -hold -digits 1 >> ${prefix}_clock.rpt
 
 # CELLS
 # Hold cells are the buffers that hold repair adds; their share is of all
-# standard-cell area, taps and fill aside.
+# standard-cell area, taps, fill and spares aside.
 set counts {R 0 L 0 SL 0}
 set area 0.0
 set hold_count 0
 set hold_area 0.0
+set spare_count 0
+set spare_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] != "CORE" || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+    continue
+  }
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match $::env(LMF_SPARE_PREFIX)* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $cell_area}]
     continue
   }
   dict incr counts $flavour
-  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set area [expr {$area + $cell_area}]
   if {[string match $::env(LMF_HOLD_CELL_NAMES) [$inst getName]]} {
     incr hold_count
@@ -146,4 +153,5 @@ puts $stream [format "threshold: RVT %d, LVT %d, SLVT %d (%.1f%%)" [dict get $co
   [dict get $counts L] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
 puts $stream [format "hold cells: %d, area %.1f um2 (%.2f%%)" $hold_count $hold_area \
   [expr {100.0 * $hold_area / $area}]]
+puts $stream [format "spares: %d, area %.1f um2" $spare_count $spare_area]
 close $stream

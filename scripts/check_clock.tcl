@@ -17,7 +17,7 @@ proc give_up {message} {
 }
 
 # INPUTS
-foreach name {LMF_LEFS LMF_DEF LMF_LIBS LMF_SDC LMF_MODE LMF_CORNER LMF_PARASITICS LMF_TABLE LMF_MACROS} {
+foreach name {LMF_LEFS LMF_DEF LMF_LIBS LMF_SDC LMF_MODE LMF_CORNER LMF_PARASITICS LMF_TABLE LMF_MACROS LMF_SPARE_PREFIX} {
   if {![info exists ::env($name)] || $::env($name) == ""} {
     give_up "$name is not set"
   }
@@ -109,14 +109,21 @@ proc arrival {pin} {
 # Macros show up among the registers with one clock pin only (rclk of a
 # register file, not wclk), so every input of a macro that the clock
 # network reaches is taken instead.
+# Spare flops have their clock pins tied low and are counted apart.
 set flop_pins {}
 set macro_pins {}
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [get_cells -of_objects $pin]
+  if {[string match $::env(LMF_SPARE_PREFIX)* [get_full_name $inst]]} {
+    incr spare_flops
+    continue
+  }
   if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
     lappend flop_pins $pin
   }
 }
+puts "note $mode $corner: $spare_flops spare flops apart ($::env(LMF_SPARE_PREFIX)*)"
 foreach inst [all_registers -edge_triggered -cells] {
   if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
     continue

@@ -21,7 +21,7 @@ proc um {value} {
 }
 
 # INPUTS
-foreach name {LMF_LEFS LMF_DEF LMF_NETLIST LMF_CONFIG} {
+foreach name {LMF_LEFS LMF_DEF LMF_NETLIST LMF_CONFIG LMF_SPARE_PREFIX} {
   if {![info exists ::env($name)] || $::env($name) == ""} {
     give_up "$name is not set"
   }
@@ -488,8 +488,15 @@ proc next_stage {net} {
 set scan_flops 0
 set stitched 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match $::env(LMF_SPARE_PREFIX)* [$inst getName]]} {
+    if {[string match *DF* $master]} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[string match SDFH* $master]} {
     incr scan_flops
     set si [$inst findITerm SI]
@@ -501,6 +508,7 @@ foreach inst [$block getInsts] {
   }
 }
 set chains [dict get $settings LMF_SCAN_CHAINS]
+puts "note scan: $spare_flops spare flops apart ($::env(LMF_SPARE_PREFIX)*), in no chain"
 if {$plain_flops > 0} {
   fail "scan: $plain_flops flops without scan"
 } elseif {$stitched == 0} {

@@ -5,7 +5,7 @@ proc give_up {message} {
 }
 
 # INPUTS
-foreach name {LMF_LEFS LMF_DEF LMF_HOLD_LIMIT_PCT} {
+foreach name {LMF_LEFS LMF_DEF LMF_HOLD_LIMIT_PCT LMF_HOLD_VT LMF_SPARE_PREFIX} {
   if {![info exists ::env($name)] || $::env($name) == ""} {
     give_up "$name is not set"
   }
@@ -34,22 +34,38 @@ set dbu [$block getDbUnitsPerMicron]
 # CSR input pass hold_scan<N> and the hold ECO hold_eco<N>. A cell counts
 # when it has one of those names
 # and is a buffer or a delay cell, whatever size it was given later.
+# Spare cells are counted apart and stay out of the standard-cell area.
+# Where LMF_HOLD_VT names a threshold suffix rather than any, every hold
+# buffer and every delay cell must carry it.
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
 set by_master {}
 set other_hold {}
+set spare_cells 0
+set spare_area 0.0
+set wrong_vt {}
+set wanted_vt [string map {any ""} $::env(LMF_HOLD_VT)]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {![regexp {^hold(_scan|_eco)?[0-9]+$} [$inst getName]]} {
+  if {[string match $::env(LMF_SPARE_PREFIX)* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
     continue
   }
+  set cell_area [expr {$cell_area + $area}]
   set name [$master getName]
+  set hold [regexp {^hold(_scan|_eco)?[0-9]+$} [$inst getName]]
+  if {$wanted_vt != "" && ($hold || [string match HB* $name]) && ![string match *_ASAP7_75t_$wanted_vt $name]} {
+    dict incr wrong_vt $name
+  }
+  if {!$hold} {
+    continue
+  }
   if {[regexp {^(BUF|HB)} $name]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_cells
@@ -69,6 +85,13 @@ foreach name [lsort [dict keys $by_master]] {
 foreach name [lsort [dict keys $other_hold]] {
   puts [format "note: %d cells named hold* are %s, neither buffer nor delay cell, and are not counted" \
     [dict get $other_hold $name] $name]
+}
+puts [format "  spares %d cells, %.1f um2 apart (%s*)" $spare_cells $spare_area $::env(LMF_SPARE_PREFIX)]
+if {[dict size $wrong_vt] > 0} {
+  give_up "hold buffers or delay cells not of threshold $wanted_vt: [join [lmap {name count} $wrong_vt {format "%d %s" $count $name}] ", "]"
+}
+if {$wanted_vt != ""} {
+  puts "pass hold buffers and delay cells: all of threshold $wanted_vt"
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
 set message [format "hold buffers: %d cells, %.1f um2 of %.1f um2 standard-cell area (%.2f%%), limit under %s%%" \

@@ -5,7 +5,7 @@ proc give_up {message} {
 }
 
 # INPUTS
-foreach name {LMF_LEFS LMF_DEF LMF_SLVT_LIMIT_PCT} {
+foreach name {LMF_LEFS LMF_DEF LMF_SLVT_LIMIT_PCT LMF_SPARE_PREFIX} {
   if {![info exists ::env($name)] || $::env($name) == ""} {
     give_up "$name is not set"
   }
@@ -30,14 +30,20 @@ if {$block == "NULL"} {
 set dbu [$block getDbUnitsPerMicron]
 
 # CELLS BY THRESHOLD
-# Taps, fill and decap cells are left out. Every other standard cell must
+# Taps, fill and decap cells are left out, and spare cells are counted apart
+# so that they do not dilute the share. Every other standard cell must
 # carry one of the kit's threshold suffixes.
 set counts {R 0 L 0 SL 0}
 set areas {R 0.0 L 0.0 SL 0.0}
 set unknown {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    continue
+  }
+  if {[string match $::env(LMF_SPARE_PREFIX)* [$inst getName]]} {
+    dict incr spares [$master getName]
     continue
   }
   if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
@@ -57,6 +63,17 @@ if {$cells == 0} {
 }
 
 # REPORT
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spares]]
+set spare_slow 0
+dict for {name count} $spares {
+  if {![string match *_ASAP7_75t_R $name]} {
+    incr spare_slow $count
+  }
+}
+puts [format "  spares %d cells apart (%s*), %d of them not RVT" $spare_count $::env(LMF_SPARE_PREFIX) $spare_slow]
+if {$spare_slow > 0} {
+  give_up "$spare_slow spare cells are not RVT"
+}
 foreach {flavour label} {R RVT L LVT SL SLVT} {
   puts [format "  %-5s %7d cells %6.2f%%  %9.1f um2 %6.2f%%" $label [dict get $counts $flavour] \
     [expr {100.0 * [dict get $counts $flavour] / $cells}] [dict get $areas $flavour] \

@@ -21,6 +21,16 @@ name = "shift"
 sdc = ["constraints/lmf_shift.sdc"]
 vars = { LMF_GRADE = "lmf_6400" }
 
+# SPARE CELLS
+# Spare clusters go in after the hold ECO, on its routed database, with
+# every other cell locked. The spare flops' clock pins are tied low, so they
+# show up as new sinks beside a tree that is otherwise unchanged.
+[frozen]
+start = "build/lmf_6400/eco/lmf_eco.def"
+keep = ["placement", "clock_tree", "pins", "outline"]
+except = ["spare_*"]
+reason = "spare cells added after the hold ECO; their flops are clock pins tied low that no tree drives"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_32x46"
