@@ -7,6 +7,11 @@ CHECKS_POPPY ?= poppy
 CHECKS_TIMEOUT ?= 3600
 CHECKS_SIM_TIMEOUT ?= 1200
 
+# SPARE CELLS
+# The checks that gather registers, chains or clock pins skip the spares'
+# prefix and count them apart.
+include $(CHECKS_ROOT)/flow/spares.mk
+
 # FINAL LAYOUT
 FINAL_DIR ?= $(CHECKS_ROOT)/build/$(GRADE)/final
 FINAL_DEF ?= $(FINAL_DIR)/lmf.def
@@ -88,6 +93,7 @@ define clock_command
   LMF_SDC=$(CHECKS_ROOT)/constraints/lmf_$(1).sdc LMF_MODE=$(1) LMF_CORNER=$(2) \
   LMF_PARASITICS=$(CLOCK_PARASITICS_$(2)) LMF_RC_TCL=$(CHECKS_PLATFORM)/setRC.tcl \
   LMF_TABLE=$(CHECKS_DIR)/clock/$(1)_$(2).tsv LMF_MACROS=$(CLOCK_MACROS) $(CLOCK_TARGETS_$(1)) \
+  LMF_SPARE_PREFIX=$(LMF_SPARE_PREFIX) \
   timeout $(CHECKS_TIMEOUT) $(CHECKS_OPENROAD) -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/check_clock.tcl \
   > $(CHECKS_DIR)/clock/$(1)_$(2).log 2>&1; echo $$? > $(CHECKS_DIR)/clock/$(1)_$(2).exit; } &
 endef
@@ -118,12 +124,21 @@ check-clock:
 	@echo "check-clock: PASS"
 
 # HOLD BUFFERS AND THRESHOLDS
+# lmf holds SLVT to 11% of its cells and keeps hold buffers and delay cells
+# RVT; lmf_6400 needs SLVT on its reset paths (the specification, Grades).
 HOLD_DEF ?= $(FINAL_DEF)
 SLVT_DEF ?= $(FINAL_DEF)
+HOLD_VT_lmf = R
+HOLD_VT_lmf_6400 = any
+HOLD_VT ?= $(HOLD_VT_$(GRADE))
+SLVT_LIMIT_PCT_lmf = 11
+SLVT_LIMIT_PCT_lmf_6400 = 32
+SLVT_LIMIT_PCT ?= $(SLVT_LIMIT_PCT_$(GRADE))
 
 check-hold-area:
 	@mkdir -p $(CHECKS_DIR)
-	@env LMF_LEFS="$(CHECKS_LEFS)" LMF_DEF=$(HOLD_DEF) LMF_HOLD_LIMIT_PCT=7 \
+	@env LMF_LEFS="$(CHECKS_LEFS)" LMF_DEF=$(HOLD_DEF) LMF_HOLD_LIMIT_PCT=7 LMF_HOLD_VT=$(HOLD_VT) \
+	  LMF_SPARE_PREFIX=$(LMF_SPARE_PREFIX) \
 	  timeout $(CHECKS_TIMEOUT) $(CHECKS_OPENROAD) -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/check_hold_area.tcl \
 	  > $(CHECKS_DIR)/check_hold_area.log 2>&1; \
 	  code=$$?; grep -v '^\[INFO ODB' $(CHECKS_DIR)/check_hold_area.log; \
@@ -131,7 +146,8 @@ check-hold-area:
 
 check-slvt:
 	@mkdir -p $(CHECKS_DIR)
-	@env LMF_LEFS="$(CHECKS_LEFS)" LMF_DEF=$(SLVT_DEF) LMF_SLVT_LIMIT_PCT=32 \
+	@env LMF_LEFS="$(CHECKS_LEFS)" LMF_DEF=$(SLVT_DEF) LMF_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	  LMF_SPARE_PREFIX=$(LMF_SPARE_PREFIX) \
 	  timeout $(CHECKS_TIMEOUT) $(CHECKS_OPENROAD) -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/check_slvt.tcl \
 	  > $(CHECKS_DIR)/check_slvt.log 2>&1; \
 	  code=$$?; grep -v '^\[INFO ODB' $(CHECKS_DIR)/check_slvt.log; \
@@ -367,8 +383,10 @@ check-own-fails:
 	@python3 $(CHECKS_ROOT)/scripts/bad_netlist.py $(FINAL_NETLIST) $(FAILS_DIR)/chain_cut.v --break-chain 5 --chains $(SCAN_CHAINS)
 	@python3 $(CHECKS_ROOT)/scripts/bad_netlist.py $(FINAL_NETLIST) $(FAILS_DIR)/output_cut.v --cut-output match_valid
 	$(call expect_failure,clock,check-clock,CLOCK_DEF=$(FAILS_PLACE_DEF) CLOCK_CORNERS=ss CLOCK_PARASITICS_ss=placement,^FAIL func ss clk: )
-	$(call expect_failure,hold-area,check-hold-area,HOLD_DEF=$(FAILS_CASES)/hold_slvt_share_high.def,^FAIL hold buffers)
+	$(call expect_failure,hold-area,check-hold-area,HOLD_DEF=$(FAILS_CASES)/hold_slvt_share_high.def HOLD_VT=any,^FAIL hold buffers: )
+	$(call expect_failure,hold-vt,check-hold-area,HOLD_DEF=$(FAILS_CASES)/hold_slvt_share_high.def HOLD_VT=R,^FAIL hold buffers or delay cells not of threshold R)
 	$(call expect_failure,slvt,check-slvt,SLVT_DEF=$(FAILS_CASES)/hold_slvt_share_high.def,^FAIL SLVT)
+	$(call expect_failure,spare-vt,check-slvt,SLVT_DEF=$(FAILS_CASES)/spare_slvt.def,^FAIL 1 spare cells are not RVT)
 	$(call expect_failure,scan-chain,check-scan,SCAN_NETLIST=$(FAILS_DIR)/chain_cut.v,SCAN FAIL)
 	$(call expect_failure,scan-report,check-scan,SCAN_CHAINS=$(FAILS_CASES)/scan_chains_unparsed.rpt,unparsed line)
 	$(call expect_failure,xprop,check-xprop,XPROP_NETLIST=$(FAILS_DIR)/output_cut.v,XPROP FAIL)

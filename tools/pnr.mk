@@ -46,13 +46,14 @@ PNR_CTS_INPUTS = $(PNR_BUILD)/place/inputs.sha256 \
 PNR_GRT_INPUTS = $(PNR_BUILD)/cts/inputs.sha256 $(PNR_ROOT)/flow/grt_layers.tcl
 PNR_ROUTE_INPUTS = $(PNR_BUILD)/grt/inputs.sha256 $(PNR_ROOT)/flow/check_m7.tcl
 PNR_ECO_INPUTS = $(PNR_BUILD)/route/inputs.sha256 $(PNR_ROOT)/flow/eco.mk $(PNR_ROOT)/flow/eco_hold.tcl
-PNR_FINAL_INPUTS = $(PNR_BUILD)/eco/inputs.sha256 $(PNR_ROOT)/flow/supply_rc.tcl $(PNR_ROOT)/flow/extract.tcl
+PNR_SPARES_INPUTS = $(PNR_BUILD)/eco/inputs.sha256 $(PNR_ROOT)/flow/spares.mk $(PNR_ROOT)/flow/spares.tcl
+PNR_FINAL_INPUTS = $(PNR_BUILD)/spares/inputs.sha256 $(PNR_ROOT)/flow/supply_rc.tcl $(PNR_ROOT)/flow/extract.tcl
 
 # laypnr's tree builder spends skew on data paths unless it is bounded, and
 # with a bound its timing repair keeps the tree within it.
 PNR_CTS_ARGS ?= -max_skew 40
 
-.PHONY: floorplan place cts grt route eco final views picture picture-final check-floorplan pnr-force
+.PHONY: floorplan place cts grt route eco eco-def spares final views picture picture-final check-floorplan pnr-force
 
 # An input hash file is rewritten only when its content changes, so its
 # date tells make whether the stage is out of date. Only contents are
@@ -175,6 +176,32 @@ $(PNR_BUILD)/eco/lmf_eco.odb: $(PNR_BUILD)/eco/inputs.sha256 $(PNR_BUILD)/route/
 	cp $(PNR_RESULTS)/5_4_eco.sdc $(@D)/lmf_eco.sdc
 	cp $(PNR_RESULTS)/5_4_eco.odb $@
 
+# The sign-off command's frozen check starts from the hold ECO's DEF.
+eco-def: $(PNR_BUILD)/eco/lmf_eco.def
+
+$(PNR_BUILD)/eco/lmf_eco.def: $(PNR_BUILD)/eco/lmf_eco.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -no_init -exit $(PNR_FLOW_HOME)/scripts/write_def.tcl > $(@D)/write_def.log
+
+# SPARE CELLS
+# Spare clusters go into free sites of the routed database after the hold
+# ECO, with every other cell where it stands, and only their tie nets are
+# routed.
+spares: $(PNR_BUILD)/spares/lmf_spares.odb
+
+$(PNR_BUILD)/spares/inputs.sha256: pnr-force $(PNR_BUILD)/eco/inputs.sha256
+	$(call pnr_hash,$@,$(PNR_SPARES_INPUTS))
+
+$(PNR_BUILD)/spares/lmf_spares.odb: $(PNR_BUILD)/spares/inputs.sha256 $(PNR_BUILD)/eco/lmf_eco.odb
+	mkdir -p $(PNR_RESULTS) $(@D)
+	cp $(PNR_BUILD)/eco/lmf_eco.odb $(PNR_RESULTS)/5_4_eco.odb
+	cp $(PNR_BUILD)/eco/lmf_eco.sdc $(PNR_RESULTS)/5_4_eco.sdc
+	rm -f $(PNR_REPORTS)/5_5_spares_drc.rpt $(PNR_REPORTS)/lmf_spares.rpt
+	$(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/spares.tcl RUN_LOG_NAME_STEM=5_5_spares
+	test -f $(PNR_REPORTS)/5_5_spares_drc.rpt || touch $(PNR_REPORTS)/5_5_spares_drc.rpt
+	cp $(PNR_LOGS)/5_5_spares.log $(PNR_REPORTS)/5_5_spares_drc.rpt $(PNR_REPORTS)/lmf_spares.rpt $(@D)/
+	cp $(PNR_BUILD)/eco/lmf_eco.sdc $(@D)/lmf_spares.sdc
+	cp $(PNR_RESULTS)/5_5_spares.odb $@
+
 # FINAL
 # The extraction rules of the kit hold one corner, so both corners' SPEF
 # files come from the same extraction. The DEF keeps the M7 stripes.
@@ -185,13 +212,13 @@ PNR_FINAL = $(addprefix $(PNR_BUILD)/final/lmf,.odb .def .gds .v .sdc _slow.spef
 
 final: $(PNR_FINAL)
 
-$(PNR_BUILD)/final/inputs.sha256: pnr-force $(PNR_BUILD)/eco/inputs.sha256
+$(PNR_BUILD)/final/inputs.sha256: pnr-force $(PNR_BUILD)/spares/inputs.sha256
 	$(call pnr_hash,$@,$(PNR_FINAL_INPUTS))
 
-$(PNR_FINAL) &: $(PNR_BUILD)/final/inputs.sha256 $(PNR_BUILD)/eco/lmf_eco.odb
+$(PNR_FINAL) &: $(PNR_BUILD)/final/inputs.sha256 $(PNR_BUILD)/spares/lmf_spares.odb
 	mkdir -p $(PNR_RESULTS)
-	cp $(PNR_BUILD)/eco/lmf_eco.odb $(PNR_RESULTS)/5_route.odb
-	cp $(PNR_BUILD)/eco/lmf_eco.sdc $(PNR_RESULTS)/5_route.sdc
+	cp $(PNR_BUILD)/spares/lmf_spares.odb $(PNR_RESULTS)/5_route.odb
+	cp $(PNR_BUILD)/spares/lmf_spares.sdc $(PNR_RESULTS)/5_route.sdc
 	$(PNR_ORFS) do-finish
 	$(PNR_ORFS) do-gds
 	ODB_FILE=$(PNR_RESULTS)/6_final.odb DEF_FILE=$(@D)/lmf.def $(LAYPNR) -no_init -exit \
@@ -225,6 +252,7 @@ $(PNR_BUILD)/final/lmf.png: $(PNR_BUILD)/final/lmf.def $(PNR_ROOT)/flow/picture.
 
 check-floorplan: $(PNR_BUILD)/place/lmf_place.def
 	LMF_LEFS="$(PNR_LEFS)" LMF_DEF=$< LMF_NETLIST=$(PNR_NETLIST) LMF_CONFIG=$(PNR_ROOT)/flow/config.mk \
+	  LMF_SPARE_PREFIX=$(LMF_SPARE_PREFIX) \
 	  $(OPENROAD) -no_init -no_splash -exit $(PNR_ROOT)/scripts/check_floorplan.tcl
 
 pnr-force:

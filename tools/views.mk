@@ -16,7 +16,7 @@ PNR_VIEWS_INPUTS = $(PNR_BUILD)/final/inputs.sha256 $(PNR_ROOT)/flow/write_views
 PNR_VIEWS_CORNERS = slow fast typ
 PNR_VIEWS_MODES = func shift
 PNR_VIEWS_SDC = $(foreach mode,$(PNR_VIEWS_MODES),$(foreach corner,$(PNR_VIEWS_CORNERS),$(PNR_BUILD)/views/lmf_$(mode)_$(corner).sdc))
-PNR_VIEWS = $(addprefix $(PNR_BUILD)/views/lmf,.lef _slow.lib _fast.lib _typ.lib .gds .v _slow.spef _fast.spef _scan_chains.rpt _clock_insertion.rpt) \
+PNR_VIEWS = $(addprefix $(PNR_BUILD)/views/lmf,.lef _slow.lib _fast.lib _typ.lib .gds .v _slow.spef _fast.spef _scan_chains.rpt _clock_insertion.rpt _spares.rpt) \
   $(PNR_VIEWS_SDC)
 
 # HAND-OFF CONSTRAINTS
@@ -75,5 +75,6 @@ $(PNR_VIEWS) &: $(PNR_BUILD)/views/inputs.sha256 $(PNR_FINAL)
 	    echo "views: $$file is not a literal SDC with the budgets' reference pins"; exit 1; fi; done
 	cp $(addprefix $(PNR_BUILD)/final/lmf,.gds .v _slow.spef _fast.spef) $(@D)/
 	cp $(PNR_BUILD)/place/scan_chains.rpt $(@D)/lmf_scan_chains.rpt
+	cp $(PNR_BUILD)/spares/lmf_spares.rpt $(@D)/lmf_spares.rpt
 	$(MAKE) --no-print-directory check-clock FINAL_DIR=$(PNR_BUILD)/final CHECKS_DIR=$(PNR_BUILD)/views/checks \
 	  CLOCK_REPORT=$(@D)/lmf_clock_insertion.rpt
