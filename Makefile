@@ -19,6 +19,11 @@ SIGNOFF_ARGS ?=
 
 .DEFAULT_GOAL := help
 
+# A recipe line that names MAKE runs even under make -n, tools and all. The
+# lines of test and signoff that start tools beside make call it by this
+# name instead, so that a dry run only prints them.
+SUBMAKE = $(MAKE)
+
 include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help lint test ci-signoff ci-flow ci-layout early signoff
@@ -65,22 +70,27 @@ ci-layout: final
 	@test -f $(BUILD)/$(GRADE)/eco/5_4_eco_drc.rpt || { echo "ci-layout: no router violation report of the hold ECO"; exit 1; }
 	@if [ -s $(BUILD)/$(GRADE)/eco/5_4_eco_drc.rpt ]; then \
 	  echo "ci-layout: the router reports violations after the hold ECO"; head -n 20 $(BUILD)/$(GRADE)/eco/5_4_eco_drc.rpt; exit 1; fi
-	$(SIGNOFF) run signoff/$(GRADE).toml --only placement,grid,slack -j 4 --out $(BUILD)/signoff/layout_$(GRADE)
+	@test -f $(BUILD)/$(GRADE)/spares/5_5_spares_drc.rpt || { echo "ci-layout: no router violation report of the spare stage"; exit 1; }
+	@if [ -s $(BUILD)/$(GRADE)/spares/5_5_spares_drc.rpt ]; then \
+	  echo "ci-layout: the router reports violations after the spare stage"; head -n 20 $(BUILD)/$(GRADE)/spares/5_5_spares_drc.rpt; exit 1; fi
+	$(SIGNOFF) run signoff/$(GRADE).toml --only placement,grid,slack,frozen -j 4 --out $(BUILD)/signoff/layout_$(GRADE)
 
 # CI
-# One grade's flow through the hold ECO, with its early check, its layout
-# checks and the equivalence of its last netlist.
-ci-flow: synth place check-floorplan early cts grt route eco ci-layout
+# One grade's flow through the hold ECO and the spare stage, with its early
+# check, its layout checks and the equivalence of its last netlist.
+ci-flow: synth place check-floorplan early cts grt route eco eco-def spares ci-layout
 	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/$(GRADE)/final/$(DESIGN).v
 
 # The sign-off subsets and both grades' flows run side by side, each flow at
-# the layout's pinned four threads, after one synthesis that both share.
+# the layout's pinned four threads, after one synthesis that both share. A
+# dry run of test and signoff comes first and must start no tool.
 test:
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory ci-signoff > $(BUILD)/ci-signoff.log 2>&1 & signoff_job=$$!; \
-	$(MAKE) --no-print-directory synth; synth_status=$$?; \
+	@sh tests/dry_run.sh test signoff
+	@$(SUBMAKE) --no-print-directory ci-signoff > $(BUILD)/ci-signoff.log 2>&1 & signoff_job=$$!; \
+	$(SUBMAKE) --no-print-directory synth; synth_status=$$?; \
 	for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory ci-flow GRADE=$$grade > $(BUILD)/ci-flow-$$grade.log 2>&1 & eval job_$$grade=$$!; \
+	  $(SUBMAKE) --no-print-directory ci-flow GRADE=$$grade > $(BUILD)/ci-flow-$$grade.log 2>&1 & eval job_$$grade=$$!; \
 	done; \
 	flow_status=$$synth_status; \
 	for grade in $(GRADES); do \
@@ -98,14 +108,14 @@ test:
 # time, the command's whole run and the project's own checks. Every verdict
 # is printed before make fails.
 signoff: synth
-	@$(MAKE) --no-print-directory place views GRADE=lmf > $(BUILD)/signoff-build-lmf.log 2>&1 & lmf_job=$$!; \
-	$(MAKE) --no-print-directory place views GRADE=lmf_6400 > $(BUILD)/signoff-build-lmf_6400.log 2>&1; grade_status=$$?; \
+	@$(SUBMAKE) --no-print-directory place eco-def views GRADE=lmf > $(BUILD)/signoff-build-lmf.log 2>&1 & lmf_job=$$!; \
+	$(SUBMAKE) --no-print-directory place eco-def views GRADE=lmf_6400 > $(BUILD)/signoff-build-lmf_6400.log 2>&1; grade_status=$$?; \
 	wait $$lmf_job || { tail -n 30 $(BUILD)/signoff-build-lmf.log; exit 1; }; \
 	if [ $$grade_status -ne 0 ]; then tail -n 30 $(BUILD)/signoff-build-lmf_6400.log; exit 1; fi
 	@status=0; \
 	for grade in $(GRADES); do \
 	  $(SIGNOFF) run signoff/$$grade.toml -j 6 $(SIGNOFF_ARGS); command_status=$$?; \
-	  $(MAKE) --no-print-directory check-own-grade GRADE=$$grade; own_status=$$?; \
+	  $(SUBMAKE) --no-print-directory check-own-grade GRADE=$$grade; own_status=$$?; \
 	  echo "signoff: $$grade: command exit $$command_status, own checks exit $$own_status"; \
 	  [ $$command_status -eq 0 -a $$own_status -eq 0 ] || status=1; \
 	done; exit $$status
