@@ -216,3 +216,44 @@ picture-place-small: $(PNR_BUILD)/place/lmf_place_small.png
 
 $(PNR_BUILD)/place/lmf_place_small.png: $(PNR_BUILD)/place/lmf_place.png
 	convert $< -resize 800x -colors 64 $@
+
+# POWER AT EVERY CORNER
+# The sign-off configurations keep power at TT, where the drop check is
+# judged. SS and FF are read by configurations of their own under
+# signoff/corners, which change only the power corner, and TT by the
+# grade's own configuration. Each run reads the workload afresh.
+POWER_RUNS = $(BUILD)/signoff
+POWER_DIR = $(BUILD)/$(GRADE)/power
+POWER_TT = $(POWER_RUNS)/power_tt_$(GRADE)/power/instances.tsv
+
+.PHONY: power-tt power-corners vt-slack
+
+power-tt:
+	$(SIGNOFF) run signoff/$(GRADE).toml --only power -j 4 --out $(POWER_RUNS)/power_tt_$(GRADE)
+
+# The SS and FF runs go one after the other, and the TT run joins the
+# table where it has been made.
+power-corners:
+	$(SIGNOFF) run signoff/corners/$(GRADE)_ss.toml --only power -j 4 --out $(POWER_RUNS)/power_ss_$(GRADE)
+	$(SIGNOFF) run signoff/corners/$(GRADE)_ff.toml --only power -j 4 --out $(POWER_RUNS)/power_ff_$(GRADE)
+	@mkdir -p $(POWER_DIR)
+	@if [ -f $(POWER_TT) ]; then tt="--corner tt=$(POWER_TT)"; else echo "power-corners: no TT run, make power-tt first"; tt=; fi; \
+	python3 scripts/power_split.py --netlist $(BUILD)/$(GRADE)/final/$(DESIGN).v --limits signoff/$(GRADE).limits.toml \
+	  --corner ss=$(POWER_RUNS)/power_ss_$(GRADE)/power/instances.tsv $$tt \
+	  --corner ff=$(POWER_RUNS)/power_ff_$(GRADE)/power/instances.tsv \
+	  --text $(POWER_DIR)/corners.txt --tsv $(POWER_DIR)/corners.tsv
+	@cat $(POWER_DIR)/corners.txt
+
+# LVT AND SLVT CELLS BY SLACK
+# The final layout at SS under the grade's hand-off functional SDC, with
+# the slow SPEF.
+VT_VIEWS ?= $(BUILD)/$(GRADE)/views
+
+vt-slack:
+	@mkdir -p $(POWER_DIR)
+	env LMF_LEFS="$(CHECKS_LEFS)" LMF_LIBS="$(call checks_libs,SS)" LMF_DEF=$(BUILD)/$(GRADE)/final/$(DESIGN).def \
+	  LMF_PARASITICS=$(VT_VIEWS)/$(DESIGN)_slow.spef LMF_SDC=$(VT_VIEWS)/$(DESIGN)_func_slow.sdc \
+	  LMF_OUT=$(POWER_DIR)/vt_slack.txt \
+	  timeout $(CHECKS_TIMEOUT) $(CHECKS_OPENROAD) -threads 4 -no_init -no_splash -exit scripts/vt_slack.tcl \
+	  > $(POWER_DIR)/vt_slack.log 2>&1 || { tail -n 20 $(POWER_DIR)/vt_slack.log; exit 1; }
+	@cat $(POWER_DIR)/vt_slack.txt

@@ -141,3 +141,132 @@ Power on the workload     140.1 mW                     139.4 mW
 ========================= ============================ ============================
 
 Both rails meet the release's goal of 1.75%. VDD keeps about 4 mV more than VSS at the delay lines, which is the mesh to the VDD bumps 20 to 30 um away; moving the column closer to them was not needed for the goal and would move the stream's first logic away from its pins. The denser straps take 35% of the M5 tracks and 21% of the M6 tracks over the three macros, against 12% and 7%; the router still ends with no violation (grid-1 and gate-9), with 1 and 25 tracks of overflow left after global routing against 16 in power-4's layout.
+
+power-ss-1 to power-tt-2: every corner, by threshold voltage and kind
+---------------------------------------------------------------------
+
+These runs read release 1.5's layouts (commit 79507e9, gate-14 for ``lmf`` and grade-8 for ``lmf_6400``) in the signoff-10 build, from a clone at commit b9e3e80 with the new scripts added and nothing rebuilt. Each is the command's ``power`` check alone (``--only power -j 4``) on the workload, at TT, SS (0.63 V, 100 C) and FF (0.77 V, 0 C). The sign-off configurations keep power at TT, because the drop check is judged at the power corner (the design review, DR-23). SS and FF therefore run from configurations of their own in ``signoff/corners``, each of which includes the grade's configuration and adds only ``[power] corner = "SS"`` or ``"FF"``. The command takes that, since no included file sets ``power.corner``, and ``signoff validate`` passes all four. An include that sets a key a second time is refused (``power.macro_mw.fakeram_256x64 is already set, to another value, by an included file``).
+
+The runs went two at a time, beside other work on the machine. Peak memory is the sum over each run's processes, sampled every 3 s. The largest single process took about 2.7 GB. Available memory never fell below 13.5 GB.
+
+========== ======== ========================================= =========== ===========
+Run        Grade    Command                                   Wall time   Peak memory
+========== ======== ========================================= =========== ===========
+power-tt-1 lmf      ``make power-tt GRADE=lmf``               11 min 8 s  7.1 GB
+power-ss-1 lmf      ``make power-corners GRADE=lmf``, SS      11 min 45 s 6.8 GB
+power-ff-1 lmf      ``make power-corners GRADE=lmf``, FF      12 min 9 s  7.1 GB
+power-tt-2 lmf_6400 ``make power-tt GRADE=lmf_6400``          12 min 38 s 6.9 GB
+power-ss-2 lmf_6400 ``make power-corners GRADE=lmf_6400``, SS 13 min 16 s 6.8 GB
+power-ff-2 lmf_6400 ``make power-corners GRADE=lmf_6400``, FF 14 min 8 s  7.0 GB
+vtslack-1  lmf      ``make vt-slack GRADE=lmf``               5 min 3 s   2.6 GB
+vtslack-2  lmf_6400 ``make vt-slack GRADE=lmf_6400``          4 min 54 s  2.7 GB
+========== ======== ========================================= =========== ===========
+
+Every power run passed (``PASS power 3 of 3 items passed``). ``scripts/power_split.py`` reads each run's ``power/instances.tsv`` with the final netlist and writes ``build/GRADE/power/corners.txt``. Its figures are the Liberty power of the instances. The command's ``power_mw`` adds the limits' SRAM figures to that, 56.00 mW in ``lmf`` and 64.26 mW in ``lmf_6400``:
+
+========== ====== ========== ========== ========== ========== ========= ===========
+Grade      Corner Internal   Switching  Dynamic    Leakage    Liberty   power_mw
+========== ====== ========== ========== ========== ========== ========= ===========
+lmf        SS     50.09      20.05      70.14      8.056      78.20     134.20
+lmf        TT     54.58      25.74      80.31      5.813      86.13     142.13
+lmf        FF     66.78      33.00      99.78      5.667      105.45    161.45
+lmf_6400   SS     56.54      22.50      79.04      8.122      87.16     151.42
+lmf_6400   TT     62.28      28.88      91.16      5.816      96.97     161.23
+lmf_6400   FF     76.28      37.03      113.31     5.668      118.98    183.24
+========== ====== ========== ========== ========== ========== ========= ===========
+
+All figures are in mW. The TT runs equal signoff-10's 142.1 and 161.2 mW. The workload is the same at every corner (12,856 ns in ``lmf`` and 11,271 ns in ``lmf_6400``), and the dynamic power moves with the corner's cells and supply alone: it falls by 13% at SS and rises by 24% at FF.
+
+The command reads the kit's standard cells at the power corner, but the SRAMs at their one typical view (25 C, 0.7 V) at every corner. The five SRAM Liberty files that the six runs read are the same byte for byte, and the 42 SRAMs leak 5.414 mW (128.9 uW each) in all six runs. Their Liberty power moves by 4 uW from SS to FF (22.10 mW in ``lmf``, 24.44 mW in ``lmf_6400``). Every SRAM figure at SS and FF is therefore the TT figure.
+
+Leakage by threshold voltage, in uW. The cell counts leave out taps, fill and decaps:
+
+========= ====== ======= ======= ======= ====== ======= ======= =======
+Threshold ``lmf``                        ``lmf_6400``
+--------- ------------------------------ ------------------------------
+\         Cells  SS      TT      FF      Cells  SS      TT      FF
+========= ====== ======= ======= ======= ====== ======= ======= =======
+RVT       84,339 169.2   13.0    9.1     77,098 154.8   11.8    8.2
+LVT       14,895 319.1   29.9    15.4    23,153 430.5   41.8    22.0
+SLVT      32,454 2,153.7 355.9   228.9   32,355 2,122.5 349.0   223.9
+SRAM      42     5,413.8 5,413.8 5,413.8 42     5,413.8 5,413.8 5,413.8
+========= ====== ======= ======= ======= ====== ======= ======= =======
+
+Leakage by kind, in uW:
+
+==================== ======= ======= ======= ======= ======= =======
+Kind                 ``lmf``                 ``lmf_6400``
+-------------------- ----------------------- -----------------------
+\                    SS      TT      FF      SS      TT      FF
+==================== ======= ======= ======= ======= ======= =======
+Registers            149.7   17.3    11.7    211.8   25.9    16.9
+Logic                2,261.8 361.1   231.2   2,238.3 352.6   224.6
+Clock tree and gates 208.8   18.3    9.1     213.4   18.8    9.4
+Hold buffers         16.0    1.2     0.8     17.2    1.4     0.9
+Port buffers         5.6     0.7     0.5     27.1    3.9     2.4
+SRAMs                5,413.8 5,413.8 5,413.8 5,413.8 5,413.8 5,413.8
+Taps, fill and ties  0.0     0.0     0.0     0.0     0.0     0.0
+==================== ======= ======= ======= ======= ======= =======
+
+The kinds are found by cell and instance name in the final netlist:
+
+* registers: the DFF and SDF cells (25,396 in each grade).
+* clock tree and gates: the ``clkbuf*`` buffers, the macro clock buffers among them, every buffer on a ``clknet_*`` net and the 1,228 ICG cells. The split's clock and register figures equal the command's ``clock_power_mw`` and ``sequential_power_mw`` at every corner.
+* hold buffers: ``hold*``, ``hold_scan*`` and ``hold_eco*``.
+* port buffers: ``input*``, ``output*`` and ``port_eco*``. A hold buffer at a pin counts as a hold buffer.
+* logic: every other standard cell. Taps, fill, decaps and ties are counted apart.
+
+The reading confirms the split at TT that the design review gives (DR-16). The standard cells leak 0.399 mW in ``lmf`` and 0.403 mW in ``lmf_6400`` of 5.81 mW, and the 42 placeholder SRAM views 5.414 mW, 128.9 uW each. From TT to SS the cells' leakage rises 6.6 times, to 2.64 and 2.71 mW, and SLVT cells carry 82% and 78% of it. At FF, read at 0 C, the cells leak less than at TT.
+
+The worst-case estimate is the cells' dynamic power at FF and their leakage at SS, with the SRAMs' whole power at TT. The SRAM share is an estimate at every corner, because their views are typical only:
+
+=================================== ========== ============
+Part, mW                            ``lmf``    ``lmf_6400``
+=================================== ========== ============
+Cells, dynamic at FF                83.10      94.28
+Cells, leakage at SS                2.64       2.71
+SRAMs, Liberty at TT (estimate)     22.10      24.44
+Total, Liberty                      107.84     121.43
+SRAMs, the limits' figures          56.00      64.26
+Total, as the power check counts    163.84     185.69
+=================================== ========== ============
+
+The estimate lies 2.4 and 2.5 mW above the FF runs' ``power_mw``, which is the difference between the cells' leakage at SS and at FF.
+
+vtslack-1 and -2: LVT and SLVT cells by slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/vt_slack.tcl`` reads the final DEF with the kit's LEFs, the SS Liberty of all three threshold voltages and the SRAMs, the slow SPEF and the grade's hand-off functional SDC at SS (``lmf_func_slow.sdc``). It bins each LVT and SLVT cell by the worst setup slack of its pins off the clock network, and sums each bin's leakage at SS at the timer's default activity. Cells with every pin on the clock network are binned apart. Of the unconstrained LVT cells, 1,886 are the ties. The worst setup slack reads +27.19 ps in ``lmf`` and +1.73 ps in ``lmf_6400``, as in signoff-10. Cells and leakage in uW at SS:
+
+============= ====== ======= ====== ===== ====== ======= ====== =====
+Slack (ps)    ``lmf``                     ``lmf_6400``
+------------- --------------------------- ---------------------------
+\             SLVT   uW      LVT    uW    SLVT   uW      LVT    uW
+============= ====== ======= ====== ===== ====== ======= ====== =====
+below 0       0      0.0     0      0.0   0      0.0     0      0.0
+0 to 10       0      0.0     0      0.0   11     1.1     4      0.1
+10 to 25      0      0.0     0      0.0   298    18.7    102    1.9
+25 to 50      29     2.2     1      0.0   8,557  553.4   2,253  27.0
+50 to 100     1,278  108.2   214    3.1   17,073 1,051.4 9,959  99.9
+100 to 200    28,616 1,846.4 9,343  93.9  6,328  395.8   6,847  88.7
+200 and more  2,531  140.5   1,531  15.1  86     3.9     91     1.6
+unconstrained 0      0.0     1,888  0.0   2      0.2     1,887  0.0
+clock network 0      0.0     1,918  185.9 0      0.0     2,010  190.2
+Total         32,454 2,097.3 14,895 298.0 32,355 2,024.6 23,153 409.3
+============= ====== ======= ====== ===== ====== ======= ====== =====
+
+In ``lmf`` 31,147 of the 32,454 SLVT cells have 100 ps or more at SS, and they leak 1.99 mW there. In ``lmf_6400`` 8,866 SLVT cells have less than 50 ps. The LVT cells' largest share is the clock tree's buffers, 186 and 190 uW. The sessions' SLVT leakage at default activity, 2.10 and 2.02 mW, lies within 3% and 5% of the workload's figures in power-ss-1 and power-ss-2.
+
+Left unchecked or estimated:
+
+* The SRAMs' power at SS and FF is their typical view's, and the limits' figures come on top of it at every corner.
+* The workload's activity comes from a run without cell delays, so glitch power is left out (the command's note).
+* The sessions of vtslack-1 and -2 find 221 and 215 drivers without parasitics. In ``lmf`` every one of them has no load (207 are unused SRAM read-data bits).
+* Hold slack and the ``shift`` mode are not binned.
+
+``power_split.py`` fails on a bad input with a message and exit 1. On power-tt-1's table cut at 5 MB::
+
+   $ python3 scripts/power_split.py --corner tt=build/lmf/power/instances_cut.tsv
+   power_split: tt: build/lmf/power/instances_cut.tsv does not end with a newline, so its last line may be cut
+
+A table cut at a line end fails on the netlist (``131730 netlist instances are not in ...``) or on another corner's instances (``tt and ss do not hold the same instances``). A line with a word in place of a figure fails as ``unparsed line``, and a cell without ``_R``, ``_L`` or ``_SL`` as ``no known threshold suffix``.

@@ -106,3 +106,11 @@ release-6,b9e3e80,4,signoff,,,,,,,,,--release of lmf on the signoff-10 build: ki
 release-7,b9e3e80,4,signoff,131688,20194,72,27.2,0.0,11.0,,0,--release of lmf on the signoff-10 build: SIGNOFF PASS (29 passed, record among them) in 39 min 32 s
 fails-9,b9e3e80,4,checks,,,,,,,,,make check-own-fails on the signoff-10 build beside the lmf release run: 17 of 17 bad inputs refused, grade-chip among them, in 51 min 6 s
 release-8,b9e3e80,4,signoff,132606,20176,72,1.7,0.0,7.1,,0,--release of lmf_6400 on the signoff-10 build: SIGNOFF PASS (29 passed, record among them) in 42 min 40 s
+power-tt-1,b9e3e80,4,signoff,131688,,,,,,,,power check alone (make power-tt) on the signoff-10 build of lmf (gate-14 of 79507e9): PASS 142.13 mW at TT; Liberty 86.13 mW with 5.813 mW leakage (cells 0.399 mW and SRAMs 5.414 mW); 11 min 8 s and 7.1 GB; the new scripts and configurations not yet committed
+power-ss-1,b9e3e80,4,signoff,131688,,,,,,,,power check alone at SS (signoff/corners/lmf_ss.toml) on the signoff-10 build of lmf: PASS 134.20 mW; Liberty 78.20 mW with 8.056 mW leakage (cells 2.642 mW); SRAMs read at their typical view; 11 min 45 s and 6.8 GB; the new scripts and configurations not yet committed
+power-ff-1,b9e3e80,4,signoff,131688,,,,,,,,power check alone at FF (signoff/corners/lmf_ff.toml) on the signoff-10 build of lmf: PASS 161.45 mW; Liberty 105.45 mW with 5.667 mW leakage (cells 0.253 mW); worst-case estimate 163.84 mW as counted; 12 min 9 s and 7.1 GB; the new scripts and configurations not yet committed
+power-tt-2,b9e3e80,4,signoff,132606,,,,,,,,power check alone (make power-tt) on the signoff-10 build of lmf_6400 (grade-8 of 79507e9): PASS 161.23 mW at TT; Liberty 96.97 mW with 5.816 mW leakage (cells 0.403 mW and SRAMs 5.414 mW); 12 min 38 s and 6.9 GB; the new scripts and configurations not yet committed
+power-ss-2,b9e3e80,4,signoff,132606,,,,,,,,power check alone at SS (signoff/corners/lmf_6400_ss.toml) on the signoff-10 build of lmf_6400: PASS 151.42 mW; Liberty 87.16 mW with 8.122 mW leakage (cells 2.708 mW); SRAMs read at their typical view; 13 min 16 s and 6.8 GB; the new scripts and configurations not yet committed
+power-ff-2,b9e3e80,4,signoff,132606,,,,,,,,power check alone at FF (signoff/corners/lmf_6400_ff.toml) on the signoff-10 build of lmf_6400: PASS 183.24 mW; Liberty 118.98 mW with 5.668 mW leakage (cells 0.254 mW); worst-case estimate 185.69 mW as counted; 14 min 8 s and 7.0 GB; the new scripts and configurations not yet committed
+vtslack-1,b9e3e80,4,checks,131688,,,27.2,,,,,make vt-slack on the signoff-10 build of lmf at SS: 32454 SLVT cells (31147 with 100 ps or more) leaking 2.10 mW and 14895 LVT cells leaking 0.30 mW; 5 min 3 s and 2.6 GB; the new scripts and configurations not yet committed
+vtslack-2,b9e3e80,4,checks,132606,,,1.7,,,,,make vt-slack on the signoff-10 build of lmf_6400 at SS: 32355 SLVT cells (8866 under 50 ps) leaking 2.02 mW and 23153 LVT cells leaking 0.41 mW; 4 min 54 s and 2.7 GB; the new scripts and configurations not yet committed

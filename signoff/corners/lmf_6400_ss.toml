@@ -1,0 +1,4 @@
+include = "signoff/lmf_6400.toml"
+
+[power]
+corner = "SS"

@@ -1,0 +1,4 @@
+include = "signoff/lmf.toml"
+
+[power]
+corner = "FF"
