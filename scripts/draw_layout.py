@@ -35,6 +35,8 @@ DIE_COLOUR = 0x303030
 CORE_COLOUR = 0x909090
 CELL_COLOUR = 0xe6e6e2
 STRIPE_COLOUR = 0xde77ae
+SPARE_COLOUR = 0xd7301f
+SPARE_MARK = 3.0
 TEXT_COLOUR = 0x202020
 TICK_LENGTH = 3.0
 TICK_WIDTH = 0.3
@@ -181,6 +183,28 @@ def read_macros(components, sizes, units):
     if not macros:
         fail("no macro in COMPONENTS")
     return macros
+
+
+# Spare cells are named spare_<cluster>_<index>_<cell>; each cluster is drawn
+# as one mark at the centre of its cells' origins.
+def read_spares(components, units):
+    clusters = {}
+    for statement in components:
+        fields = statement.split()
+        found = re.match(r"spare_(\d+)_", fields[1])
+        if not found:
+            continue
+        placement = PLACEMENT.search(statement)
+        if not placement:
+            fail(f"spare {fields[1]} is not placed")
+        point = (microns(int(placement.group(2)), units), microns(int(placement.group(3)), units))
+        clusters.setdefault(int(found.group(1)), []).append(point)
+    marks = []
+    for points in clusters.values():
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        marks.append(db.DBox(x - SPARE_MARK / 2, y - SPARE_MARK / 2, x + SPARE_MARK / 2, y + SPARE_MARK / 2))
+    return marks, sum(len(points) for points in clusters.values())
 
 
 def read_pins(statements, die, units):
@@ -416,6 +440,7 @@ def main():
     macros = read_macros(design["components"], sizes, units)
     pins = read_pins(design["pins"], die, units)
     stripes = read_stripes(design["blockages"], arguments.stripe_layer, units)
+    spares, spare_cells = read_spares(design["components"], units)
 
     # GROUPS
     groups = []
@@ -452,6 +477,9 @@ def main():
         shapes(stripe_layer).insert(box & die)
     shapes(drawing.layer(CORE_COLOUR, CORE_COLOUR, hollow=True)).insert(core)
     shapes(drawing.layer(DIE_COLOUR, DIE_COLOUR, hollow=True, width=2)).insert(die)
+    spare_layer = drawing.layer(SPARE_COLOUR, SPARE_COLOUR)
+    for box in spares:
+        shapes(spare_layer).insert(box)
 
     # PINS
     port_group = {}
@@ -500,6 +528,8 @@ def main():
                for (name, members), (_, _, fill, frame) in zip(groups, MACRO_GROUPS)]
     entries.append(("standard cell area", drawing.layer(CELL_COLOUR, CORE_COLOUR)))
     entries.append((f"{arguments.stripe_layer} stripes reserved for the chip: {len(stripes)}", stripe_layer))
+    if spares:
+        entries.append((f"spare cells: {len(spares)} clusters of {spare_cells // len(spares)}", spare_layer))
     columns = 2
     column_width = extent.width() / columns
     pitch = LEGEND_SIZE * 1.7
