@@ -44,12 +44,18 @@ dict for {name entry} $tree {
 # TARGET
 # The macros are clocked LMF_MACRO_CLOCK_LEAD ahead of the registers' mean,
 # which spares hold cells at their inputs and stays within the skew limit.
-# One flop in eight is enough for the mean.
+# One flop in eight is enough for the mean. Spare flops, whose clock pins are
+# tied, are counted apart.
 set sum 0.0
 set count 0
 set index 0
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   if {![string match *DF* [get_property [$pin instance] ref_name]]} {
+    continue
+  }
+  if {[string match $::env(LMF_SPARE_PREFIX)* [get_full_name [$pin instance]]]} {
+    incr spare_flops
     continue
   }
   if {[incr index] % 8 == 0} {
@@ -60,6 +66,7 @@ foreach pin [all_registers -clock_pins] {
 set target [expr {$sum / $count - $::env(LMF_MACRO_CLOCK_LEAD)}]
 utl::info FLW 952 [format "registers' mean clock arrival %.1f ps, macro target %.1f ps" \
   [expr {$sum / $count}] $target]
+utl::info FLW 957 "$spare_flops spare flops left out of the registers' mean"
 
 # MACRO CLOCK DRIVERS
 # Each macro clock gate gets a strong buffer beside it, fed by a small one

@@ -15,13 +15,20 @@ if {$unplaced > 0} {
 }
 
 # SCAN FLOPS BY LOCATION
+# Spare flops stay out of the chains and are counted apart.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
+  if {[string match $::env(LMF_SPARE_PREFIX)* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
+utl::info FLW 933 "scan: $spare_flops spare flops left out of the chains"
 set chains $::env(LMF_SCAN_CHAINS)
 set flop_count [llength $flops]
 if {$flop_count < $chains} {
