@@ -3,33 +3,33 @@ lmf,bench_anchor_latency_cycles,10
 lmf,bench_bytes_per_kcycle,4000
 lmf,bench_lanes,4
 lmf,bytes_per_lane_kcycle,1000
-lmf,cell_area_um2,20193.9
+lmf,cell_area_um2,20124.9
 lmf,core_area_um2,46873.1
 lmf,core_aspect,2
 lmf,die_area_um2,47869.8
 lmf,excepted_endpoints,0
 lmf,exceptions,2
-lmf,hold_slack_ns,0.010983
+lmf,hold_slack_ns,0.010972
 lmf,period_ns,0.714
-lmf,power_mw,142.127
-lmf,setup_slack_ns,0.027189
+lmf,power_mw,139.426
+lmf,setup_slack_ns,0.025177
 lmf,synth_cells,109436
 lmf,timed_endpoints,111152
-lmf,wire_length_um,1.06724e+06
+lmf,wire_length_um,1.06609e+06
 lmf_6400,bench_anchor_latency_cycles,10
 lmf_6400,bench_bytes_per_kcycle,4000
 lmf_6400,bench_lanes,4
 lmf_6400,bytes_per_lane_kcycle,1000
-lmf_6400,cell_area_um2,20175.5
+lmf_6400,cell_area_um2,20259.2
 lmf_6400,core_area_um2,46873.1
 lmf_6400,core_aspect,2
 lmf_6400,die_area_um2,47869.8
 lmf_6400,excepted_endpoints,0
 lmf_6400,exceptions,2
-lmf_6400,hold_slack_ns,0.007078
+lmf_6400,hold_slack_ns,0.007379
 lmf_6400,period_ns,0.625
-lmf_6400,power_mw,161.234
-lmf_6400,setup_slack_ns,0.001735
+lmf_6400,power_mw,161.237
+lmf_6400,setup_slack_ns,0.001799
 lmf_6400,synth_cells,109436
 lmf_6400,timed_endpoints,111152
-lmf_6400,wire_length_um,1.0566e+06
+lmf_6400,wire_length_um,1.05717e+06
