@@ -153,3 +153,60 @@ DR-15 low      The bad input "the grade's views timed under the 714 ps      The 
                constraints" passes every timing check, since a layout that  grade, which check-chip must refuse at 625 ps                    grade-chip
                meets 625 ps also meets 714 ps
 ===== ======== ============================================================ ================================================================ ==========================
+
+Spare cells, threshold voltage and power at every corner
+--------------------------------------------------------
+
+The plan's section of that name was read twice against the requirements and release 1.5's files, first with a draft that planned a post-route leakage recovery stage and then as it stands, with spare cells. Each finding was shown with a worked case, and the plan carries the fixes. Runs are in the runs' record of the spare cells and in the power record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-16
+     - high
+     - The draft gave INVx11's leakage as INVx1's (55.7 against 5.06 nW for SLVT at TT) and called release 1.5's 5.8 mW of leakage at TT unexplained. The 42 placeholder SRAM views leak 128.9 uW each (5.41 mW), so the standard cells leak about 0.4 mW, and 17,000 more SLVT cells cost about 0.08 mW at TT.
+     - INVx1's figures and the SRAM split; with 1 to 2 mW at stake the recovery stage is not taken in this release.
+     - The leakage reading by corner, threshold voltage and kind (power-tt-1, power-ss-1, power-ff-1 and power-tt-2, power-ss-2, power-ff-2).
+   * - DR-17
+     - high
+     - Repair settings changed in the shared flow reach ``lmf_6400``, whose +1.7 ps setup rests on the repair's SLVT swaps in one exact layout (grade-1 to grade-8).
+     - Repair settings change in ``flow/lmf/grade.mk`` alone; ``lmf_6400`` keeps its settings and layout through the hold ECO.
+     - ``lmf_6400``'s hold ECO DEF equal to release 1.5's byte for byte (spare-3); both grades' whole sign-off (signoff-11).
+   * - DR-18
+     - medium
+     - A recovery stage timed by the layout tool picks other reference registers for the port budgets than sign-off (-3.6 ps in the flow where sign-off read +6.7 ps in grade-5), ignores slew (an RVT BUFx2 at 46 fF reaches 331 ps against 320 ps at SS) and register setup (SDFHx1 D setup 20.9 ps SLVT, 36.4 ps RVT), and would update timing once per swap over about 32,000 cells.
+     - Not taken in this release. A later stage guards under the hand-off SDC's numbers, with slew and endpoint slack, in batches.
+     - None in this release; the LVT and SLVT cells by slack at SS are recorded (vtslack-1, vtslack-2).
+   * - DR-19
+     - high
+     - Spare SDFHx1 flops are taken by every script that finds registers by type: scan stitching puts an unclocked flop into a chain, the floorplan check counts chains against all scan flops, the tree's preparation averages a clock pin with no arrival into the macro clock target, and the clock check fails on unclocked pins.
+     - One name prefix (``spare_``) for every spare; the clock, floorplan, hold-buffer and SLVT checks and the stage reports skip it and count the spares apart. The spares go in after scan stitching and the tree.
+     - CI's layout checks and ``make check-own`` on both grades with spares in; check-own-fails with cases hold-vt and spare-vt.
+   * - DR-20
+     - high
+     - The kit has no multiplexer (no MUX cell in its LEF or Liberty), and a dont_touch spare flop stops the tree builder (ODB-0370).
+     - AOI22 with an inverter stands in for a multiplexer; spare flops go in after the tree, and spares are kept from repair and removal.
+     - The spare stage's report of clusters by cell; both grades' flows in CI.
+   * - DR-21
+     - high
+     - Laying ``lmf_6400`` out again for spares puts a grade at +1.7 ps setup and +7.1 ps hold on a new layout; a strap pitch change alone moved it by 5 ps (grade-7 to grade-8).
+     - Spares go in after the hold ECO on the routed database, in free sites with every other cell locked, and only their tie nets are routed; the stage shows nothing else moved.
+     - The frozen check from the hold ECO's DEF (placement, clock tree, pins and outline kept) in both configurations; its rerouted nets are not the tie nets alone (318 signal nets moved by a track or two, spare-1), which stays an open item.
+   * - DR-22
+     - medium
+     - Power at FF is read at 0 C, where cells leak least, and the SRAMs (78.1 of 142.1 mW at TT) do not change with the corner, so an FF or SS total understates the chip's worst case by about ten times the leakage being weighed.
+     - Per grade: power at SS and FF, leakage by threshold voltage and kind, and a stated worst case of FF dynamic plus SS leakage, with the whole SRAM share marked as a TT estimate.
+     - The integration notes' power table per grade, each figure with its run.
+   * - DR-23
+     - medium
+     - Setting the sign-off configuration's power corner to SS moves the drop check to SS, where 2% of 0.63 V is 12.6 mV against about 12.1 to 12.9 mV at the delay lines, which could fail a signed-off grade.
+     - The sign-off configurations keep power at TT; SS and FF are read by configurations of their own (``signoff/corners``).
+     - Both grades' whole sign-off with the drop as in release 1.5 or better (signoff-11).
+
+Lesser points taken into the plan: a cluster of about 26 cells is well under 1% of cell area (about 0.4% for all 28 clusters); spares count in utilization, since their sites are taken, and apart only in the hold-buffer and SLVT shares; a metal fix with an RVT x1 gate up to 40 um away costs tens of ps, so in ``lmf_6400`` it meets 625 ps only on a path with that much slack.

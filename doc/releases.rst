@@ -3,6 +3,45 @@ Releases
 
 This file holds the released versions of ``lmf`` (and, from 1.5, of its DDR5-6400 grade ``lmf_6400``), newest first, each with its commit, the runs that judged it, what changed from the one before and why, and a before-and-after table. Every figure names the run that made it, and ``runs/`` records each run with its commit.
 
+Release 1.6
+-----------
+
+Version 1.6 releases both grades from commit ef1451e with spare cells for metal-only fixes, ``lmf``'s threshold voltage back under 11% of its cells, and power at every corner. The RTL, the synthesized netlist (109,436 cells), the outline, pins, bumps, grid, limits and the locked testbench are release 1.5's. ``lmf`` is laid out again with its own repair settings (vt-3); ``lmf_6400`` keeps release 1.5's layout through the hold ECO, byte for byte (spare-3), and both take their spares after it.
+
+* Run signoff-11 built both grades from a clean checkout of that commit with an empty build folder and ran ``make signoff SIGNOFF_ARGS=--record`` (157 min 14 s). It ended **SIGNOFF PASS** for ``lmf`` (29 checks passed, the frozen check among them) and for ``lmf_6400`` (29 checks passed), every own check of both grades passed, and ``signoff/pending`` is empty. Its layouts equal those of the working builds that the power runs read, byte for byte. The renewed ``runs/signoff.csv`` is commit c6787a7.
+* The release runs on the same build (release-9 for ``lmf``, release-10 for ``lmf_6400``) and the bad inputs of every own check (fails-10) are not yet recorded.
+* A clean-clone CI run of both grades with the spare stage passed in 24 min 5 s (ci-12, commit 3b0552e). Release 1.5's commit still builds as it did: a clean clone of 79507e9 with an empty build folder gave both grades' final DEF and netlist of signoff-10 byte for byte (rebuild-7).
+
+What changed from 1.5, and why:
+
+* Threshold voltage in ``lmf``. Its repair after the tree ended with a finish that priced a 1.4 ps miss at up to 10% of area for 1% of period and sized every cell of the block at once; a threshold swap costs no area, so 30,782 cells went to a faster threshold and SLVT rose to 24.64% (vt-0, ``runs/spares.rst``). ``flow/lmf/grade.mk`` now leaves that finish out, and the repair after global routing mends the rest at its normal price: SLVT is 9.15% with setup +25.2 ps (vt-1 to vt-3). A hook after global routing takes any hold buffer that setup repair sized into LVT or SLVT back to RVT, one of the two a size up, so every hold buffer is RVT; ``check-hold-area`` and ``check-slvt`` hold ``lmf`` to that and to 11%. ``lmf_6400`` keeps its settings, since its closure rests on its repair's swaps.
+* Spare cells. A stage after the hold ECO places 28 clusters of 26 RVT cells (four SDFHx1, NAND2, NOR2, AOI22, OAI22, XOR2, inverters, buffers, one TIEHI and one TIELO) in sites that held fill, with every other cell where it stands, and routes only their tie nets. Every core point lies within 35.6 um (``lmf``) and 35.0 um (``lmf_6400``) of a whole cluster. The sign-off command's frozen check, from the hold ECO's DEF, finds placement, pins, outline and the clock tree unchanged but for the 112 spare flops, 700 cells added, and 305 (``lmf``) and 346 (``lmf_6400``) nets rerouted: the 28 tie nets and signal nets moved by a track or two beside them, which the plan did not want (README, Open items). The checks that gather registers, chains or clock pins skip the prefix ``spare_`` and count spares apart, and the integration notes give the procedure of a metal-only change.
+* Power at every corner. Configurations of their own read the workload's power at SS and FF, with the split by threshold voltage and kind and a worst-case estimate, FF dynamic plus SS leakage with the SRAMs at TT (``runs/power.rst``). The sign-off configurations keep power at TT, where the drop is judged.
+* A dry run starts nothing. ``make -n signoff`` ran the sign-off command in release-6, because its recipe named ``$(MAKE)`` on the same line; those lines now call make by another name, and ``make test`` runs ``tests/dry_run.sh``, which reported the two runs on the old Makefile.
+* Design review rows DR-16 to DR-23 and the specification's sections Spare cells, Threshold voltage and Power at every corner.
+
+Before and after (``clk`` first where two figures stand; hold at FF, TT and SS; power as the power check counts it, the SRAMs at their TT figure at every corner):
+
+==================================  ==========================================  ==========================================  ==========================================  ==========================================
+Figure                              ``lmf``, release 1.5 (signoff-10)           ``lmf``, release 1.6 (signoff-11)           ``lmf_6400``, release 1.5 (signoff-10)      ``lmf_6400``, release 1.6 (signoff-11)
+==================================  ==========================================  ==========================================  ==========================================  ==========================================
+Setup WNS at SS                     +27.2 ps                                    +25.2 ps                                    +1.7 ps                                     +1.8 ps
+Hold at FF / TT / SS                +11.0 / +20.7 / +30.2 ps                    +11.0 / +14.8 / +16.5 ps                    +7.1 / +11.0 / +22.3 ps                     +7.4 / +10.9 / +22.3 ps
+Skew at SS / FF / TT, ``clk``       46.7 / 31.1 / 36.6 ps                       46.2 / 30.1 / 35.8 ps                       40.1 / 29.0 / 31.9 ps                       40.1 / 29.0 / 31.9 ps
+Insertion at SS, clk / clk_csr      333.2 / 307.9 ps                            331.7 / 306.5 ps                            328.8 / 345.3 ps                            328.8 / 345.3 ps
+Hold buffers                        10,604 cells, 4.27%                         10,588 cells, 4.29%, all RVT                11,126 cells, 4.44%                         11,126 cells, 4.44%
+SLVT share of cells                 24.64%                                      9.15%                                       24.40%                                      24.40%
+Spare cells                         none                                        728 in 28 clusters, 83.7 um2                none                                        728 in 28 clusters, 83.7 um2
+Utilization after routing           71.6%                                       71.4%                                       71.5%                                       71.7%
+Power at TT (SS, FF)                142.1 (134.2, 161.5) mW                     139.4 (129.1, 157.9) mW                     161.2 (151.4, 183.2) mW                     161.2 (151.4, 183.2) mW
+Leakage at TT (SS, FF)              5.81 (8.06, 5.67) mW                        5.60 (6.78, 5.53) mW                        5.82 (8.12, 5.67) mW                        5.82 (8.12, 5.67) mW
+Worst case, FF dynamic + SS leak    163.8 mW                                    159.2 mW                                    185.7 mW                                    185.7 mW
+Drop VDD / VSS                      1.60% / 1.16%                               1.58% / 1.05%                               1.67% / 0.97%                               1.67% / 0.97%
+Lowest boundary hold in the chip    +57.8 / +16.9 / +34.7 ps at SS / FF / TT    +60.9 / +18.6 / +37.6 ps                    +48.2 / +14.2 / +28.3 ps                    +48.2 / +14.2 / +28.3 ps
+==================================  ==========================================  ==========================================  ==========================================  ==========================================
+
+Release 1.5's SS and FF figures are power-ss-1, power-ff-1, power-ss-2 and power-ff-2 on signoff-10's build; release 1.6's are power-ss-3, power-ff-3, power-ss-4 and power-ff-4, and TT is signoff-11's power check. In ``lmf`` the cells leak 1.37 mW at SS against 2.64 mW in release 1.5, and 0.18 mW at TT against 0.40 mW; the 42 SRAM views leak 5.41 mW at every corner. Hold at TT and SS fell in ``lmf`` with its new layout, and every hold figure stays over the margin.
+
 Release 1.5
 -----------
 

@@ -244,7 +244,7 @@ Budgets
 
 * Timing: 714 ps at SS, 0.63 V, 100 C, with 20 ps setup uncertainty and 5% derates; hold at FF and SS with 8 ps. SRAM clock-to-output is 218 ps (240 ps with the SRAM views' own 10% derate), so an SRAM read feeds at most a register or one mux level.
 * Hold: 3,206 SRAM data, address and enable pins need about 50 ps each at FF. Two delay cells a pin come to about 3 to 5% of cell area, within the 7% limit, helped by keeping the SRAM clocks early within the 60 ps skew target.
-* SLVT: at most 32% of cells. Synthesis maps to LVT and RVT, and repair may use SLVT.
+* SLVT: at most 32% of cells, 11% in ``lmf`` (Threshold voltage). Synthesis maps to LVT and RVT, and repair may use SLVT.
 * Skew 60 ps across flops and SRAM clock pins; insertion 380 ps on ``clk`` and 450 ps on ``clk_csr``. Each SRAM clock gate is placed beside its macro's clock pin, taken off the tree builder's tree and hung on the register tree, so that the macro pin behind it lies 5 ps ahead of the registers' mean arrival.
 * Static IR drop 2% per rail, with 1 mW per 32 x 46 register file, 2 mW per 128 x 64 or 256 x 64, and 3 mW per 256 x 128 or 64 x 256 memory.
 
@@ -271,7 +271,7 @@ other)
 SRAM power counted in the drop 1, 2, 3 mW             1.15, 2.29, 3.43 mW
 ============================== ====================== ======================
 
-An SRAM's power follows its access rate, so the grade counts the figures of Budgets times 1.6/1.4, rounded up. Everything else stays as specified for both grades: shift at 200 MHz with 2 ns at every port, uncertainty 20 ps for setup and 8 ps for hold, 5% derates, skew 60 ps, insertion 380 ps on ``clk`` and 450 ps on ``clk_csr``, hold buffers under 7% of cell area, SLVT at most 32% of cells, static drop 2% per rail, one byte per lane per cycle and an anchor latency of at most 11 cycles. An SRAM read keeps 240 ps of derated clock-to-output out of the 605 ps that a register path has at 625 ps.
+An SRAM's power follows its access rate, so the grade counts the figures of Budgets times 1.6/1.4, rounded up. Everything else stays as specified for both grades: shift at 200 MHz with 2 ns at every port, uncertainty 20 ps for setup and 8 ps for hold, 5% derates, skew 60 ps, insertion 380 ps on ``clk`` and 450 ps on ``clk_csr``, hold buffers under 7% of cell area, SLVT at most 32% of cells in ``lmf_6400`` and 11% in ``lmf`` (Threshold voltage), static drop 2% per rail, one byte per lane per cycle and an anchor latency of at most 11 cycles. An SRAM read keeps 240 ps of derated clock-to-output out of the 605 ps that a register path has at 625 ps.
 
 The constraints take each grade's period and port delays from one file, the grade file, which every mode's constraints read; ``LMF_GRADE`` names the grade (the constraints, Grades). The grade closes 625 ps in placement, sizing, threshold voltage and the place of the divider gate's clock, not in synthesis: the sign-off command fits about 110,000 synthesized cells on one machine and ``LANES`` is at the bottom of its range.
 
@@ -282,6 +282,33 @@ The grade's layout differs from ``lmf``'s in five settings, each from a reading 
 * Each scan chain runs down the half of its band away from the scan ports and up the half towards them, so that both its ends stand at the band's north edge; ``scan_in`` and ``scan_out`` are timed in ``func`` against the 360 ps budget too.
 * The delay lines' macro grid takes M5 straps every 0.6 um and M6 every 0.9 um (0.9 and 1.8 um in ``lmf``), since they draw 14% more at 625 ps.
 * The hold ECO buffers no input by the list that ``lmf``'s wires gave.
+
+Spare cells
+-----------
+
+Both grades carry spare cells for a logic fix made in metal alone. 28 clusters stand on a 7 x 4 grid over the core, 43.7 um apart across and 38.3 um up, so a point of the core lies at most 29 um from the nearest grid point, and a cluster may spread over 11 um before any point lies more than 40 um from one of its cells. A cluster holds 26 RVT cells at the smallest useful drive: four SDFHx1 scan flops (the design's own flop), three NAND2, three NOR2, three AOI22, two OAI22, two XOR2, four inverters, three buffers, one TIEHI and one TIELO. The kit has no multiplexer, so AOI22 with two inverters stands in for one. The 728 spares take 83.7 um2, about 0.4% of the cell area.
+
+Every spare is named with the prefix ``spare_``. Its inputs, the flops' clock, scan enable and scan input among them, are tied to its cluster's TIELO, and its outputs are open. Spares go in after the hold ECO, on the routed layout, in sites that hold fill alone, with every other cell where it stands, and only their tie nets are routed. Neither grade is laid out again for them: ``lmf_6400`` closes 625 ps on one exact layout. Scan stitching and the clock tree come before them, and the clock, scan, floorplan, hold-buffer and SLVT checks skip the prefix and count spares apart. Spares count in the utilization but not in the hold-buffer or SLVT shares.
+
+Threshold voltage
+-----------------
+
+``lmf`` uses SLVT for at most 11% of its standard cells, spares aside, as release 1.4 did at the same period (10.9%), and its hold buffers and delay cells, which exist to be slow, are RVT. Its flow leaves out the finish of setup repair after the clock tree, which priced a near miss so high that it swapped 30,782 cells to a faster threshold for 1.4 ps in release 1.5, and a hook after global routing takes any hold buffer that repair sized into LVT or SLVT back to RVT (runs, spare cells and threshold voltage). ``lmf_6400`` keeps its repair settings, its layout and its SLVT share (24.4%): its closure rests on the repair's threshold swaps, and the limit of 32% stands for it.
+
+Power at every corner
+---------------------
+
+Power is read on the workload at the signed-off period. The sign-off configurations read it at TT, 25 C, where the drop check is judged, since the drop limit at SS would be 2% of 0.63 V against more current. SS (0.63 V, 100 C) and FF (0.77 V, 0 C) are read by configurations of their own that change only the power corner. The kit has no fast and hot corner: FF is at 0 C, where cells leak least, and SS at 100 C, where they leak most. The chip's worst case is therefore stated as an estimate, FF's dynamic power plus SS's leakage. The SRAM views are typical only, so the SRAM share is the TT figure at every corner and is marked as an estimate. One INVx1's leakage, output low, sets the scale:
+
+====================== ====== ====== ======
+Corner, nW             RVT    LVT    SLVT
+====================== ====== ====== ======
+SS, 0.63 V, 100 C      0.96   6.16   38.8
+TT, 0.70 V, 25 C       0.049  0.49   5.06
+FF, 0.77 V, 0 C        0.019  0.22   2.83
+====================== ====== ====== ======
+
+At TT the 42 placeholder SRAM views leak 128.9 uW each (5.41 mW) and the standard cells about 0.4 mW, so the leakage that threshold voltage moves is of the order of 1 to 2 mW at SS. A post-route stage that swaps threshold voltage by slack is not taken; the LVT and SLVT cells by their worst setup slack at SS are recorded for that decision.
 
 Port hold budgets
 -----------------

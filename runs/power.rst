@@ -270,3 +270,38 @@ Left unchecked or estimated:
    power_split: tt: build/lmf/power/instances_cut.tsv does not end with a newline, so its last line may be cut
 
 A table cut at a line end fails on the netlist (``131730 netlist instances are not in ...``) or on another corner's instances (``tt and ss do not hold the same instances``). A line with a word in place of a figure fails as ``unparsed line``, and a cell without ``_R``, ``_L`` or ``_SL`` as ``no known threshold suffix``.
+
+power-ss-3 to power-ff-4: every corner of release 1.6
+-----------------------------------------------------
+
+The same runs on release 1.6's layouts (commit ef1451e), in the working build whose final DEFs signoff-11 rebuilt byte for byte; TT is signoff-11's own power check. ``scripts/power_split.py`` read all three corners of each grade with the final netlist.
+
+========== ====== ========== ========== ========== ========== ========= ===========
+Grade      Corner Internal   Switching  Dynamic    Leakage    Liberty   power_mw
+========== ====== ========== ========== ========== ========== ========= ===========
+lmf        SS     46.77      19.54      66.30      6.784      73.09     129.09
+lmf        TT     52.79      25.03      77.83      5.598      83.43     139.43
+lmf        FF     64.33      32.04      96.37      5.529      101.90    157.90
+lmf_6400   SS     56.54      22.50      79.04      8.122      87.17     151.43
+lmf_6400   TT     62.28      28.88      91.16      5.817      96.98     161.24
+lmf_6400   FF     76.28      37.04      113.31     5.668      118.98    183.24
+========== ====== ========== ========== ========== ========== ========= ===========
+
+``lmf_6400`` reads as in release 1.5 within 0.02 mW, its layout being release 1.5's with spares. ``lmf``'s new layout draws 2.7 mW less at TT: its cells leak 1.37 mW at SS against 2.64 mW, since SLVT fell from 32,454 to 12,062 cells, and its logic draws 2.6 mW less at TT, 0.2 mW of it leakage and the rest dynamic power of the same logic at other thresholds and sizes. The 728 spares leak 0.8 uW at SS in each grade and draw no dynamic power.
+
+Leakage by threshold voltage, in uW:
+
+========= ====== ======= ======= ======= ====== ======= ======= =======
+Threshold ``lmf``                        ``lmf_6400``
+--------- ------------------------------ ------------------------------
+\         Cells  SS      TT      FF      Cells  SS      TT      FF
+========= ====== ======= ======= ======= ====== ======= ======= =======
+RVT       101,139 189.4  14.5    10.2    77,826 155.5   11.9    8.3
+LVT       19,323 367.9   34.8    18.0    23,153 430.5   41.8    22.0
+SLVT      12,062 812.5   134.6   86.7    32,355 2,122.5 349.0   223.9
+SRAM      42     5,413.8 5,413.8 5,413.8 42     5,413.8 5,413.8 5,413.8
+========= ====== ======= ======= ======= ====== ======= ======= =======
+
+The RVT counts hold the 728 spares. Leakage by kind at SS, in uW: registers 149.7 and 211.8, logic 990.0 and 2,238.3, clock tree and gates 208.8 and 213.4, hold buffers 16.1 and 17.2, port buffers 4.5 and 27.1, spares 0.8 and 0.8 (``lmf`` and ``lmf_6400``).
+
+The worst-case estimate, the cells' FF dynamic power with their SS leakage and the SRAMs' whole power at TT, is 159.15 mW in ``lmf`` (79.68 mW dynamic, 1.37 mW leakage, 78.10 mW in the SRAMs as counted) and 185.69 mW in ``lmf_6400`` (94.28, 2.71 and 88.70 mW). vtslack-3 and vtslack-4 read the LVT and SLVT cells by slack on the same layouts: in ``lmf`` 5,314 of the 12,062 SLVT cells keep 100 ps or more at SS and none less than 25 ps; ``lmf_6400`` reads as before, 8,885 SLVT cells under 50 ps.

@@ -106,11 +106,28 @@ release-6,b9e3e80,4,signoff,,,,,,,,,--release of lmf on the signoff-10 build: ki
 release-7,b9e3e80,4,signoff,131688,20194,72,27.2,0.0,11.0,,0,--release of lmf on the signoff-10 build: SIGNOFF PASS (29 passed, record among them) in 39 min 32 s
 fails-9,b9e3e80,4,checks,,,,,,,,,make check-own-fails on the signoff-10 build beside the lmf release run: 17 of 17 bad inputs refused, grade-chip among them, in 51 min 6 s
 release-8,b9e3e80,4,signoff,132606,20176,72,1.7,0.0,7.1,,0,--release of lmf_6400 on the signoff-10 build: SIGNOFF PASS (29 passed, record among them) in 42 min 40 s
-power-tt-1,b9e3e80,4,signoff,131688,,,,,,,,power check alone (make power-tt) on the signoff-10 build of lmf (gate-14 of 79507e9): PASS 142.13 mW at TT; Liberty 86.13 mW with 5.813 mW leakage (cells 0.399 mW and SRAMs 5.414 mW); 11 min 8 s and 7.1 GB; the new scripts and configurations not yet committed
-power-ss-1,b9e3e80,4,signoff,131688,,,,,,,,power check alone at SS (signoff/corners/lmf_ss.toml) on the signoff-10 build of lmf: PASS 134.20 mW; Liberty 78.20 mW with 8.056 mW leakage (cells 2.642 mW); SRAMs read at their typical view; 11 min 45 s and 6.8 GB; the new scripts and configurations not yet committed
-power-ff-1,b9e3e80,4,signoff,131688,,,,,,,,power check alone at FF (signoff/corners/lmf_ff.toml) on the signoff-10 build of lmf: PASS 161.45 mW; Liberty 105.45 mW with 5.667 mW leakage (cells 0.253 mW); worst-case estimate 163.84 mW as counted; 12 min 9 s and 7.1 GB; the new scripts and configurations not yet committed
-power-tt-2,b9e3e80,4,signoff,132606,,,,,,,,power check alone (make power-tt) on the signoff-10 build of lmf_6400 (grade-8 of 79507e9): PASS 161.23 mW at TT; Liberty 96.97 mW with 5.816 mW leakage (cells 0.403 mW and SRAMs 5.414 mW); 12 min 38 s and 6.9 GB; the new scripts and configurations not yet committed
-power-ss-2,b9e3e80,4,signoff,132606,,,,,,,,power check alone at SS (signoff/corners/lmf_6400_ss.toml) on the signoff-10 build of lmf_6400: PASS 151.42 mW; Liberty 87.16 mW with 8.122 mW leakage (cells 2.708 mW); SRAMs read at their typical view; 13 min 16 s and 6.8 GB; the new scripts and configurations not yet committed
-power-ff-2,b9e3e80,4,signoff,132606,,,,,,,,power check alone at FF (signoff/corners/lmf_6400_ff.toml) on the signoff-10 build of lmf_6400: PASS 183.24 mW; Liberty 118.98 mW with 5.668 mW leakage (cells 0.254 mW); worst-case estimate 185.69 mW as counted; 14 min 8 s and 7.0 GB; the new scripts and configurations not yet committed
-vtslack-1,b9e3e80,4,checks,131688,,,27.2,,,,,make vt-slack on the signoff-10 build of lmf at SS: 32454 SLVT cells (31147 with 100 ps or more) leaking 2.10 mW and 14895 LVT cells leaking 0.30 mW; 5 min 3 s and 2.6 GB; the new scripts and configurations not yet committed
-vtslack-2,b9e3e80,4,checks,132606,,,1.7,,,,,make vt-slack on the signoff-10 build of lmf_6400 at SS: 32355 SLVT cells (8866 under 50 ps) leaking 2.02 mW and 23153 LVT cells leaking 0.41 mW; 4 min 54 s and 2.7 GB; the new scripts and configurations not yet committed
+power-tt-1,b9e3e80,4,signoff,131688,,,,,,,,power check alone (make power-tt) on the signoff-10 build of lmf (gate-14 of 79507e9): PASS 142.13 mW at TT; Liberty 86.13 mW with 5.813 mW leakage (cells 0.399 mW and SRAMs 5.414 mW); 11 min 8 s and 7.1 GB; scripts and configurations as committed in bd610d7
+power-ss-1,b9e3e80,4,signoff,131688,,,,,,,,power check alone at SS (signoff/corners/lmf_ss.toml) on the signoff-10 build of lmf: PASS 134.20 mW; Liberty 78.20 mW with 8.056 mW leakage (cells 2.642 mW); SRAMs read at their typical view; 11 min 45 s and 6.8 GB; scripts and configurations as committed in bd610d7
+power-ff-1,b9e3e80,4,signoff,131688,,,,,,,,power check alone at FF (signoff/corners/lmf_ff.toml) on the signoff-10 build of lmf: PASS 161.45 mW; Liberty 105.45 mW with 5.667 mW leakage (cells 0.253 mW); worst-case estimate 163.84 mW as counted; 12 min 9 s and 7.1 GB; scripts and configurations as committed in bd610d7
+power-tt-2,b9e3e80,4,signoff,132606,,,,,,,,power check alone (make power-tt) on the signoff-10 build of lmf_6400 (grade-8 of 79507e9): PASS 161.23 mW at TT; Liberty 96.97 mW with 5.816 mW leakage (cells 0.403 mW and SRAMs 5.414 mW); 12 min 38 s and 6.9 GB; scripts and configurations as committed in bd610d7
+power-ss-2,b9e3e80,4,signoff,132606,,,,,,,,power check alone at SS (signoff/corners/lmf_6400_ss.toml) on the signoff-10 build of lmf_6400: PASS 151.42 mW; Liberty 87.16 mW with 8.122 mW leakage (cells 2.708 mW); SRAMs read at their typical view; 13 min 16 s and 6.8 GB; scripts and configurations as committed in bd610d7
+power-ff-2,b9e3e80,4,signoff,132606,,,,,,,,power check alone at FF (signoff/corners/lmf_6400_ff.toml) on the signoff-10 build of lmf_6400: PASS 183.24 mW; Liberty 118.98 mW with 5.668 mW leakage (cells 0.254 mW); worst-case estimate 185.69 mW as counted; 14 min 8 s and 7.0 GB; scripts and configurations as committed in bd610d7
+vtslack-1,b9e3e80,4,checks,131688,,,27.2,,,,,make vt-slack on the signoff-10 build of lmf at SS: 32454 SLVT cells (31147 with 100 ps or more) leaking 2.10 mW and 14895 LVT cells leaking 0.30 mW; 5 min 3 s and 2.6 GB; scripts and configurations as committed in bd610d7
+vtslack-2,b9e3e80,4,checks,132606,,,1.7,,,,,make vt-slack on the signoff-10 build of lmf_6400 at SS: 32355 SLVT cells (8866 under 50 ps) leaking 2.02 mW and 23153 LVT cells leaking 0.41 mW; 4 min 54 s and 2.7 GB; scripts and configurations as committed in bd610d7
+vt-0,79507e9,4,reading,,,,,,,,,the repair log of gate-14 at the clock tree: the finish of setup repair sized 36803 cells (30782 by threshold) for a 1.4 ps miss at up to 10% of area for 1% of period; SLVT 25.6% after the tree
+vt-1,5fa6b14,4,final,129898,19958,,41.6,0.0,11.2,,0,lmf without the finish of setup repair after the tree (SKIP_LAST_GASP): SLVT 4.7% after the tree and 9.3% final; sign-off slack and electrical PASS; two hold buffers sized into SLVT at global route
+vt-2,5fa6b14,4,final,131793,20041,,,,,,0,vt-1 with a hook after global routing that takes hold buffers back to RVT where 25 ps of setup slack remain: one of two back; SLVT 9.2%; sign-off not run
+vt-3,5fa6b14,4,final,131796,20041,,25.2,0.0,11.0,,0,the hook picks the smallest RVT buffer that keeps 10 ps or the best: both hold buffers RVT; SLVT 9.15% (check-slvt); sign-off slack and electrical PASS
+spare-1,4b9464e,4,spares,132606,20176,,,,,,0,spare stage on lmf_6400's release 1.5 hold ECO database: 28 clusters of 26 cells; farthest core point 35.0 um; frozen check: placement pins outline unchanged; clock_tree 112 changes (the spare flops); 700 cells added; 346 nets rerouted (28 tie nets and 318 others); placement structure electrical parasitics slack PASS; equivalence passes
+spare-2,4b9464e,4,spares,,,,,,,,,spare stage with 0.5 and 1.5 um of fill kept beside each spare: 321 nets rerouted; at 1.5 um the farthest core point lay 40.7 um from a whole cluster and the stage stopped (FLW-0988)
+spare-3,3b0552e,4,eco,,,,,,,,,lmf_6400 laid out again by the release 1.6 flow: every stage database through the hold ECO equal to release 1.5's (grade-8) and the hold ECO DEF equal byte for byte
+ci-12,3b0552e,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME: dry runs start no tool; both grades' flows with the spare stage, router reports empty, frozen placement grid slack PASS, equivalence of the final netlists; pass in 24 min 5 s
+spare-4,ef1451e,4,final,,,,,,,,,both grades laid out again after scan stitching and the macro clock target learned to skip spares (0 found in each): final DEF and netlist equal to those of 721e7a5 byte for byte
+rebuild-7,79507e9,4,final,,,,,,,,,clean clone of release 1.5's commit with an empty build folder: both grades' final DEF and netlist equal signoff-10's byte for byte; 8 min 16 s beside signoff-11
+power-ss-3,ef1451e,4,signoff,132524,,,,,,,,power check alone at SS (signoff/corners/lmf_ss.toml) on lmf's release 1.6 layout (the working build that signoff-11 rebuilt byte for byte): PASS 129.09 mW; Liberty 73.09 mW with 6.784 mW leakage (cells 1.370 mW); SRAMs at their typical view; 13 min beside other runs
+power-ff-3,ef1451e,4,signoff,132524,,,,,,,,power check alone at FF (signoff/corners/lmf_ff.toml) on lmf's release 1.6 layout: PASS 157.90 mW; Liberty 101.90 mW with 5.529 mW leakage; worst-case estimate with signoff-11's TT run 159.15 mW as counted
+power-ss-4,ef1451e,4,signoff,133334,,,,,,,,power check alone at SS (signoff/corners/lmf_6400_ss.toml) on lmf_6400's release 1.6 layout: PASS 151.43 mW; Liberty 87.17 mW with 8.122 mW leakage (cells 2.709 mW)
+power-ff-4,ef1451e,4,signoff,133334,,,,,,,,power check alone at FF (signoff/corners/lmf_6400_ff.toml) on lmf_6400's release 1.6 layout: PASS 183.24 mW; Liberty 118.98 mW with 5.668 mW leakage
+vtslack-3,ef1451e,4,checks,132524,,,25.2,,,,,make vt-slack on lmf's release 1.6 layout at SS: 12062 SLVT cells (5314 with 100 ps or more) leaking 0.78 mW and 19323 LVT cells leaking 0.35 mW
+vtslack-4,ef1451e,4,checks,133334,,,1.8,,,,,make vt-slack on lmf_6400's release 1.6 layout at SS: 32355 SLVT cells (8885 under 50 ps) leaking 2.02 mW and 23153 LVT cells leaking 0.41 mW
+signoff-11,ef1451e,4,signoff,132524,20125,71,25.2,0.0,11.0,,0,clean checkout; make signoff --record of both grades: lmf SIGNOFF PASS (29 passed, frozen among them; SLVT 9.15%, spares 728, VDD 1.58% VSS 1.05%); lmf_6400 SIGNOFF PASS (29 passed; setup +1.8 ps, hold +7.4 ps; hold ECO DEF equal to release 1.5's); own checks of both pass; 157 min 14 s

@@ -392,6 +392,43 @@ On the signoff-9 build, in the same clean checkout moved on to the renewed ``run
 
 ``signoff/pending`` is empty, so no item is open. The record check finds every figure within its tolerance of ``runs/signoff.csv``. Without the extra context bench the mutants read 28 of 30, as in release-4.
 
+signoff-11: release 1.6, both grades
+------------------------------------
+
+A clean checkout of commit ef1451e with an empty build folder ran ``make signoff SIGNOFF_ARGS=--record`` in 157 min 14 s: both grades' layouts, spare stages and views side by side, then ``lmf``'s command run and own checks, then ``lmf_6400``'s. Its final DEFs and netlists, and its hold ECO DEFs, equal the working builds' that the power runs read, byte for byte, and its ``lmf_6400`` hold ECO DEF equals release 1.5's. The hand-off SDCs equal the working builds' but for the order of two derate lines of one SRAM view in two of ``lmf_6400``'s files.
+
+   SIGNOFF PASS lmf: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   check-own: lmf PASS
+   SIGNOFF PASS lmf_6400: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   check-own: lmf_6400 PASS
+
+The frozen check now runs in both configurations (29 passed against 28), from the hold ECO's DEF:
+
+   PASS  frozen       5 of 5 items passed, 322 s
+           note: clock_tree: frozen.except allows 112 changes
+
+with 700 cells added, none removed, resized or moved, and 305 (``lmf``) and 346 (``lmf_6400``) nets rerouted. ``signoff/pending`` is empty, and the renewed record of both grades is commit c6787a7.
+
+======================== ======================== ======================== ======================== ========================
+Figure                   ``lmf``, signoff-10      ``lmf``, signoff-11      ``lmf_6400``, signoff-10 ``lmf_6400``, signoff-11
+======================== ======================== ======================== ======================== ========================
+Setup at SS              +27.2 ps                 +25.2 ps                 +1.7 ps                  +1.8 ps
+Hold at FF               +11.0 ps                 +11.0 ps                 +7.1 ps                  +7.4 ps
+Hold at TT / SS          +20.7 / +30.2 ps         +14.8 / +16.5 ps         +11.0 / +22.3 ps         +10.9 / +22.3 ps
+Shift setup at SS        +2,453.5 ps              +2,443.7 ps              +2,589.8 ps              +2,587.8 ps
+Power on the workload    142.1 mW                 139.4 mW                 161.2 mW                 161.2 mW
+Static drop VDD / VSS    1.60% / 1.16%            1.58% / 1.05%            1.67% / 0.97%            1.67% / 0.97%
+Skew at SS / FF / TT     46.7 / 31.1 / 36.6 ps    46.2 / 30.1 / 35.8 ps    40.1 / 29.0 / 31.9 ps    40.1 / 29.0 / 31.9 ps
+Insertion at SS, clk     333.2 ps                 331.7 ps                 328.8 ps                 328.8 ps
+Hold buffers, SLVT       4.27%, 24.64%            4.29%, 9.15%             4.44%, 24.40%            4.44%, 24.40%
+Spare cells, reach       none                     728, 35.6 um             none                     728, 35.0 um
+Utilization              71.6%                    71.4%                    71.5%                    71.7%
+Timing models            2.1 ps                   2.2 ps                   1.0 ps                   1.0 ps
+Chip boundary hold       +57.8 / +16.9 / +34.7 ps +60.9 / +18.6 / +37.6 ps +48.2 / +14.2 / +28.3 ps +48.2 / +14.2 / +28.3 ps
+Checks passed            28                       29                       28                       29
+Own checks               pass, none listed        pass, none listed        pass, none listed        pass, none listed
+======================== ======================== ======================== ======================== ========================
+
 signoff-10: release 1.5, both grades
 ------------------------------------
 
