@@ -186,7 +186,7 @@ The plan's section of that name was read twice against the requirements and rele
    * - DR-19
      - high
      - Spare SDFHx1 flops are taken by every script that finds registers by type: scan stitching puts an unclocked flop into a chain, the floorplan check counts chains against all scan flops, the tree's preparation averages a clock pin with no arrival into the macro clock target, and the clock check fails on unclocked pins.
-     - One name prefix (``spare_``) for every spare; the clock, floorplan, hold-buffer and SLVT checks and the stage reports skip it and count the spares apart. The spares go in after scan stitching and the tree.
+     - One name prefix (``spare_``) for every spare; scan stitching, the macro clock target of the tree's preparation, the clock, floorplan, hold-buffer and SLVT checks and the stage reports skip it and count the spares apart. In the flow the spares go in after scan stitching and the tree, which find none.
      - CI's layout checks and ``make check-own`` on both grades with spares in; check-own-fails with cases hold-vt and spare-vt.
    * - DR-20
      - high

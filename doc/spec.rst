@@ -288,7 +288,7 @@ Spare cells
 
 Both grades carry spare cells for a logic fix made in metal alone. 28 clusters stand on a 7 x 4 grid over the core, 43.7 um apart across and 38.3 um up, so a point of the core lies at most 29 um from the nearest grid point, and a cluster may spread over 11 um before any point lies more than 40 um from one of its cells. A cluster holds 26 RVT cells at the smallest useful drive: four SDFHx1 scan flops (the design's own flop), three NAND2, three NOR2, three AOI22, two OAI22, two XOR2, four inverters, three buffers, one TIEHI and one TIELO. The kit has no multiplexer, so AOI22 with two inverters stands in for one. The 728 spares take 83.7 um2, about 0.4% of the cell area.
 
-Every spare is named with the prefix ``spare_``. Its inputs, the flops' clock, scan enable and scan input among them, are tied to its cluster's TIELO, and its outputs are open. Spares go in after the hold ECO, on the routed layout, in sites that hold fill alone, with every other cell where it stands, and only their tie nets are routed. Neither grade is laid out again for them: ``lmf_6400`` closes 625 ps on one exact layout. Scan stitching and the clock tree come before them, and the clock, scan, floorplan, hold-buffer and SLVT checks skip the prefix and count spares apart. Spares count in the utilization but not in the hold-buffer or SLVT shares.
+Every spare is named with the prefix ``spare_``. Its inputs, the flops' clock, scan enable and scan input among them, are tied to its cluster's TIELO, and its outputs are open. Spares go in after the hold ECO, on the routed layout, in sites that hold fill alone, with every other cell where it stands, and only their tie nets are routed. Neither grade is laid out again for them: ``lmf_6400`` closes 625 ps on one exact layout. Scan stitching, the tree's preparation, and the clock, scan, floorplan, hold-buffer and SLVT checks skip the prefix and count spares apart; in the flow scan stitching and the tree come before the spares, so they find none. Spares count in the utilization but not in the hold-buffer or SLVT shares.
 
 Threshold voltage
 -----------------

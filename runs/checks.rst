@@ -116,6 +116,20 @@ The grade's own case times ``lmf``'s views in the chip of the DDR5-6400 grade: `
 
 ``make check-own-fails`` runs it as case grade-chip and expects ``^FAIL chip func ss: .*setup slack -``.
 
+fails-10: release 1.6
+---------------------
+
+fails-10 ran ``make check-own-fails`` at commit c6787a7 on the signoff-11 build, in its clean checkout, side by side with the release run of ``lmf`` (45 min 50 s). As in fails-9 it read signoff-11's ``lmf`` report and power table from a copy (``IR_POWER=`` and ``CHIP_SIGNOFF_REPORT=``), since the release run empties ``build/signoff/lmf``. All nineteen bad inputs are refused, the two new cases among them: hold-vt gives ``lmf``'s hold-buffer check an SLVT hold buffer and an SLVT delay cell (``tests/cases/hold_slvt_share_high.def`` with ``HOLD_VT=R``), and spare-vt gives the SLVT check a spare of SLVT (``tests/cases/spare_slvt.def``). The hold-area case now runs with ``HOLD_VT=any``, so that it still reaches the share::
+
+   pass hold-area: check-hold-area failed: FAIL hold buffers: 2 cells, 0.1 um2 of 0.2 um2 standard-cell area (56.25%), limit under 7%
+   pass hold-vt: check-hold-area failed: FAIL hold buffers or delay cells not of threshold R: 1 BUFx2_ASAP7_75t_SL, 1 HB1xp67_ASAP7_75t_SL
+   pass slvt: check-slvt failed: FAIL SLVT: 3 of 4 standard cells (75.00%), 81.25% of their area, limit 11% of cells
+   pass spare-vt: check-slvt failed: FAIL 1 spare cells are not RVT
+   pass grade-chip: check-chip failed: FAIL chip func ss: u_engine0 inside setup slack -45.6 ps
+   check-own-fails: PASS
+
+The spare stage's own reach check failed once on a bad input too: with 1.5 um of fill kept beside each spare its clusters spread so far that the farthest core point lay 40.7 um from a whole cluster, and the stage stopped with ``FLW-0988`` (spare-2). ``tests/dry_run.sh`` reported the two sign-off runs that ``make -n signoff`` started on release 1.5's Makefile and passes on release 1.6's.
+
 fails-9: release 1.5
 --------------------
 

@@ -407,7 +407,7 @@ The frozen check now runs in both configurations (29 passed against 28), from th
    PASS  frozen       5 of 5 items passed, 322 s
            note: clock_tree: frozen.except allows 112 changes
 
-with 700 cells added, none removed, resized or moved, and 305 (``lmf``) and 346 (``lmf_6400``) nets rerouted. ``signoff/pending`` is empty, and the renewed record of both grades is commit c6787a7.
+with 700 cells added, none removed, resized or moved, and 305 (``lmf``) and 346 (``lmf_6400``) nets rerouted. A first start at commit bd610d7 (signoff-11a) was stopped in its layout build, before the command ran, so that scan stitching and the macro clock target could skip spares; the layouts that ef1451e gives are byte for byte those of bd610d7 (spare-4). ``signoff/pending`` is empty, and the renewed record of both grades is commit c6787a7.
 
 ======================== ======================== ======================== ======================== ========================
 Figure                   ``lmf``, signoff-10      ``lmf``, signoff-11      ``lmf_6400``, signoff-10 ``lmf_6400``, signoff-11
@@ -428,6 +428,17 @@ Chip boundary hold       +57.8 / +16.9 / +34.7 ps +60.9 / +18.6 / +37.6 ps +48.2
 Checks passed            28                       29                       28                       29
 Own checks               pass, none listed        pass, none listed        pass, none listed        pass, none listed
 ======================== ======================== ======================== ======================== ========================
+
+release-9 and release-10: release bars on signoff-11
+----------------------------------------------------
+
+On the signoff-11 build, in the same clean checkout moved on to the renewed ``runs/signoff.csv`` of commit c6787a7, ``signoff run signoff/NAME.toml --release -j 6`` ran each grade's whole sign-off again with the release bars and the record check.
+
+   PASS  frozen       5 of 5 items passed, 411 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lmf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+release-9 (``lmf``) took 48 min 49 s beside fails-10. @R10TEXT@
 
 signoff-10: release 1.5, both grades
 ------------------------------------

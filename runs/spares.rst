@@ -18,7 +18,7 @@ Setup, the finish               1          -1.4 ps       36,803 sized (30,782 by
                                                          926 pin swaps
 =============================== ========== ============= ================================= ===============
 
-The third pass took one end, ``u_match_out.job_tag_free``, from -1.4 ps to +12.8 ps. The layout tool's log states the price it used: a near miss (-0.20% of the period) was bought at up to 10% of area for 1% of period, and it sized every cell of the block at once, not only those of the failing path. A threshold swap changes no area, so at that price nearly every cell that a faster threshold helped at all was swapped, and SLVT went to 25.6% of the cells after the tree (32,606 cells). Release 1.4's same call ended its finish on four cells (two threshold swaps) and left 6.5% SLVT after the tree; its larger counts in the first two passes are swaps in both directions.
+The third pass took one end, ``u_match_out.job_tag_free``, from -1.4 ps to +12.8 ps. The layout tool's log states the price it used: a near miss (-0.20% of the period) was bought at up to 10% of area for 1% of period, and it sized every cell of the block at once, not only those of the failing path. A threshold swap changes no area, so at that price nearly every cell that a faster threshold helped at all was swapped, and SLVT went to 25.6% of the cells after the tree (32,606 cells). Release 1.4's same call ended its finish on four cells (two threshold swaps) and left 6.5% SLVT after the tree. Its earlier setup passes also counted tens of thousands of threshold swaps, so those counts hold swaps towards slower thresholds as well.
 
 The finish is one part of setup repair that the flow can leave out (``SKIP_LAST_GASP``, the repair's own option for it). A miss left after the tree is then mended by the repair after global routing, which prices slack at its normal rate.
 

@@ -11,7 +11,7 @@ Vanilla-LMF is the long-range match finder of one DDR5 channel's engine in an ar
 | Target | Limit | `lmf` (714 ps) | `lmf_6400` (625 ps) | Run |
 |---|---|---|---|---|
 | Setup at SS, 0.63 V, 100 C | the grade's period, 20 ps uncertainty, 5% derates | +25.2 ps WNS; TNS 0 | +1.8 ps WNS; TNS 0 | signoff-11 |
-| Hold at FF, TT and SS | 8 ps uncertainty | +11.0, +14.8, +16.5 ps (`func`; `shift` the same or better) | +7.4, +10.9, +22.3 ps (`func`; `shift` +7.7 ps at FF) | signoff-11 |
+| Hold at FF, TT and SS | 8 ps uncertainty | +11.0, +14.8, +16.5 ps (`func`; `shift` +11.0, +13.2, +16.7 ps) | +7.4, +10.9, +22.3 ps (`func`; `shift` +7.7, +11.5, +22.3 ps) | signoff-11 |
 | Shift mode | 5 ns | setup +2,443.7 ps at SS | setup +2,587.8 ps at SS | signoff-11 |
 | Port budgets from the mean clock arrival | memory 285, stream 360, match 320, other 360 ps, CSR 785 ps of `clk_csr`, in both grades; output hold from the partner's late latency | sdc, constrained, exceptions and port skew pass; output `-min` -50.6 / -45.0 ps at SS, -27.0 / -25.2 at FF, -31.4 / -32.5 at TT on `clk` / `clk_csr` | the same checks pass; -50.1 / -50.6 ps at SS, -26.7 / -28.9 at FF, -35.4 / -36.6 at TT | signoff-11, `make views` |
 | Skew across flops and SRAM clock pins | 60 ps | 46.2, 30.1, 35.8 ps at SS, FF, TT on `clk`; 6.1 ps on `clk_csr` | 40.1, 29.0, 31.9 ps on `clk`; 3.2 ps on `clk_csr` | signoff-11, check-clock |
@@ -32,7 +32,7 @@ Vanilla-LMF is the long-range match finder of one DDR5 channel's engine in an ar
 
 ## Sign-off
 
-Release 1.6 (commit ef1451e) is **signed off**. The sign-off command's whole run of both grades on a clean checkout with an empty build folder (signoff-11) ended SIGNOFF PASS for `lmf` and for `lmf_6400`, every own check of both grades passed with no listed miss in the chip context, and `signoff/pending` is empty. The release runs of both grades on that build, at commit c6787a7 with the renewed record (release-9, release-10), and the bad inputs of every own check (fails-10) are not yet recorded. `doc/integration.rst` gives what the chip must do for either grade, the spare cells and the procedure of a metal-only change, and the power at every corner; `doc/releases.rst` holds releases 1.0 to 1.6.
+Release 1.6 (commit ef1451e) is **signed off**. The sign-off command's whole run of both grades on a clean checkout with an empty build folder (signoff-11) ended SIGNOFF PASS for `lmf` and for `lmf_6400`, every own check of both grades passed with no listed miss in the chip context, and `signoff/pending` is empty. The release run of `lmf` on that build, at commit c6787a7 with the renewed record, ended SIGNOFF PASS with 30 checks passed, the frozen and record checks among them (release-9); @R10README@ and every own check failed on its bad input, 19 of 19, the new cases hold-vt and spare-vt among them (fails-10). The drop is 1.58% and 1.67% on VDD, 1.05% and 0.97% on VSS, against the release's aim of 1.75%. `doc/integration.rst` gives what the chip must do for either grade, the spare cells and the procedure of a metal-only change, and the power at every corner; `doc/releases.rst` holds releases 1.0 to 1.6.
 
 ## Open items
 
