@@ -9,7 +9,7 @@ Release 1.6
 Version 1.6 releases both grades from commit ef1451e with spare cells for metal-only fixes, ``lmf``'s threshold voltage back under 11% of its cells, and power at every corner. The RTL, the synthesized netlist (109,436 cells), the outline, pins, bumps, grid, limits and the locked testbench are release 1.5's. ``lmf`` is laid out again with its own repair settings (vt-3); ``lmf_6400`` keeps release 1.5's layout through the hold ECO, byte for byte (spare-3), and both take their spares after it.
 
 * Run signoff-11 built both grades from a clean checkout of that commit with an empty build folder and ran ``make signoff SIGNOFF_ARGS=--record`` (157 min 14 s). It ended **SIGNOFF PASS** for ``lmf`` (29 checks passed, the frozen check among them) and for ``lmf_6400`` (29 checks passed), every own check of both grades passed, and ``signoff/pending`` is empty. Its layouts equal those of the working builds that the power runs read, byte for byte. The renewed ``runs/signoff.csv`` is commit c6787a7.
-* Run release-9 then ran ``signoff run signoff/lmf.toml --release`` on the same build, at commit c6787a7 with the renewed record (48 min 49 s), and ended **SIGNOFF PASS** with 30 checks passed, the frozen and record checks among them. Run release-10, ``signoff run signoff/lmf_6400.toml --release`` on the same build, is not yet recorded.
+* Run release-9 then ran ``signoff run signoff/lmf.toml --release`` on the same build, at commit c6787a7 with the renewed record (48 min 49 s), and ended **SIGNOFF PASS** with 30 checks passed, the frozen and record checks among them. Run release-10 ran ``signoff run signoff/lmf_6400.toml --release`` (55 min 41 s) and ended **SIGNOFF PASS** with 30 checks passed, the frozen and record checks among them.
 * Run fails-10 showed every own check failing on its bad input on that build, the new cases hold-vt and spare-vt among them, with 19 of 19 refused (45 min 50 s).
 * A clean-clone CI run of both grades with the spare stage passed in 24 min 5 s (ci-12, commit 3b0552e). Release 1.5's commit still builds as it did: a clean clone of 79507e9 with an empty build folder gave both grades' final DEF and netlist of signoff-10 byte for byte (rebuild-7).
 

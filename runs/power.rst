@@ -291,16 +291,16 @@ lmf_6400   FF     76.28      37.04      113.31     5.668      118.98    183.24
 
 Leakage by threshold voltage, in uW:
 
-========= ====== ======= ======= ======= ====== ======= ======= =======
-Threshold ``lmf``                        ``lmf_6400``
---------- ------------------------------ ------------------------------
-\         Cells  SS      TT      FF      Cells  SS      TT      FF
-========= ====== ======= ======= ======= ====== ======= ======= =======
-RVT       101,139 189.4  14.5    10.2    77,826 155.5   11.9    8.3
-LVT       19,323 367.9   34.8    18.0    23,153 430.5   41.8    22.0
-SLVT      12,062 812.5   134.6   86.7    32,355 2,122.5 349.0   223.9
-SRAM      42     5,413.8 5,413.8 5,413.8 42     5,413.8 5,413.8 5,413.8
-========= ====== ======= ======= ======= ====== ======= ======= =======
+========= ======= ======= ======= ======= ======= ======= ======= =======
+Threshold ``lmf``                         ``lmf_6400``
+--------- ------------------------------- -------------------------------
+\         Cells   SS      TT      FF      Cells   SS      TT      FF
+========= ======= ======= ======= ======= ======= ======= ======= =======
+RVT       101,139 189.4   14.5    10.2    77,826  155.5   11.9    8.3
+LVT       19,323  367.9   34.8    18.0    23,153  430.5   41.8    22.0
+SLVT      12,062  812.5   134.6   86.7    32,355  2,122.5 349.0   223.9
+SRAM      42      5,413.8 5,413.8 5,413.8 42      5,413.8 5,413.8 5,413.8
+========= ======= ======= ======= ======= ======= ======= ======= =======
 
 The RVT counts hold the 728 spares. Leakage by kind at SS, in uW: registers 149.7 and 211.8, logic 990.0 and 2,238.3, clock tree and gates 208.8 and 213.4, hold buffers 16.1 and 17.2, port buffers 4.5 and 27.1, spares 0.8 and 0.8 (``lmf`` and ``lmf_6400``).
 

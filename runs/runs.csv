@@ -121,7 +121,7 @@ vt-3,5fa6b14,4,final,131796,20041,,25.2,0.0,11.0,,0,the hook picks the smallest 
 spare-1,4b9464e,4,spares,132606,20176,,,,,,0,spare stage on lmf_6400's release 1.5 hold ECO database: 28 clusters of 26 cells; farthest core point 35.0 um; frozen check: placement pins outline unchanged; clock_tree 112 changes (the spare flops); 700 cells added; 346 nets rerouted (28 tie nets and 318 others); placement structure electrical parasitics slack PASS; equivalence passes
 spare-2,4b9464e,4,spares,,,,,,,,,spare stage with 0.5 and 1.5 um of fill kept beside each spare: 321 nets rerouted; at 1.5 um the farthest core point lay 40.7 um from a whole cluster and the stage stopped (FLW-0988)
 spare-3,3b0552e,4,eco,,,,,,,,,lmf_6400 laid out again by the release 1.6 flow: every stage database through the hold ECO equal to release 1.5's (grade-8) and the hold ECO DEF equal byte for byte
-ci-12,3b0552e,4,ci,,,,,,,,,clean-clone .ci/run with an empty HOME: dry runs start no tool; both grades' flows with the spare stage, router reports empty, frozen placement grid slack PASS, equivalence of the final netlists; pass in 24 min 5 s
+ci-12,3b0552e,4,ci,,,,,,,,,"clean-clone .ci/run with an empty HOME: dry runs start no tool; both grades' flows with the spare stage, router reports empty, frozen placement grid slack PASS, equivalence of the final netlists; pass in 24 min 5 s"
 spare-4,ef1451e,4,final,,,,,,,,,both grades laid out again after scan stitching and the macro clock target learned to skip spares (0 found in each): final DEF and netlist equal to those of bd610d7 byte for byte
 rebuild-7,79507e9,4,final,,,,,,,,,clean clone of release 1.5's commit with an empty build folder: both grades' final DEF and netlist equal signoff-10's byte for byte; 8 min 16 s beside signoff-11
 power-ss-3,ef1451e,4,signoff,132524,,,,,,,,power check alone at SS (signoff/corners/lmf_ss.toml) on lmf's release 1.6 layout (the working build that signoff-11 rebuilt byte for byte): PASS 129.09 mW; Liberty 73.09 mW with 6.784 mW leakage (cells 1.370 mW); SRAMs at their typical view; 13 min beside other runs
@@ -130,7 +130,8 @@ power-ss-4,ef1451e,4,signoff,133334,,,,,,,,power check alone at SS (signoff/corn
 power-ff-4,ef1451e,4,signoff,133334,,,,,,,,power check alone at FF (signoff/corners/lmf_6400_ff.toml) on lmf_6400's release 1.6 layout: PASS 183.24 mW; Liberty 118.98 mW with 5.668 mW leakage
 vtslack-3,ef1451e,4,checks,132524,,,25.2,,,,,make vt-slack on lmf's release 1.6 layout at SS: 12062 SLVT cells (5314 with 100 ps or more) leaking 0.78 mW and 19323 LVT cells leaking 0.35 mW
 vtslack-4,ef1451e,4,checks,133334,,,1.8,,,,,make vt-slack on lmf_6400's release 1.6 layout at SS: 32355 SLVT cells (8885 under 50 ps) leaking 2.02 mW and 23153 LVT cells leaking 0.41 mW
-signoff-11a,bd610d7,4,signoff,,,,,,,,,the first clean-checkout make signoff of release 1.6: stopped in its layout build, before the command ran, to let scan stitching and the macro clock target skip spares (spare-4); not counted
-signoff-11,ef1451e,4,signoff,132524,20125,71,25.2,0.0,11.0,,0,clean checkout; make signoff --record of both grades: lmf SIGNOFF PASS (29 passed, frozen among them; SLVT 9.15%, spares 728, VDD 1.58% VSS 1.05%); lmf_6400 SIGNOFF PASS (29 passed; setup +1.8 ps, hold +7.4 ps; hold ECO DEF equal to release 1.5's); own checks of both pass; 157 min 14 s
-release-9,c6787a7,4,signoff,132524,20125,71,25.2,0.0,11.0,,0,--release of lmf on the signoff-11 build: SIGNOFF PASS (30 passed, frozen and record among them) in 48 min 49 s
-fails-10,c6787a7,4,checks,,,,,,,,,make check-own-fails on the signoff-11 build beside the lmf release run: 19 of 19 bad inputs refused, hold-vt and spare-vt among them, in 45 min 50 s
+signoff-11a,bd610d7,4,signoff,,,,,,,,,"the first clean-checkout make signoff of release 1.6: stopped in its layout build, before the command ran, to let scan stitching and the macro clock target skip spares (spare-4); not counted"
+signoff-11,ef1451e,4,signoff,132524,20125,71,25.2,0.0,11.0,,0,"clean checkout; make signoff --record of both grades: lmf SIGNOFF PASS (29 passed, frozen among them; SLVT 9.15%, spares 728, VDD 1.58% VSS 1.05%); lmf_6400 SIGNOFF PASS (29 passed; setup +1.8 ps, hold +7.4 ps; hold ECO DEF equal to release 1.5's); own checks of both pass; 157 min 14 s"
+release-9,c6787a7,4,signoff,132524,20125,71,25.2,0.0,11.0,,0,"--release of lmf on the signoff-11 build: SIGNOFF PASS (30 passed, frozen and record among them) in 48 min 49 s"
+fails-10,c6787a7,4,checks,,,,,,,,,"make check-own-fails on the signoff-11 build beside the lmf release run: 19 of 19 bad inputs refused, hold-vt and spare-vt among them, in 45 min 50 s"
+release-10,c6787a7,4,signoff,133334,20259,72,1.8,0.0,7.4,,0,"--release of lmf_6400 on the signoff-11 build: SIGNOFF PASS (30 passed, frozen and record among them) in 55 min 41 s"

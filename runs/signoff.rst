@@ -438,7 +438,7 @@ On the signoff-11 build, in the same clean checkout moved on to the renewed ``ru
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS lmf: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-release-9 (``lmf``) took 48 min 49 s beside fails-10. release-10 (``lmf_6400``) is not yet recorded.
+release-9 (``lmf``) took 48 min 49 s beside fails-10. release-10 (``lmf_6400``) took 55 min 41 s and ended ``SIGNOFF PASS lmf_6400: 30 passed; not applicable: antenna, rebuilt, levels, faults``, its frozen and record checks passing as ``lmf``'s did.
 
 signoff-10: release 1.5, both grades
 ------------------------------------

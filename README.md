@@ -32,7 +32,7 @@ Vanilla-LMF is the long-range match finder of one DDR5 channel's engine in an ar
 
 ## Sign-off
 
-Release 1.6 (commit ef1451e) is **signed off**. The sign-off command's whole run of both grades on a clean checkout with an empty build folder (signoff-11) ended SIGNOFF PASS for `lmf` and for `lmf_6400`, every own check of both grades passed with no listed miss in the chip context, and `signoff/pending` is empty. The release run of `lmf` on that build, at commit c6787a7 with the renewed record, ended SIGNOFF PASS with 30 checks passed, the frozen and record checks among them (release-9); the release run of `lmf_6400` (release-10) is not yet recorded, and every own check failed on its bad input, 19 of 19, the new cases hold-vt and spare-vt among them (fails-10). The drop is 1.58% and 1.67% on VDD, 1.05% and 0.97% on VSS, against the release's aim of 1.75%. `doc/integration.rst` gives what the chip must do for either grade, the spare cells and the procedure of a metal-only change, and the power at every corner; `doc/releases.rst` holds releases 1.0 to 1.6.
+Release 1.6 (commit ef1451e) is **signed off**. The sign-off command's whole run of both grades on a clean checkout with an empty build folder (signoff-11) ended SIGNOFF PASS for `lmf` and for `lmf_6400`, every own check of both grades passed with no listed miss in the chip context, and `signoff/pending` is empty. The release run of `lmf` on that build, at commit c6787a7 with the renewed record, ended SIGNOFF PASS with 30 checks passed, the frozen and record checks among them (release-9); the release run of `lmf_6400` ended SIGNOFF PASS with 30 checks passed too (release-10), and every own check failed on its bad input, 19 of 19, the new cases hold-vt and spare-vt among them (fails-10). The drop is 1.58% and 1.67% on VDD, 1.05% and 0.97% on VSS, against the release's aim of 1.75%. `doc/integration.rst` gives what the chip must do for either grade, the spare cells and the procedure of a metal-only change, and the power at every corner; `doc/releases.rst` holds releases 1.0 to 1.6.
 
 ## Open items
 
