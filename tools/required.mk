@@ -11,3 +11,8 @@ required-tools:
 	done; \
 	if [ $$missing -ne 0 ]; then exit 1; fi; \
 	echo "required-tools: $(words $(REQUIRED_COMMANDS)) commands found"
+
+# The same list for scripts that stand in for the tools.
+.PHONY: required-list
+required-list:
+	@echo $(REQUIRED_COMMANDS)
