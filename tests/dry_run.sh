@@ -7,8 +7,12 @@ stubs=$(mktemp -d)
 trap 'rm -rf "$stubs"' EXIT
 calls=$stubs/calls
 mkdir -p "$stubs/build"
-for tool in signoff gatesyn laypnr poppy eqcheck openroad sta yosys verilator iverilog klayout magic netgen \
-    python3 perl tclsh timeout convert; do
+required=$(make -s --no-print-directory -C "$root" required-list | tr ' ' '\n' | grep -v '^make$')
+if [ -z "$required" ]; then
+  echo "FAIL no required commands from make required-list"
+  exit 1
+fi
+for tool in $required sta yosys iverilog klayout magic netgen python3 tclsh timeout convert; do
   printf '#!/bin/sh\necho "%s $*" >> %s\nexit 1\n' "$tool" "$calls" > "$stubs/$tool"
   chmod +x "$stubs/$tool"
 done
