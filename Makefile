@@ -48,12 +48,15 @@ lint:
 
 # SIGN-OFF SUBSETS
 # The lock, the design's files and the bench of each grade, the bench at the
-# grade's period.
+# grade's period. Both grades share the RTL and the bench, so coverage and
+# mutants run once, under lmf.
+CI_CHECKS_lmf = lock,design,bench,coverage,mutants
+CI_CHECKS_lmf_6400 = lock,design,bench
+
 ci-signoff:
 	@status=0; \
-	for grade in $(GRADES); do \
-	  $(SIGNOFF) run signoff/$$grade.toml --only lock,design,bench -j 3 --out $(BUILD)/signoff/ci_$$grade || status=1; \
-	done; exit $$status
+	$(foreach grade,$(GRADES),$(SIGNOFF) run signoff/$(grade).toml --only $(CI_CHECKS_$(grade)) -j 3 --out $(BUILD)/signoff/ci_$(grade) || status=1; ) \
+	exit $$status
 
 early: synth
 	$(SIGNOFF) run signoff/$(GRADE).toml --early $(BUILD)/$(DESIGN)/synth/$(DESIGN).v -j 4 --out $(BUILD)/signoff/early_$(GRADE)
