@@ -59,7 +59,7 @@ s_axis_tlast    in    1      Last beat of a job
 
 Every beat carries eight bytes; there is no TKEEP, and the source pads a job to whole beats. Byte k of a beat comes before byte k+1 in position order. A job is the run of beats up to and including one with ``s_axis_tlast`` high.
 
-``s_axis_tready`` is low during reset and while ``CTRL.enable`` is 0. With ``CTRL.enable`` set it is high at one beat per cycle at ``LANES`` = 8 (one beat every second cycle at ``LANES`` = 4), whatever happens downstream, with these exceptions. It is low while 16 jobs are open, or while the match output queue (32 words) could not take the job-end word of one more job. A job is open from its first accepted beat until its job-end word has entered the match output queue. The queue always keeps room for the job-end word of every open job, so job-end words are never lost, whatever the match sink does. A long stall of the match sink therefore stops the stream only between jobs, and never within one long job. A beat that opens a job is accepted at most once in four cycles, so jobs of fewer than two beats at ``LANES`` = 4 (four at 8) are taken below the full rate.
+``s_axis_tready`` is low during reset and while ``CTRL.enable`` is 0. With ``CTRL.enable`` set it is high at one beat per cycle at ``LANES`` = 8 (one beat every second cycle at ``LANES`` = 4), whatever happens downstream, with these exceptions. Before a beat that would open a job, it is low while 16 jobs are open, or while the match output queue (32 words) could not take the job-end word of one more job. The 32 do not count the word on ``match_data``, so up to 33 words wait while the sink is stalled. A job is open from its first accepted beat until its job-end word has entered the match output queue. The queue always keeps room for the job-end word of every open job, so job-end words are never lost, whatever the match sink does. A long stall of the match sink therefore stops the stream only between jobs, and never within one long job. A beat that opens a job is accepted at most once in four cycles, so jobs of fewer than two beats at ``LANES`` = 4 (four at 8) are taken below the full rate.
 
 Clearing ``CTRL.enable`` lowers ``s_axis_tready`` within two cycles. Work already accepted goes on to completion.
 
@@ -71,7 +71,7 @@ The block reads earlier input from a history ring in DRAM, but another agent on 
 * Each byte must be written to the ring, and its write complete and readable on the memory port, before the stream beat that carries it is offered on ``s_axis``.
 * The writer may run ahead of the stream by at most ``HIST_LEAD`` = 4,096 bytes. Ring slots up to 4,096 bytes beyond the newest accepted byte may therefore already hold new data.
 
-The block never reads a ring byte whose position is at or after the newest accepted position, and it discards data for a candidate byte q once the newest accepted position plus 4,096 has reached q + ``HIST_MASK`` + 1, because the writer may then have overwritten it.
+The block never reads a ring byte whose position is at or after the newest accepted position (the position after the newest accepted byte), and it discards data for a candidate byte q once the newest accepted position plus 4,096 has reached q + ``HIST_MASK`` + 1, because the writer may then have overwritten it.
 
 Memory port
 -----------
@@ -112,7 +112,7 @@ m_axi_bid      in    10     Not used, because every write has ID 0
 m_axi_bresp    in    2      A non-zero response is counted
 ============== ===== ====== =========================================
 
-The controller returns the beats of one read burst contiguously: once the first beat of a burst has been given, its other beats follow before any beat of another burst, though ``m_axi_rvalid`` may drop between them. Bursts of different IDs may return in any order; bursts of one ID return in the order they were issued. The block relies on both rules. Write data may be given before or after its address, as AXI4 allows; the block never issues W beats of a burst before the burst's address has been issued.
+The controller returns the beats of one read burst contiguously: once the first beat of a burst has been given, its other beats follow before any beat of another burst, though ``m_axi_rvalid`` may drop between them. Bursts of different IDs may return in any order; bursts of one ID return in the order they were issued. The block relies on both rules. The memory must return the last beat of every bucket read before 65,536 bytes past its anchor's position have been accepted. AXI4 lets write data come before its address, but here the W beats of a burst are offered only after its address has been accepted.
 
 Read kinds, by ``m_axi_arid[9:8]``:
 
@@ -147,18 +147,18 @@ Anchors go to admission in order of position and, at one position, of scale. Adm
 #. An anchor that finds no free context (256 contexts) is dropped and counted in ``CTX_FULL``. A context becomes free for allocation up to three cycles after its bucket has been handled. One that finds its bank queue full (32 entries) is dropped and counted in ``BANKQ_FULL``.
 #. Otherwise it is admitted: it is counted in ``ANCHORS`` of its scale and becomes the last admitted anchor of its scale.
 
-An admitted anchor reads its bucket at line address ``TABLE_BASE[s] + 64 * (index & INDEX_MASK[s])``, with the sum taken over 40 bits. Its DDR5 bank is bits ``BANK_SHIFT + 4`` to ``BANK_SHIFT`` of that address. Reads are taken from the 32 bank queues in batches: up to ``BATCH`` reads from one bank in consecutive grants, then the next non-empty bank after it in rotating order. Within one bank, reads leave in admission order. A read leaves on ``m_axi_ar*`` at most 11 cycles after the edge that accepted the beat which completes the anchor's window, when nothing else competes: its bank queue and the anchor queue are empty, no other bucket read or fetch is waiting for AR, and ``m_axi_arready`` is high.
+An admitted anchor reads its bucket at line address ``TABLE_BASE[s] + 64 * (index & INDEX_MASK[s])``, with the sum taken over 40 bits. Its DDR5 bank is bits ``BANK_SHIFT + 4`` to ``BANK_SHIFT`` of that address. Reads are taken from the 32 bank queues in batches: up to ``BATCH`` reads from one bank in consecutive grants, then the next non-empty bank after it in rotating order. Within one bank, reads leave in admission order. A read leaves in its AR handshake (``m_axi_arvalid`` and ``m_axi_arready`` high at an edge) at most 11 cycles after the edge that accepted the beat which completes the anchor's window, when nothing else competes: its bank queue and the anchor queue are empty, no other bucket read or fetch is waiting for AR, and ``m_axi_arready`` is high.
 
 Candidates, ranking and verification
 ------------------------------------
 
-When a bucket returns, the block keeps each entry whose position q is non-zero, whose check equals the anchor's, and whose offset p - q is from 1 to ``HIST_MASK`` + 1 - 4,096. Of these, the two newest become candidates. A candidate's match start is S = p - L + 1 and its offset is O = p - q, so it claims that the bytes from S - O onward equal those from S onward. Its score is L less the bit length of O.
+When a bucket returns, the block keeps each entry whose position q is non-zero, whose check equals the anchor's, and whose offset p - q is from 1 to ``HIST_MASK`` + 1 - 4,096. Of these, the first two in entry order become candidates. The block writes each bucket newest first, so these have the smallest offsets, and so the best scores, unless the memory has served a read after a later write of the same line. A candidate's match start is S = p - L + 1 and its offset is O = p - q, so it claims that the bytes from S - O onward equal those from S onward. Its score is L less the bit length of O.
 
 Candidates of every scale wait in one pool of 16. A candidate that finds the pool full is dropped and counted in ``POOL_FULL``. A free engine takes the pool's best-scored candidate of the oldest open job, the oldest one among equal scores. There are ``LANES`` engines.
 
-An engine drops its candidate without a fetch, counted in ``LIVE_DROP``, if another engine is working on, or one of the last four emitted matches covers, the same offset with a start at or before S and an end after S. It drops it, counted in ``HORIZON_DROP``, if S lies 16,384 - 1,024 bytes or more behind the newest accepted position, because the local window would not hold it for the comparison.
+An engine drops its candidate without a fetch, counted in ``LIVE_DROP``, if another engine is working on, or one of the last four emitted matches covers, the same offset with a start at or before S and an end after S. A working engine's end is the end of the ring bytes it has requested so far, whether or not those requests have left on AR, or the byte after its start before its first request. This end can lie past the engine's first unequal byte until that byte has been compared. It drops it, counted in ``HORIZON_DROP``, if S lies 16,384 - 1,024 bytes or more behind the newest accepted position, because the local window would not hold it for the comparison.
 
-Otherwise the engine compares the bytes from S - O onward, read from the history ring, with the bytes from S onward, held in the block's 16 KiB local window. It stops at the first unequal byte, at 4,096 bytes, at the end of the job, at a byte that the local window no longer holds, or at a ring byte that may have been overwritten (see History writer). It never compares a byte at or after the newest accepted position, and waits for it instead, unless the job has ended. The length is the number of equal bytes from S. A match of 64 bytes or more is emitted; a shorter one is counted in ``SHORT``.
+Otherwise the engine compares the bytes from S - O onward, read from the history ring, with the bytes from S onward, held in the block's 16 KiB local window. It stops at the first unequal byte, at 4,096 bytes, at the end of the job, at a byte that the local window no longer holds, or at a ring byte that may have been overwritten (see History writer). An engine requests no fetch after it has compared the beat that holds the first unequal byte. Requests made before that still go out. It never compares a byte at or after the newest accepted position, and waits for it instead, unless the job has ended. The length is the number of equal bytes from S. A match of 64 bytes or more is emitted; a shorter one is counted in ``SHORT``.
 
 Every emitted match therefore satisfies, for the data the source sent:
 
@@ -193,15 +193,15 @@ Bits             Field        Description
 CSRs
 ----
 
-AXI4-Lite, 12-bit byte addresses, 32-bit data, timed on ``clk_csr``. Accesses must be word aligned. A write and a read may be in progress together, and the port takes at most one of each at a time: ``awready`` and ``wready`` rise together once both address and data are valid, and the response follows in the next cycle. A read's data follows in the cycle after its address. Write strobes are honoured per byte. An access to an unlisted address reads 0 and is ignored on write, with an OKAY response. Writes to read-only registers are ignored.
+AXI4-Lite, 12-bit byte addresses, 32-bit data, timed on ``clk_csr``. Accesses must be word aligned. A write and a read may be in progress together, and the port takes at most one of each at a time. Each ready rises in the ``clk_csr`` cycle after its valid (after both valids for a write, when ``awready`` and ``wready`` rise together), also after reset. While the previous response of its channel waits, a valid counts from the cycle after that response is taken. The write response follows in the cycle after the handshake, and a read's data in the cycle after its address. Write strobes are honoured per byte. An access to an unlisted address reads 0 and is ignored on write, with an OKAY response. Writes to read-only registers are ignored.
 
 ========== ============== ====== ============ =========================================
 Address    Name           Access Reset        Description
 ========== ============== ====== ============ =========================================
 0x000      ID             RO     0x4C4D4601   Block identifier
 0x004      CTRL           RW     0            Bit 0 enable; other bits read 0
-0x008      BATCH          RW     4            Bits 3 to 0: batch size, 1 to 8; 0 acts as 1, above 8 as 8
-0x00C      BANK_SHIFT     RW     13           Bits 5 to 0: lowest address bit of the bank number; below 6 acts as 6, above 35 as 35
+0x008      BATCH          RW     4            Bits 3 to 0: batch size, 1 to 8; 0 acts as 1, above 8 as 8, and reads back as written
+0x00C      BANK_SHIFT     RW     13           Bits 5 to 0: lowest address bit of the bank number; below 6 acts as 6, above 35 as 35, and reads back as written
 0x010      HIST_BASE_LO   RW     0            History ring base, bits 31 to 0; bits 11 to 0 read 0
 0x014      HIST_BASE_HI   RW     0            Bits 7 to 0: base bits 39 to 32
 0x018      HIST_MASK      RW     0x0000FFFF   Ring size less one, 2^n - 1 with n from 16 to 32; bits 15 to 0 read 1
@@ -217,7 +217,7 @@ Address    Name           Access Reset        Description
 0x100+4n   COUNTER n      RO     0            Event counters, 32 bits, wrapping
 ========== ============== ====== ============ =========================================
 
-A CSR write takes effect in the core within two ``clk`` cycles after its response. Table bases, masks, ``BANK_SHIFT`` and the history registers must only be changed while ``CTRL.enable`` is 0 and the block is idle (every open job has its job-end word out). Otherwise bucket addresses and fetches use a mix of old and new values, which can lose matches but never emits a wrong one, since every match is compared byte by byte.
+A CSR write takes effect in the core within two ``clk`` cycles after the edge at which ``s_axil_bvalid`` rises. Table bases, masks, ``BANK_SHIFT`` and the history registers must only be changed while ``CTRL.enable`` is 0 and the block is idle (every open job has its job-end word out). Otherwise bucket addresses and fetches use a mix of old and new values, which can lose matches. A changed ``HIST_BASE`` or ``HIST_MASK`` can also give wrong matches, because an engine's later fetches then read the new region, whose bytes need not be those at the match's offset.
 
 Counters, each incremented once for each event:
 
@@ -248,7 +248,7 @@ n   Name              Event
 21  HORIZON_CUT       Match cut short by the local window or the ring
 === ================= ==================================================
 
-Counter values cross from the core to ``clk_csr`` as ordinary timed paths, so a read returns a value no older than two ``clk`` cycles.
+Counter values cross from the core to ``clk_csr`` as ordinary timed paths. A read returns each counter as it stood at most two ``clk`` cycles before the edge that takes the read's address.
 
 Where requests meet
 -------------------
@@ -257,5 +257,5 @@ Where requests meet
 * Two anchors whose buckets are the same line may both be in flight. The second read may see the bucket before or after the first one's write; either is allowed.
 * The local window is written by the stream and read by the verifier. A write goes first; the verifier's read waits a cycle, and ``m_axi_rready`` may drop while it waits.
 * The context memory is written by admission and read when a bucket returns. Admission goes first.
-* A CSR write and read in the same ``clk_csr`` cycle to the same register: the read returns the old value.
+* A CSR write and read in the same ``clk_csr`` cycle to the same register: the read returns the old value. A read whose address is taken on a later ``clk_csr`` edge than the write returns the new value.
 * A stream beat and a counter read in the same cycle: the read may or may not include the beat.

@@ -86,9 +86,10 @@ Edge  Stage                                                    Unit
       file
 9     register file data through the 8:1 and 4:1 selects       ``lmf_batcher``, ``lmf_axi``
       into the AR register, ``m_axi_arvalid`` high
+10    AR handshake, with ``m_axi_arready`` high                ``lmf_axi``
 ===== ======================================================== ==================
 
-That leaves two cycles of margin at 8 lanes. At 4 lanes the gearbox hashes the second half of a beat one edge later, so an anchor in that half reaches AR on edge 10 and one cycle of margin remains. The register file written on edge 6 is read from edge 8, so no bypass is needed. The path into the AR register on edge 9 is about 550 ps at SS: 240 ps of read, two select levels and the wire from the farthest cluster.
+That leaves one cycle of margin at 8 lanes. At 4 lanes the gearbox hashes the second half of a beat one edge later, so an anchor in that half leaves on edge 11 and no margin remains. The register file written on edge 6 is read from edge 8, so no bypass is needed. The path into the AR register on edge 9 is about 550 ps at SS: 240 ps of read, two select levels and the wire from the farthest cluster.
 
 Hashing
 -------
@@ -97,7 +98,7 @@ Each scale keeps a 61-bit cyclic-polynomial hash. A width that divides a window 
 
 At ``LANES`` positions per cycle, lane j's hash is the previous cycle's last hash rotated by j + 1, XORed with a prefix of the lanes' terms rotated by their distance to lane j. Each term is T[entering byte] XOR rot(T[leaving byte], L mod 61). The byte table T is one 256 x 61-bit constant table, looked up for the entering byte once per lane and for the leaving byte once per lane and scale, so 4 x ``LANES`` lookups a cycle.
 
-The delay lines give the leaving byte. For 64 bytes they are flops (eight beats); for 256, two 32 x 46 register files side by side (32 beats of 64 data bits, plus flags in the spare bits); for 1,024, the 128 x 64 register file (128 beats). A beat is written at the write pointer and the same address is read in the same cycle, which returns the beat written one lap before. After reset the delay lines hold stale words, so each scale's fill counter zeroes the leaving term until the window has filled, from reset and from the first beat after ``s_axis_tlast``; the same counter keeps a position from being eligible until its whole window lies in the job.
+The delay lines give the leaving byte. For 64 bytes they are flops (eight beats); for 256, two 32 x 46 register files side by side (32 beats of 64 data bits, plus flags in the spare bits); for 1,024, the 128 x 64 register file (128 beats). A beat is written at the write pointer. Each register-file line is read up to two words ahead of its write pointer into a two-word buffer (the read-ahead registers of Pipeline), which already holds the beat written one lap before when that beat's word is overwritten, so no read meets the word being written. After reset the delay lines hold stale words, so each scale's fill counter zeroes the leaving term until the window has filled, from reset and from the first beat after ``s_axis_tlast``; the same counter keeps a position from being eligible until its whole window lies in the job.
 
 An anchor whose check and index equal the last admitted anchor's of its scale, less than one window length after it, is dropped, because a run keeps the hash constant at any width. This keeps a run from sending one anchor a position to the same bucket.
 
@@ -121,7 +122,7 @@ A returned bucket (two beats, one per bucket buffer memory, at a slot taken when
 Verification
 ------------
 
-There are ``LANES`` engines. A free engine takes the best candidate of the oldest open job. It first checks the live-match table (each engine's start, offset and current end, and the last four emitted matches) and drops a candidate whose start lies inside one of them at the same offset, so that a long repeat costs one verification per 4 KiB instead of one per anchor. It then fetches the first two beats of the candidate from the history ring. Once they agree, it streams the rest of the candidate up to 4 KiB, split at 4 KB boundaries and at the ring's end, with up to 8 bursts of 8 beats in flight to cover a 140-cycle round trip, and it stops issuing at the first mismatch. An engine's ID stays busy until all its reads have returned, and then the engine is free.
+There are ``LANES`` engines. A free engine takes the best candidate of the oldest open job. It first checks the live-match table (each engine's start, offset and current end, and the last four emitted matches) and drops a candidate whose start lies inside one of them at the same offset, so that a long repeat costs one verification per 4 KiB instead of one per anchor. It then fetches the first two beats of the candidate from the history ring. Once they agree, it streams the rest of the candidate up to 4 KiB, split at 4 KB boundaries and at the ring's end, with up to 8 bursts of 8 beats in flight to cover a 140-cycle round trip, and it requests no fetch after it has compared the beat that holds the first mismatch, though requests made before that still go out. An engine's ID stays busy until all its reads have returned, and then the engine is free.
 
 Each returned beat is compared with the local window. The window is four 256 x 128 SRAMs, 16 bytes a word, interleaved so that byte position b lies in SRAM (b / 16) mod 4 at word (b / 64) mod 256. Any 32 contiguous bytes then lie in at most three words of three different SRAMs, so one read cycle gives a beat's worth of comparison. The stream writes a whole 64-byte row into all four SRAMs every 8 cycles at 8 lanes; a compare read waits while a row is written. A 4 KiB match takes about 128 + 2 x 140 cycles, well inside the window's 2,048 cycles at 8 lanes.
 
@@ -334,4 +335,4 @@ TT     30.8             33.3
 
 In ``shift`` every partner runs on ``clk``, and the outputs take the figure of ``clk``: 43.0, 24.4 and 35.0 ps at SS, FF and TT.
 
-The constraints measure L - E in the session that reads them (``lmf_partner_spread``), so each corner that is timed alone gets its own figure: the sign-off command's sessions, the timing views and the project's checks. A single figure, SS's, at every corner would ask the memory port's write data for 22 ps of hold at FF that no partner needs. The flow's repair holds the slow and fast corners in one session, where one output delay serves both, so there the larger figure, SS's, stands at both; this asked 368 more ends for hold repair at FF after the clock tree (6,652 buffers against 5,850 in run gate-6), and no path for setup. The hold ECO on the routed database then judges each corner with that corner's own figure, SS included.
+The constraints measure L - E in the session that reads them (``lmf_partner_spread``), so each corner that is timed alone gets its own figure: the sign-off command's sessions, the timing views and the project's checks. A single figure, SS's, at every corner would ask the memory port's write data for 22 ps of hold at FF that no partner needs. The flow's repair holds the slow and fast corners in one session, where one output delay serves both. The constraints take the smallest figure of a session's corners, so FF's stands at both corners there, and the hold ECO on the routed database, which judges each corner with its own figure, brings SS's outputs to SS's own figure. In run hold-1, which made that choice, the repair placed 6,013 hold buffers after the clock tree and 2,184 at global routing, against 6,652 and 2,301 with SS's figure at both corners, and the hold ECO then took 5 ends at SS and 235 at FF. Hold buffers fell from 4.93% to 4.67% of cell area.

@@ -27,7 +27,7 @@ Vanilla-LMF is the long-range match finder of one DDR5 channel's engine in an ar
 | Timing models | within 5 ps of flat timing | at most 2.2 ps optimistic | at most 1.0 ps optimistic | signoff-11, check-model |
 | Flat timing in the chip | four engines at the grade's period | lowest boundary hold +60.9, +18.6, +37.6 ps at SS, FF, TT; no listed miss | lowest boundary hold +48.2, +14.2, +28.3 ps at SS, FF, TT; no listed miss | signoff-11, check-chip |
 | Abstract | pins by side, M7 stripes open, supply alone on M8 and M9 | pass | pass, pins equal to `lmf`'s | signoff-11, check-lef |
-| Throughput, anchor latency | 1,000 bytes per lane per 1,000 cycles; at most 11 cycles | 4,000 bytes per 1,000 cycles at 4 lanes; 10 cycles | the same at 625 ps | signoff-11, bench |
+| Throughput, anchor latency | 1,000 bytes per lane per 1,000 cycles; at most 11 cycles to the AR handshake | 4,000 bytes per 1,000 cycles at 4 lanes; 11 cycles | the same at 625 ps | signoff-11, bench; latency-1 |
 | Bench, coverage, mutants | every run; 90% of lines and branches; 85% of 30, 70% of 20 in control | 15 of 15; 99.8% and 99.1%; 96.7% and 95% | 15 of 15 at 625 ps; 99.8% and 99.1%; 96.7% and 95% | signoff-11 |
 
 ## Sign-off
