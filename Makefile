@@ -26,7 +26,7 @@ SUBMAKE = $(MAKE)
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: help lint test ci-signoff ci-flow ci-layout early signoff
+.PHONY: help lint latency test ci-signoff ci-flow ci-layout early signoff
 
 help:
 	@echo "make lint | synth | floorplan | place | cts | grt | route | final | views | picture | picture-layout | picture-place-small"
@@ -77,6 +77,18 @@ ci-layout: final
 	@if [ -s $(BUILD)/$(GRADE)/spares/5_5_spares_drc.rpt ]; then \
 	  echo "ci-layout: the router reports violations after the spare stage"; head -n 20 $(BUILD)/$(GRADE)/spares/5_5_spares_drc.rpt; exit 1; fi
 	$(SIGNOFF) run signoff/$(GRADE).toml --only placement,grid,slack,frozen -j 4 --out $(BUILD)/signoff/layout_$(GRADE)
+
+# ANCHOR LATENCY
+# The bench counts an anchor's latency to the edge that loads the AR
+# register. This probe counts it to the AR handshake, with a memory that
+# takes every read at once, over three random streams at the built LANES.
+LATENCY_DIR = $(BUILD)/latency
+
+latency:
+	verilator --cc --exe --build -j 4 -O2 --assert -Wno-fatal -Wno-lint -Wno-style --top-module $(DESIGN) --Mdir $(LATENCY_DIR) \
+	  rtl/lint.vlt $(shell cat rtl/rtl.f) tb/models/*.sv tests/latency/icg.sv tests/latency/probe.cpp -o probe > $(LATENCY_DIR).log 2>&1
+	@for seed in 1 2 3; do $(LATENCY_DIR)/probe $$seed 8 32768 40 4 || exit 1; done > $(LATENCY_DIR)/latency.txt
+	@grep -h "worst over" $(LATENCY_DIR)/latency.txt
 
 # CI
 # One grade's flow through the hold ECO and the spare stage, with its early
