@@ -57,6 +57,13 @@ top = "lmf_ctx_tb"
 files = ["tests/lmf_ctx_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# WRITE-BACK BENCH
+# Buckets returned with the write channel held, and replies at the 65,536-byte limit
+[[extra_bench]]
+top = "lmf_wb_tb"
+files = ["tb/lmf_model.sv", "tests/lmf_wb_tb.sv"]
+plusargs = ["+test=hold +held=both", "+test=hold +held=aw", "+test=hold +held=w", "+test=limit", "+test=keep"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
