@@ -75,6 +75,7 @@ The project needs the installed `signoff` command (the sign-off), the ASAP7 plat
 | `make check-own` | the project's own checks of both grades (`check-own-grade` for one; `check-ir` runs only while `signoff/pending` lists the command's ir check of that grade) |
 | `make check-own-fails` | each own check on a bad input, passing when every one fails, `lmf`'s views in the DDR5-6400 grade's chip, a non-RVT hold buffer in `lmf` and a non-RVT spare among them (`runs/checks.rst`) |
 | `tests/dry_run.sh TARGET...` | `make -n` of each target with every tool replaced by a recording stub; fails if any tool was started |
+| `tests/bench_lanes.sh LANES TOP PLUSARGS...` | an extra bench built on a copy of the RTL with `LANES` set, in `build/lanesLANES/TOP/`, and run once for each plusargs argument |
 | `make picture-layout`, `picture`, `picture-place-small`, `picture-final` | the picture above (`scripts/draw_layout.py`) and OpenROAD's pictures of the placed and routed layout |
 
 `scripts/power_groups.py`, `scripts/ir_regions.py` and `scripts/ir_path.py` split a sign-off run's power and voltage maps by group, tile and layer (`runs/power.rst`). `build/` may be a link to a cache, since every result rebuilds from the committed files.
