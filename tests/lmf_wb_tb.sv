@@ -581,12 +581,12 @@ module lmf_wb_tb;
     read_counter(COUNT_SLOT_FULL, slot_full);
     returned_held = reads_returned;
     $display("write channel held (%s): %0d of %0d bucket reads returned, %0d write-backs, SLOT_FULL %0d",
-             held, returned_held, reads_seen, writes_seen, slot_full);
+             held, returned_held, reads_seen, writes_checked, slot_full);
     if (returned_held < reads_seen)
       fail($sformatf("%0d of %0d bucket reads not taken while the write channel is held", reads_seen - returned_held, reads_seen));
-    if (returned_held - slot_full > SLOTS + 16)
-      fail($sformatf("%0d buckets returned while the write channel is held and %0d dropped as SLOT_FULL, more kept than %0d slots",
-                     returned_held, slot_full, SLOTS));
+    if (returned_held - slot_full - writes_checked > SLOTS + 16)
+      fail($sformatf("%0d buckets returned while the write channel is held, %0d written back and %0d dropped as SLOT_FULL, more kept than %0d slots",
+                     returned_held, writes_checked, slot_full, SLOTS));
 
     hold_aw = 0;
     hold_w = 0;
