@@ -110,14 +110,14 @@ The hash stage registers at most two anchors a cycle (the first two in position 
 Word formats:
 
 * A bank queue entry (46 bits) holds the 34-bit line address (bits 45 to 12), the 8-bit context number (bits 11 to 4), the 2-bit scale (bits 3 to 2) and 2 spare bits (0).
-* A context word (64 bits) holds the anchor position's low 16 bits (bits 63 to 48), the check (bits 47 to 24) and the unmasked index (bits 23 to 0). The full position is rebuilt from the position counter, which is safe while a context lives for less than 65,536 input bytes; the testbench's memory model asserts that every bucket read returns within that time. The scale and job tag of each context are kept in flops beside the free list.
+* A context word (64 bits) holds the anchor position's low 16 bits (bits 63 to 48), the check (bits 47 to 24) and the unmasked index (bits 23 to 0). The full position is rebuilt from the position counter as it stood when the bucket's first beat arrived, which the bucket buffer keeps with the slot. The interface has the memory return every bucket read before 65,536 bytes past its anchor have been accepted, so that count lies at most 65,536 bytes ahead of the anchor however long the bucket then waits, and the testbench's memory model asserts the limit. The scale and job tag of each context are kept in flops beside the free list.
 
 The 32 bank queues are register files, one per bank, in four clusters of eight along the south edge. Occupancy counters (32 x 6 bits), the rotating priority pointer and the batch counter sit together at the south centre next to ``lmf_axi``, and only registered grants leave that cluster. A batch takes up to ``BATCH`` entries from one bank in consecutive cycles; priority then rotates to the bank after it. A grant pops its queue at once, so the picker only grants while it holds an AR credit. There are four credits, equal to the depth of the skid queue in front of AR, and one returns when an entry leaves on AR, so a verifier fetch or a low ``m_axi_arready`` never loses a granted read. The read pointers sit beside their register files and advance on the registered grant.
 
 Ranking
 -------
 
-A returned bucket (two beats, one per bucket buffer memory, at a slot taken when its first beat arrives) is filtered against its context: each entry with a non-zero position, an equal check and an offset in range is a candidate, and the two newest go to the pool. The updated bucket (the new entry in front, the oldest out) is written back. The pool holds 16 candidates of all scales, scored by the scale's window length less the bit length of the offset. That score ranks across scales: a 1,024-byte candidate far back still beats a 64-byte one close by.
+A returned bucket (two beats, one per bucket buffer memory, at a slot taken when its first beat arrives) is filtered against its context: each entry with a non-zero position, an equal check and an offset in range is a candidate, and the two newest go to the pool. The updated bucket (the new entry in front, the oldest out) is written back. A bucket that finds all 64 slots taken is dropped and counted in ``SLOT_FULL``, and its context is still read for the job count. Kept and dropped contexts have places of their own after the read: up to three kept ones in the three context stages, where the last waits for the write-back register, and up to four dropped ones in a queue that feeds the filter in any cycle without a write-back. A drop therefore never waits for the write channel, and ``m_axi_rready`` does not depend on it. The pool holds 16 candidates of all scales, scored by the scale's window length less the bit length of the offset. That score ranks across scales: a 1,024-byte candidate far back still beats a 64-byte one close by.
 
 Verification
 ------------

@@ -61,6 +61,7 @@ module lmf_rank
   localparam int SLOTS = 64;
   localparam int SLOT_W = 6;
   localparam int DROP_DEPTH = 4;
+  localparam int DROP_CREDITS = 4;
   localparam int ENTRIES = 8;
   localparam int ENTRY_W = 64;
 
@@ -95,6 +96,7 @@ module lmf_rank
   logic [SLOT_W:0] slot_launch;
   logic [SLOT_W:0] slot_head;
   logic [CTX_W-1:0] slot_ctx [SLOTS];
+  logic [POS_W-1:0] slot_reference [SLOTS]; // newest position as the bucket arrives
   logic first_beat;
   logic slots_full;
   logic store_first;
@@ -134,6 +136,7 @@ module lmf_rank
     if (store_first) begin
       arrival_slot <= slot_tail[SLOT_W-1:0];
       slot_ctx[slot_tail[SLOT_W-1:0]] <= bucket_beat_ctx;
+      slot_reference[slot_tail[SLOT_W-1:0]] <= newest_position;
     end
   end
 
@@ -176,34 +179,46 @@ module lmf_rank
   end
 
   // CONTEXT READ
-  // At most three contexts are between launch and the end of stage 3, so
-  // stage 1 is free or moving whenever admission returns data. Dropped and
-  // kept buckets take turns, because a steady stream of drops would hold
-  // kept buckets back until their anchor positions could not be rebuilt.
+  // Kept and dropped buckets have separate places after the read, so a kept
+  // bucket waiting for the write-back never holds up a drop. At most three
+  // kept contexts are between launch and the end of stage 3, so stage 1 is
+  // free or moving whenever admission returns a kept one. Dropped contexts
+  // go to a queue of their own with one place for each in flight.
   logic ctx_read_keep;
-  logic launch_drop;
   logic last_drop;
-  logic [1:0] ctx_used;
+  logic [1:0] kept_used;
+  logic [2:0] drops_used;
   logic drop_waiting;
   logic slot_waiting;
+  logic read_free;
+  logic keep_ready;
+  logic drop_ready;
   logic launch;
+  logic launch_drop;
+  logic launch_keep;
   logic ctx_taken;
   logic [CTX_W-1:0] wait_ctx;
   logic wait_keep;
   logic c3_leave;
   logic c3_left;
+  logic dropped_leave;
 
   assign drop_waiting = drop_count != 3'd0;
   assign slot_waiting = slot_launch != slot_filled;
   assign ctx_taken = ctx_read_valid & ctx_read_ready;
-  assign launch = (~ctx_read_valid | ctx_read_ready) & (ctx_used != 2'd3) & (drop_waiting | slot_waiting);
-  assign launch_drop = drop_waiting & (~slot_waiting | ~last_drop);
-  assign drop_pop = launch & launch_drop;
+  assign read_free = ~ctx_read_valid | ctx_read_ready;
+  assign keep_ready = slot_waiting & (kept_used != 2'd3);
+  assign drop_ready = drop_waiting & (drops_used != 3'(DROP_CREDITS));
+  assign launch_drop = read_free & drop_ready & (~keep_ready | ~last_drop);
+  assign launch_keep = read_free & keep_ready & ~launch_drop;
+  assign launch = launch_drop | launch_keep;
+  assign drop_pop = launch_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctx_read_valid <= 1'b0;
-      ctx_used <= '0;
+      kept_used <= '0;
+      drops_used <= '0;
       slot_launch <= '0;
       last_drop <= 1'b0;
       c3_left <= 1'b0;
@@ -215,9 +230,10 @@ module lmf_rank
       else if (ctx_read_ready) begin
         ctx_read_valid <= 1'b0;
       end
-      ctx_used <= ctx_used + 2'(launch) - 2'(c3_left);
+      kept_used <= kept_used + 2'(launch_keep) - 2'(c3_left);
+      drops_used <= drops_used + 3'(launch_drop) - 3'(dropped_leave);
       c3_left <= c3_leave;
-      if (launch & ~launch_drop) begin
+      if (launch_keep) begin
         slot_launch <= slot_launch + 1'b1;
       end
       if (launch) begin
@@ -237,18 +253,56 @@ module lmf_rank
     end
   end
 
+  // DROPPED CONTEXTS
+  // They leave for the filter in any cycle that brings no write-back.
+  logic [JOB_W-1:0] dropped_job [DROP_CREDITS];
+  logic [CTX_W-1:0] dropped_ctx [DROP_CREDITS];
+  logic [1:0] dropped_write;
+  logic [1:0] dropped_read;
+  logic [2:0] dropped_count;
+  logic dropped_push;
+  logic wb_fresh;                            // first cycle of wb_req_valid
+
+  assign dropped_push = ctx_data_valid & ~wait_keep;
+  assign dropped_leave = (dropped_count != 3'd0) & ~wb_fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_write <= '0;
+      dropped_read <= '0;
+      dropped_count <= '0;
+    end
+    else begin
+      if (dropped_push) begin
+        dropped_write <= dropped_write + 1'b1;
+      end
+      if (dropped_leave) begin
+        dropped_read <= dropped_read + 1'b1;
+      end
+      dropped_count <= dropped_count + 3'(dropped_push) - 3'(dropped_leave);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dropped_push) begin
+      dropped_job[dropped_write] <= ctx_data_job;
+      dropped_ctx[dropped_write] <= wait_ctx;
+    end
+  end
+
   // CONTEXT STAGE 1
   logic c1_valid;
-  logic c1_keep;
   logic [63:0] c1_word;
   logic [1:0] c1_scale;
   logic [JOB_W-1:0] c1_job;
   logic [CTX_W-1:0] c1_ctx;
+  logic [POS_W-1:0] c1_reference;
+  logic [SLOT_W-1:0] slot_landing;
+  logic c1_load;
   logic c1_move;
 
   // CONTEXT STAGE 2
   logic c2_valid;
-  logic c2_keep;
   logic [POS_W-1:0] c2_position;
   logic [CHECK_W-1:0] c2_check;
   logic [LINE_W-1:0] c2_base;
@@ -260,7 +314,6 @@ module lmf_rank
 
   // CONTEXT STAGE 3
   logic c3_valid;
-  logic c3_keep;
   logic [POS_W-1:0] c3_position;
   logic [CHECK_W-1:0] c3_check;
   logic [LINE_W-1:0] c3_line;
@@ -275,36 +328,45 @@ module lmf_rank
   assign c1_move = c1_valid & (~c2_valid | c2_move);
   assign c2_move = c2_valid & ~c3_valid;
 
+  assign c1_load = ctx_data_valid & wait_keep;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c1_valid <= 1'b0;
       c2_valid <= 1'b0;
       c3_valid <= 1'b0;
+      slot_landing <= '0;
     end
     else begin
-      c1_valid <= ctx_data_valid | (c1_valid & ~c1_move);
+      c1_valid <= c1_load | (c1_valid & ~c1_move);
       c2_valid <= c1_move | (c2_valid & ~c2_move);
       c3_valid <= c2_move | (c3_valid & ~c3_leave);
+      if (c1_load) begin
+        slot_landing <= slot_landing + 1'b1;
+      end
     end
   end
 
+  // Kept contexts return in slot order, so a counter names the slot.
   always_ff @(posedge clk) begin
-    if (ctx_data_valid) begin
+    if (c1_load) begin
       c1_word <= ctx_data_word;
       c1_scale <= ctx_data_scale;
       c1_job <= ctx_data_job;
       c1_ctx <= wait_ctx;
-      c1_keep <= wait_keep;
+      c1_reference <= slot_reference[slot_landing];
     end
   end
 
   // ANCHOR POSITION AND LINE
-  // The anchor lies less than 65,536 bytes behind the newest position, which
-  // gives the bits above the 16 that the context keeps.
+  // The anchor lies at most 65,536 bytes behind the newest position as its
+  // bucket arrived, which gives the bits above the 16 that the context keeps.
+  // The position at arrival is kept with the slot because a bucket can wait
+  // there for the write channel as long as the memory likes.
   logic [15:0] c1_position_low;
   logic [CHECK_W-1:0] c1_check;
   logic [INDEX_W-1:0] c1_index;
-  logic [POS_W-17:0] newest_high;
+  logic [POS_W-17:0] reference_high;
   logic [POS_W-17:0] c1_position_high;
   logic [LINE_W-1:0] c1_base;
   logic [INDEX_W-1:0] c1_mask;
@@ -312,8 +374,8 @@ module lmf_rank
   assign c1_position_low = c1_word[63:48];
   assign c1_check = c1_word[47:24];
   assign c1_index = c1_word[23:0];
-  assign newest_high = newest_position[POS_W-1:16];
-  assign c1_position_high = (c1_position_low >= newest_position[15:0]) ? newest_high - 1'b1 : newest_high;
+  assign reference_high = c1_reference[POS_W-1:16];
+  assign c1_position_high = (c1_position_low >= c1_reference[15:0]) ? reference_high - 1'b1 : reference_high;
 
   always_comb begin
     case (c1_scale)
@@ -341,7 +403,6 @@ module lmf_rank
       c2_scale <= c1_scale;
       c2_job <= c1_job;
       c2_ctx <= c1_ctx;
-      c2_keep <= c1_keep;
     end
   end
 
@@ -366,7 +427,6 @@ module lmf_rank
       c3_scale <= c2_scale;
       c3_job <= c2_job;
       c3_ctx <= c2_ctx;
-      c3_keep <= c2_keep;
     end
   end
 
@@ -382,7 +442,6 @@ module lmf_rank
   logic lo_return;
   logic hi_return;
   logic wb_loading;                          // last half returns at this edge
-  logic wb_fresh;                            // first cycle of wb_req_valid
   logic wb_room;
   logic read_allowed;
   logic issue_lo;
@@ -390,11 +449,11 @@ module lmf_rank
   logic final_issue;
 
   assign wb_room = ~wb_loading & (~wb_req_valid | wb_req_ready);
-  assign read_allowed = c3_valid & c3_keep & wb_room;
+  assign read_allowed = c3_valid & wb_room;
   assign issue_lo = read_allowed & ~lo_issued & ~store_first;
   assign issue_hi = read_allowed & ~hi_issued & ~store_second;
   assign final_issue = read_allowed & (lo_issued | issue_lo) & (hi_issued | issue_hi);
-  assign c3_leave = c3_valid & (c3_keep ? final_issue : ~wb_fresh);
+  assign c3_leave = final_issue;
   assign bucket_lo_addr = store_first ? slot_tail[SLOT_W-1:0] : slot_head[SLOT_W-1:0];
   assign bucket_hi_addr = store_second ? arrival_slot : slot_head[SLOT_W-1:0];
 
@@ -535,7 +594,7 @@ module lmf_rank
       f1_valid <= 1'b0;
     end
     else begin
-      f1_valid <= wb_fresh | (c3_valid & ~c3_keep);
+      f1_valid <= wb_fresh | dropped_leave;
     end
   end
 
@@ -556,8 +615,8 @@ module lmf_rank
     end
     else begin
       f1_match <= '0;
-      f1_job <= c3_job;
-      f1_ctx <= c3_ctx;
+      f1_job <= dropped_job[dropped_read];
+      f1_ctx <= dropped_ctx[dropped_read];
     end
   end
 
