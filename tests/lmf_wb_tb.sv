@@ -11,7 +11,7 @@ module lmf_wb_tb;
   localparam int BANK_SHIFT = 6;
   localparam longint HOLD_REACH = 65520;       // bytes past the anchor before a held reply goes
   localparam int SLOTS = 64;                   // bucket buffer words
-  localparam int RREADY_BOUND = 8;
+  localparam int RREADY_BOUND = 1;            // the verifier's one-cycle wait
   localparam int DRAIN_EDGES = 40000;
   localparam longint WATCHDOG_EDGES = 600000;
 
