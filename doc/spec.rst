@@ -227,7 +227,7 @@ The outline is a 2:1 rectangle with its long side south, against the memory cont
 * East: the four local window SRAMs as two facing pairs in the north-east, with the engines in and beside their pin channels, and the match queue at the east pins. Window writes travel from the west over a registered bus.
 * North centre: CSRs, ``lmf_clock_div`` and ``csr_phase``, with the scan ports.
 
-The RTL was frozen at commit a9993bb, and the outline with it. At that commit synthesis gives 15,876 um2 of cells, so 62% starting utilization gives a core of 306.18 um x 153.09 um and, with a 1.08 um margin, a die of 308.34 um x 155.25 um (47,870 um2). The floorplan of run route-2 measured these figures, and the flow now takes the core as fixed. The SRAM clock gates reopened the RTL at commit b8a0a1e, for power. They add 77 gates (54 um2 at ICGx8DC), synthesis then gives 15,870 um2, and the outline stays.
+The RTL was frozen at commit a9993bb, and the outline with it. At that commit synthesis gives 15,876 um2 of cells, so 62% starting utilization gives a core of 306.18 um x 153.09 um and, with a 1.08 um margin, a die of 308.34 um x 155.25 um (47,870 um2). The floorplan of run route-2 measured these figures, and the flow now takes the core as fixed. The SRAM clock gates reopened the RTL at commit b8a0a1e, for power. They add 77 gates (54 um2 at ICGx8DC), synthesis then gives 15,870 um2, and the outline stays. The bucket buffer's slot positions (Ranking) reopened it at commit a34f5bd. They add 64 x 40 flops, synthesis gives 16,807 um2, and the outline stays, so the starting utilization in the frozen core is 64.0%. The floorplan check therefore holds the core to the outline that 62% gives for the freeze's 15,876 um2 and reports the present netlist's figure beside it.
 
 Pins: the memory port and ``clk`` south, the stream west, the match port east, and the AXI4-Lite port, ``csr_phase``, ``rst_n`` and the scan ports north. Signals route on M1 to M7, and a third of the M7 tracks, in stripes spread evenly over the block, are kept free for the ASIC's buses and shown in the LEF. M8 and M9 carry only power.
 

@@ -20,10 +20,12 @@ export SKIP_REPORT_METRICS = 1
 
 # FLOORPLAN
 # The outline follows from the netlist at 62% utilization until LMF_CORE_SIZE
-# freezes it as "width height" in microns.
+# freezes it as "width height" in microns. LMF_FREEZE_CELL_AREA is the cell
+# area of the RTL freeze (commit a9993bb) that gave it, for the floorplan check.
 export PRE_FLOORPLAN_TCL = $(LMF_FLOW)/outline.tcl
 export LMF_UTILIZATION = 0.62
 export LMF_CORE_SIZE = 306.180 153.090
+export LMF_FREEZE_CELL_AREA = 15876
 export LMF_CORE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

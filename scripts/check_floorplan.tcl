@@ -123,7 +123,31 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}
 set target [expr {100.0 * [dict get $settings LMF_UTILIZATION]}]
 set message [format "utilization at floorplan: (%.1f + %.1f) um2 / %.1f um2 = %.2f%%, target %.0f%%" \
   $cell_area $macro_area [expr {$core_w * $core_h}] $utilization $target]
-if {abs($utilization - $target) > 1.0} {
+
+# The target sets the outline at RTL freeze. Once LMF_CORE_SIZE freezes it,
+# the core must be the one that the target gives for the freeze's cell area,
+# and later RTL only reports its own starting utilization in that core.
+if {[dict exists $settings LMF_CORE_SIZE] && [dict get $settings LMF_CORE_SIZE] != ""} {
+  if {![dict exists $settings LMF_FREEZE_CELL_AREA] || [dict get $settings LMF_FREEZE_CELL_AREA] == ""} {
+    give_up "LMF_CORE_SIZE freezes the outline but LMF_FREEZE_CELL_AREA is not set in $::env(LMF_CONFIG)"
+  }
+  set site [[lindex $rows 0] getSite]
+  set site_width [um [$site getWidth]]
+  set row_height [um [$site getHeight]]
+  set freeze_area [dict get $settings LMF_FREEZE_CELL_AREA]
+  set formula_area [expr {($freeze_area + $macro_area) / [dict get $settings LMF_UTILIZATION]}]
+  set formula_rows [expr {round(sqrt($formula_area / 2.0) / $row_height)}]
+  set formula_h [expr {$formula_rows * $row_height}]
+  set formula_w [expr {round(2.0 * $formula_h / $site_width) * $site_width}]
+  set freeze_message [format "utilization at RTL freeze: (%.1f + %.1f) um2 at %.0f%% gives a core of %.3f x %.3f um, laid out %.3f x %.3f um" \
+    $freeze_area $macro_area $target $formula_w $formula_h $core_w $core_h]
+  if {abs($formula_w - $core_w) > 0.001 || abs($formula_h - $core_h) > 0.001} {
+    fail $freeze_message
+  } else {
+    pass $freeze_message
+  }
+  puts "note $message, in the frozen core"
+} elseif {abs($utilization - $target) > 1.0} {
   fail $message
 } else {
   pass $message
