@@ -210,3 +210,34 @@ The plan's section of that name was read twice against the requirements and rele
      - Both grades' whole sign-off with the drop as in release 1.5 or better (signoff-11).
 
 Lesser points taken into the plan: a cluster of about 26 cells is well under 1% of cell area (about 0.4% for all 28 clusters); spares count in utilization, since their sites are taken, and apart only in the hold-buffer and SLVT shares; a metal fix with an RVT x1 gate up to 40 um away costs tens of ps, so in ``lmf_6400`` it meets 625 ps only on a path with that much slack.
+
+Bucket buffer
+-------------
+
+The mend of the bucket buffer's two faults (``runs/bucket.rst``) was weighed against the interface's Memory port and Counters sections before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-24
+     - high
+     - A dropped bucket's context read waits behind a kept bucket that waits for the write-back register, so a held write channel stops ``m_axi_rready`` after 69 buckets, and a controller with one queue for reads and writes deadlocks with the block.
+     - Dropped contexts land in a queue of their own with four credits and feed the filter in any cycle without a write-back; kept contexts keep the three stages.
+     - ``lmf_wb_tb`` runs ``hold`` (both, ``aw`` and ``w`` held), rready bound of one edge, at 4 and 8 lanes.
+   * - DR-25
+     - high
+     - The anchor position rebuilt from the newest position when the context is read comes out 65,536 too large once a kept bucket waits in its slot, or returns near the limit, by 64 KiB of stream.
+     - Each slot keeps the newest position as its first beat arrives (64 x 40 flops), and stage 1 rebuilds from it. A cheaper slot field of 14 bits needs a bound on how far apart waiting buckets arrive, which only a drop of a bucket with a free slot could keep, against the interface's rule that such a bucket is written back. The context word has no spare bit.
+     - ``lmf_wb_tb`` runs ``limit`` and ``keep`` at 4 and 8 lanes.
+   * - DR-26
+     - medium
+     - The slot positions take the starting utilization in the frozen core from 62.0% to 64.0%, which the floorplan check's one-point window around 62% refuses.
+     - The outline stays frozen. The floorplan check holds it to the outline of the freeze's cell area at 62% and reports the present figure.
+     - The floorplan check in CI (fp-1 for its failures).
+

@@ -135,3 +135,12 @@ signoff-11,ef1451e,4,signoff,132524,20125,71,25.2,0.0,11.0,,0,"clean checkout; m
 release-9,c6787a7,4,signoff,132524,20125,71,25.2,0.0,11.0,,0,"--release of lmf on the signoff-11 build: SIGNOFF PASS (30 passed, frozen and record among them) in 48 min 49 s"
 fails-10,c6787a7,4,checks,,,,,,,,,"make check-own-fails on the signoff-11 build beside the lmf release run: 19 of 19 bad inputs refused, hold-vt and spare-vt among them, in 45 min 50 s"
 release-10,c6787a7,4,signoff,133334,20259,72,1.8,0.0,7.4,,0,"--release of lmf_6400 on the signoff-11 build: SIGNOFF PASS (30 passed, frozen and record among them) in 55 min 41 s"
+wb-1,c3ece9d,4,bench,,,,,,,,,"lmf_wb_tb (commit fc208e6) on the RTL of c3ece9d at LANES 4 and 8 (tests/bench_lanes.sh): all five runs fail. hold (both, aw, w alone): m_axi_rready low for 9 edges after 69 buckets, longest wait 1,502 edges (1,193 at 8); limit: write-back to 010e86dc00 holds entry 0 = position 85386 for the anchor at 19850 (11 errors; 459 at 8); keep: the rready stall after 85 buckets, the stream stops at byte 84,280, then a write-back holds position 70614 for the anchor at 5078"
+mut-4,a34f5bd,4,signoff,,,,,,,,,"coverage and mutants of lmf on the mended RTL, before lmf_wb_tb was listed: lines 99.8%, branches 99.1%; mutants 96.7% (all) and 90.0% (control); survivors 27 (u_verify position compare above bit 12), 96 (u_hash hash_position loaded on every edge, equivalent: term_position only changes with term_valid) and 106 (u_verify round-robin pointer without a pick); 310 s and 929 s"
+bucket-1,a34f5bd,4,final,136443,21341,74,18.0,0.0,12.1,,0,"lmf laid out from the mended RTL (112,047 synthesized cells, 16,806.7 um2): SLVT 9.1%, hold cells 4.20%; sign-off slack and electrical PASS (setup +18.0 ps, hold +12.1 ps at FF)"
+bucket-2,a34f5bd,4,final,139719,21651,75,3.8,0.0,9.0,,0,"lmf_6400 laid out from the mended RTL: the flow read -0.3 ps at u_ingest.stream_data[7]; sign-off slack and electrical PASS (setup +3.8 ps at SS, hold +9.0 ps at FF); SLVT 22.3%, hold cells 4.80%"
+wb-2,689a005,4,bench,,,,,,,,,"lmf_wb_tb with the rready bound at one edge on the mended RTL at LANES 4 and 8: all five runs pass, longest rready wait 0 edges in every run; limit: 549 replies at 65,520 to 65,527 bytes, each written back with its own anchor; keep: 66 write-backs 65,536 bytes or more after their anchor"
+ci-13,689a005,4,ci,,,,,,,,,"clean-clone .ci/run with an empty HOME: check-floorplan failed in both grades, utilization at floorplan 63.99% against 62% within one point in the frozen core; stopped after 17 min (70bf48b holds the core to the freeze's outline instead)"
+fp-1,70bf48b,4,checks,,,,,,,,,"check_floorplan on ci-13's placed lmf: PASS with the core of the freeze's 15,876 um2 at 62% (306.180 x 153.090 um) and the note 63.99%; FAIL with LMF_FREEZE_CELL_AREA at 16,807 (a core of 311.040 x 155.520 um) and FAIL with it unset"
+latency-1,70bf48b,4,bench,,,,,,,,,"make latency, three random streams of 8 jobs of 32,768 beats, every read taken at once: 32,166 anchors, each read matched to its modelled anchor; isolated anchors (none in the 24 beats before) 10 cycles to the AR handshake in a beat's first half and 11 in its second, worst 11; over all anchors worst 12 (169 anchors behind another of their group). The bench's own figure, 10, counts to the edge that loads the AR register. The same probe on a copy of c3ece9d's RTL at LANES 8 read 10 for every isolated anchor"
+ci-14,70bf48b,4,ci,,,,,,,,,"clean-clone .ci/run with an empty HOME, beside signoff-12's views and its lmf run: the sign-off subsets passed (lmf lock, design, bench, coverage and mutants in 22 min; coverage 99.8% and 99.1%, mutants 96.7% and 90.0%, survivors 27, 96 and 106; lmf_6400 lock, design and bench in 2.5 min); stopped at 36 min in the flows' layout checks, with 2 GB of memory left, to keep signoff-12 running"
