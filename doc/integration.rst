@@ -70,19 +70,19 @@ What differs between the grades:
 
 * The period: every functional SDC and timing model of ``lmf_6400`` is at 625 ps, and ``clk_csr`` at 1,250 ps. The partners' input and output delays are the same in both (285, 360, 320, 785 and 360 ps), so the chip's budgets on its side of each port do not change.
 * The layout: each grade is placed, clocked and routed for its own period, so the abstract's pins are the same (checked by ``check-lef`` on both) but its obstructions, the netlist, the SPEF and every model arc differ. A chip built for one grade takes the other's views whole, never a mix.
-* The CSR clock: in ``lmf_6400`` the divider gate's clock pin is delayed after the tree, so ``clk_csr`` arrives about 33 ps after ``clk``'s registers' mean at SS (insertion 345.3 ps at SS against 328.8 ps on ``clk``; in ``lmf`` 306.5 and 331.7 ps). The CSR partners' latency in each grade is that grade's own reference arrival (Clocks and reset), which the grade's SDC names.
+* The CSR clock: in ``lmf_6400`` the divider gate's clock pin is delayed after the tree, so ``clk_csr`` arrives about 32 ps after ``clk``'s registers' mean at SS (insertion 356.5 ps at SS against 344.2 ps on ``clk``; in ``lmf`` 305.6 and 329.5 ps). The CSR partners' latency in each grade is that grade's own reference arrival (Clocks and reset), which the grade's SDC names.
 * The output hold budgets: each grade's ``-min`` comes from its own tree (Clocks and reset), in ps:
 
 ====== ====== ============== ============== ==============
 Grade  Mode   SS             FF             TT
 ====== ====== ============== ============== ==============
-lmf    func   -50.6 / -45.0  -27.0 / -25.2  -31.4 / -32.5
-lmf    shift  -50.2          -27.6          -34.7
-6400   func   -50.1 / -50.6  -26.7 / -28.9  -35.4 / -36.6
-6400   shift  -48.0          -26.6          -34.9
+lmf    func   -47.2 / -46.2  -25.8 / -25.2  -34.1 / -32.5
+lmf    shift  -50.1          -26.5          -32.4
+6400   func   -43.3 / -52.2  -24.7 / -29.8  -34.8 / -37.7
+6400   shift  -50.5          -24.7          -35.0
 ====== ====== ============== ============== ==============
 
-(``clk`` outputs / ``s_axil_*`` outputs in func; every output on ``clk`` in shift; ``6400`` is ``lmf_6400``; the hand-off SDCs of signoff-11's build. The spare stage rerouted three leaf nets of ``lmf_6400``'s tree, which moved the register nearest the mean and its shift figure at SS from -43.8 to -48.0 ps.)
+(``clk`` outputs / ``s_axil_*`` outputs in func; every output on ``clk`` in shift; ``6400`` is ``lmf_6400``; the hand-off SDCs of signoff-12's build.)
 
 * Power and drop: the grade draws more at the faster clock and counts each SRAM at 1.6/1.4 of the figure (the specification, Grades); both grades' figures at every corner are under Power.
 
@@ -108,28 +108,28 @@ Ports             Clock        Budget, ``lmf``              Budget, ``lmf_6400``
 others            clk          360 ps of 714 ps             360 ps of 625 ps
 ================= ============ ============================ ============================
 
-Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``. The latencies below are the late and early arrival at the register that the block's constraints take as the mean, counted from the input of a BUFx4 that drives the block's ``clk`` pin, at each corner, for each grade (the chip-context checks of run signoff-11). A chip tree that reaches its partners at these latencies, with its own 5% variation, meets every budget: every output's hold budget already counts from the partner's late latency, and every input's from its early one (the specification, Port hold budgets). A partner's own hold time belongs to the chip's share, and the chip-context check shows the margins that the block leaves for it.
+Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``. The latencies below are the late and early arrival at the register that the block's constraints take as the mean, counted from the input of a BUFx4 that drives the block's ``clk`` pin, at each corner, for each grade (the chip-context checks of run signoff-12 for ``lmf``, and of run signoff-11 on release 1.6's layout for ``lmf_6400``, whose signoff-12 figures were not yet written). A chip tree that reaches its partners at these latencies, with its own 5% variation, meets every budget: every output's hold budget already counts from the partner's late latency, and every input's from its early one (the specification, Port hold budgets). A partner's own hold time belongs to the chip's share, and the chip-context check shows the margins that the block leaves for it.
 
 ======== ======= ============== ============== ============== ==============
                  ``lmf``                       ``lmf_6400``
 ---------------- ----------------------------- -----------------------------
 Corner   Mode    ``clk``        ``clk_csr``    ``clk``        ``clk_csr``
 ======== ======= ============== ============== ============== ==============
-SS       func    350.5 / 297.3  345.8 / 298.2  354.2 / 301.5  388.1 / 334.9
-FF       func    203.2 / 174.8  201.9 / 175.4  204.5 / 176.5  230.5 / 200.2
-TT       func    254.6 / 221.3  254.2 / 219.9  258.8 / 221.5  287.9 / 249.4
-SS       shift   350.2 / 297.5  (on ``clk``)   353.5 / 303.0  (on ``clk``)
-FF       shift   203.5 / 174.5  (on ``clk``)   204.8 / 176.8  (on ``clk``)
-TT       shift   256.2 / 219.7  (on ``clk``)   258.9 / 222.1  (on ``clk``)
+SS       func    349.7 / 299.9  346.2 / 297.5  354.2 / 301.5  388.1 / 334.9
+FF       func    201.7 / 174.5  199.7 / 173.2  204.5 / 176.5  230.5 / 200.2
+TT       func    255.5 / 219.6  252.6 / 218.3  258.8 / 221.5  287.9 / 249.4
+SS       shift   351.1 / 298.4  (on ``clk``)   353.5 / 303.0  (on ``clk``)
+FF       shift   202.1 / 174.1  (on ``clk``)   204.8 / 176.8  (on ``clk``)
+TT       shift   254.6 / 220.4  (on ``clk``)   258.9 / 222.1  (on ``clk``)
 ======== ======= ============== ============== ============== ==============
 
-(Late / early, ps. In ``lmf_6400`` the CSR partners' latency is about 34 ps later than in ``lmf``, since the grade delays the divider gate's clock pin; see Grades.)
+(Late / early, ps. In ``lmf_6400`` the CSR partners' latency is later than in ``lmf``, since the grade delays the divider gate's clock pin (Grades).)
 
-The outputs' hold budgets count from the partner's late latency: each output's ``-min`` is minus the late less the early arrival at the reference register, which the constraints measure at each corner (the specification, Port hold budgets). The inputs' budget stays 0. The hand-off SDCs of run signoff-11 carry each grade's figures, which Grades lists.
+The outputs' hold budgets count from the partner's late latency: each output's ``-min`` is minus the late less the early arrival at the reference register, which the constraints measure at each corner (the specification, Port hold budgets). The inputs' budget stays 0. The hand-off SDCs of run signoff-12 carry each grade's figures, which Grades lists.
 
 Every SRAM clock pin is gated by its own port's accesses, through a clock gate beside the macro whose clock input hangs on the register tree. The SRAM clock pins therefore lie within the block's skew, and the chip need not treat them apart. In ``shift`` the gates' test enable is ``scan_en``, so every SRAM clock runs and the SRAMs take random accesses; their contents are lost across a scan test.
 
-Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. The repair holds SS and FF in one session and gives the outputs FF's budget there. After routing, an ECO gives every end still under 14 ps at SS or at FF a buffer at its pin, each corner judged with its own output budget, so that SS's outputs meet SS's. In ``lmf`` it also puts a buffer beside each of the 39 inputs that drove more than 12 fF of wire from their pins in release 1.3, so that the timing models stay within 5 ps of flat timing (``lmf_6400``'s models keep within 1.0 ps without them), and beside any port that meets logic with neither a buffer nor a lone repeater. Sign-off reads +11.0 ps at FF in ``lmf`` and +7.4 ps in ``lmf_6400`` (run signoff-11), and the chip-context timing reads the same inside each engine, so a chip that times the block flat keeps that margin inside it.
+Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. The repair holds SS and FF in one session and gives the outputs FF's budget there. After routing, an ECO gives every end still under 14 ps at SS or at FF a buffer at its pin, each corner judged with its own output budget, so that SS's outputs meet SS's. In ``lmf`` it also puts a buffer beside each of the 39 inputs that drove more than 12 fF of wire from their pins in release 1.3, so that the timing models stay within 5 ps of flat timing (``lmf_6400``'s models keep within 2.3 ps without them), and beside any port that meets logic with neither a buffer nor a lone repeater. Sign-off reads +9.0 ps at FF in ``lmf_6400`` (run signoff-12). In ``lmf`` the block alone under the hand-off SDC reads +12.1 ps at FF, and the chip-context timing reads the same inside each engine, so a chip that times the block flat keeps that margin inside it. Signoff-12's sign-off figure of ``lmf`` was not yet written.
 
 Timing in the chip
 ------------------
@@ -140,22 +140,22 @@ Every port delay in the hand-off SDCs counts from a reference register inside th
 
 OpenSTA does not join a net across an instance's pin. Read under the instance's path, the block's SPEF annotates the block's port nets only up to the port, so the chip's extraction must carry each port net's wire from the block's SPEF, as ``scripts/chip_spef.py`` does for the check.
 
-``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The checks of run signoff-11, with the block sessions under each grade's hand-off SDCs at the grade's period, give over the four engines, which read alike:
+``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The checks of run signoff-12 (``lmf``) and signoff-11 (``lmf_6400``, release 1.6's layout), with the block sessions under each grade's hand-off SDCs at the grade's period, give over the four engines, which read alike:
 
 ``lmf``:
 
 ===== ====== ============================== ============================== ============= ============= ===========
 Mode  Corner Worst boundary setup, ps       Worst boundary hold, ps        Inside setup  Inside hold   Model
 ===== ====== ============================== ============================== ============= ============= ===========
-func  SS     +226.3 ``m_axi_awready``       +60.9 ``m_axi_wdata[154]``     +43.4         +30.5         +2.2
-func  FF     +453.9 ``m_axi_awready``       +18.6 ``m_axi_wdata[154]``     +188.2        +11.0         +2.2
-func  TT     +371.7 ``m_axi_awready``       +37.6 ``m_axi_wdata[154]``     +146.4        +21.1         +2.0
-shift SS     +4,361.2 ``s_axil_araddr[9]``  +57.4 ``s_axil_rdata[12]``     +4,329.4      +30.5
-shift FF     +4,647.6 ``s_axil_araddr[7]``  +18.4 ``m_axi_wdata[154]``     +4,474.2      +11.0
-shift TT     +4,547.9 ``s_axil_araddr[7]``  +35.8 ``s_axil_rdata[29]``     +4,432.4      +21.1
+func  SS     +240.8 ``m_axi_rvalid``        +51.5 ``m_axi_awvalid``        +41.1         +24.6         +2.3
+func  FF     +461.5 ``m_axi_arready``       +16.9 ``m_axi_wdata[167]``     +199.0        +12.1         +2.5
+func  TT     +385.0 ``m_axi_awready``       +34.2 ``m_axi_awvalid``        +144.4        +19.7         +2.4
+shift SS     +4,382.4 ``s_axil_awvalid``    +50.1 ``m_axi_awvalid``        +4,327.1      +24.6
+shift FF     +4,663.4 ``s_axil_araddr[11]`` +16.5 ``m_axi_wdata[167]``     +4,485.0      +12.1
+shift TT     +4,567.4 ``s_axil_awvalid``    +35.1 ``m_axi_awvalid``        +4,430.4      +19.7
 ===== ====== ============================== ============================== ============= ============= ===========
 
-``lmf_6400``:
+``lmf_6400`` (run signoff-11, since signoff-12's chip-context figures of this grade were not yet written):
 
 ===== ====== ============================== ============================== ============= ============= ===========
 Mode  Corner Worst boundary setup, ps       Worst boundary hold, ps        Inside setup  Inside hold   Model
@@ -168,19 +168,19 @@ shift FF     +4,721.3 ``s_axil_araddr[8]``  +20.0 ``scan_out[10]``         +4,52
 shift TT     +4,643.7 ``s_axil_araddr[8]``  +31.3 ``scan_out[2]``          +4,487.2      +20.3
 ===== ====== ============================== ============================== ============= ============= ===========
 
-The inside figures equal the block alone at every corner and mode, and the block alone under each hand-off SDC equals the sign-off command's slack within 0.04 ps, as the command's report rounds. The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget, and what remains, at least 18.6 ps at FF in ``lmf`` and 14.2 ps in ``lmf_6400``, is left for the chip's wires and the variation of its own tree beyond the 5% derates.
+The inside figures equal the block alone at every corner and mode. In signoff-11 the block alone under each hand-off SDC equaled the sign-off command's slack within 0.04 ps, as the command's report rounds, and signoff-12's ``lmf`` check had no command report to compare with, so that item failed and stays unchecked. The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget, and what remains, at least 16.5 ps at FF in ``lmf`` and 14.2 ps in ``lmf_6400``, is left for the chip's wires and the variation of its own tree beyond the 5% derates.
 
 In ``shift`` the chip times the scan ports flat from the netlist and SPEF; no model of the scan ports is written. The ``shift`` sessions of ``check-chip`` do so at every corner.
 
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``, stitched by location, each of 1,587 or 1,588 flops. ``scan_en`` high shifts them at up to 200 MHz (the ``shift`` mode, 5 ns), and the clock gates pass the clock while it is high. ASAP7's scan flop has only an inverting output and every flop of a chain inverts, so a chain of odd length inverts the pattern. The test controller takes each chain's length from ``lmf_scan_chains.rpt`` of the same build. ``scan_en`` must be low in functional use.
+The block has 16 scan chains from ``scan_in[n]`` to ``scan_out[n]``, stitched by location, each of 1,753 or 1,754 flops. ``scan_en`` high shifts them at up to 200 MHz (the ``shift`` mode, 5 ns), and the clock gates pass the clock while it is high. ASAP7's scan flop has only an inverting output and every flop of a chain inverts, so a chain of odd length inverts the pattern. The test controller takes each chain's length from ``lmf_scan_chains.rpt`` of the same build. ``scan_en`` must be low in functional use.
 
 Spare cells
 -----------
 
-Each grade holds 28 clusters of 26 RVT spare cells, 728 cells and 83.7 um2 in all, placed after the hold ECO on a 7 x 4 grid over the core. Every point of the core lies within 35.6 um (``lmf``) or 35.0 um (``lmf_6400``) of every cell of its nearest cluster. ``lmf_spares.rpt`` in the grade's views folder lists each spare by cluster, instance, cell and centre; the layout's spare stage writes it. A cluster holds:
+Each grade holds 28 clusters of 26 RVT spare cells, 728 cells and 83.7 um2 in all, placed after the hold ECO on a 7 x 4 grid over the core. Every point of the core lies within 34.8 um (``lmf``) or 38.1 um (``lmf_6400``) of every cell of its nearest cluster. ``lmf_spares.rpt`` in the grade's views folder lists each spare by cluster, instance, cell and centre; the layout's spare stage writes it. A cluster holds:
 
 ============== ===== ==========================================
 Cell (RVT)     Count Use
@@ -219,35 +219,37 @@ The block's power on the workload at each corner, counting each SRAM at its plac
 Part, mW                             ``lmf`` SS   ``lmf`` TT   ``lmf`` FF   6400 SS      6400 TT      6400 FF
 ==================================== ============ ============ ============ ============ ============ ============
 SRAMs, 42 (estimate, TT views)       78.1         78.1         78.1         88.7         88.7         88.7
-Registers                            17.7         22.0         28.1         20.3         25.1         32.1
-Clock tree and clock gates           14.9         18.3         24.4         17.4         21.3         28.5
-Other cells                          18.4         21.0         27.3         25.1         26.1         33.9
-Total                                129.1        139.4        157.9        151.4        161.2        183.2
-Leakage, included above              6.78         5.60         5.53         8.12         5.82         5.67
-Of it, standard cells                1.37         0.18         0.12         2.71         0.40         0.25
+Registers                            17.7         22.0         28.1         20.3         24.5         32.1
+Clock tree and clock gates           14.9         18.3         24.4         17.4         21.8         28.5
+Other cells                          18.4         21.0         27.3         25.1         26.0         33.9
+Total                                129.45       139.4        157.9        151.4        160.9        183.2
+Leakage, included above              6.78         5.60         5.53         8.12         5.80         5.67
+Of it, standard cells                1.37         0.18         0.12         2.71         0.38         0.25
 ==================================== ============ ============ ============ ============ ============ ============
 
-(SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C; runs power-ss-3, signoff-11 and power-ff-3 for ``lmf``, power-ss-4, signoff-11 and power-ff-4 for ``lmf_6400``.)
+(SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C.)
 
-The kit has no fast and hot corner: its FF views are at 0 C, where cells leak least, and its SS views at 100 C, where they leak most. A chip that budgets the block's worst case should take FF's dynamic power and SS's leakage together, 159.2 mW in ``lmf`` and 185.7 mW in ``lmf_6400``. The SRAM views are typical only, so the SRAMs' share, 78.1 and 88.7 mW, is the TT figure at every corner and is an estimate. The cells' leakage by threshold voltage, in uW:
+In this table and the threshold table below, ``lmf_6400``'s TT figures are run signoff-12's and ``lmf``'s SS total is run power-ss-5's, both on the current layouts, and every other figure is release 1.6's, read on release 1.6's layouts by runs power-ss-3 and power-ff-3 (``lmf``, its SS parts among them), power-ss-4 and power-ff-4 (``lmf_6400``) and signoff-11 (``lmf``'s TT).
+
+The kit has no fast and hot corner: its FF views are at 0 C, where cells leak least, and its SS views at 100 C, where they leak most. A chip that budgets the block's worst case should take FF's dynamic power and SS's leakage together, 159.2 mW in ``lmf`` and 185.7 mW in ``lmf_6400`` by release 1.6's figures. The SRAM views are typical only, so the SRAMs' share, 78.1 and 88.7 mW, is the TT figure at every corner and is an estimate. The cells' leakage by threshold voltage, in uW:
 
 ========= ========== ========== ========== ========== ========== ==========
 Threshold ``lmf`` SS ``lmf`` TT ``lmf`` FF 6400 SS    6400 TT    6400 FF
 ========= ========== ========== ========== ========== ========== ==========
-RVT       189.4      14.5       10.2       155.5      11.9       8.3
-LVT       367.9      34.8       18.0       430.5      41.8       22.0
-SLVT      812.5      134.6      86.7       2,122.5    349.0      223.9
+RVT       189.4      14.5       10.2       155.5      13.0       8.3
+LVT       367.9      34.8       18.0       430.5      49.5       22.0
+SLVT      812.5      134.6      86.7       2,122.5    322.0      223.9
 ========= ========== ========== ========== ========== ========== ==========
 
-By kind at SS, ``lmf``'s cells leak 990 uW in logic, 209 uW in the clock tree and gates, 150 uW in registers, 16 uW in hold buffers, 4.5 uW in port buffers and 0.8 uW in spares, and ``lmf_6400``'s 2,238, 213, 212, 17, 27 and 0.8 uW; the split of every kind and corner is in ``runs/power.rst``. ``lmf`` leaks less than ``lmf_6400`` mostly because it uses a third as many SLVT cells. The sign-off configurations read power at TT, where the drop is judged.
+By kind at SS on release 1.6's layouts, ``lmf``'s cells leak 990 uW in logic, 209 uW in the clock tree and gates, 150 uW in registers, 16 uW in hold buffers, 4.5 uW in port buffers and 0.8 uW in spares, and ``lmf_6400``'s 2,238, 213, 212, 17, 27 and 0.8 uW; the split of every kind and corner is in ``runs/power.rst``. ``lmf`` leaks less than ``lmf_6400`` mostly because it uses fewer than half as many SLVT cells (12,369 against 31,210 in signoff-12's layouts). The sign-off configurations read power at TT, where the drop is judged.
 
-Every SRAM clock is gated by its port's accesses, so the SRAM share follows the traffic. At the TT figures the block's own static drop is 1.58% on VDD and 1.05% on VSS in ``lmf``, and 1.67% and 0.97% in ``lmf_6400``, worst on VDD at the delay lines on the west edge, with the bumps on the block's straps (run signoff-11). The delay lines' register files have a denser grid of their own: M5 every 0.9 um and M6 every 1.8 um in ``lmf``, M5 every 0.6 um and M6 every 0.9 um in ``lmf_6400``. The drops of the levels add, so the 2% limit is shared between them: whatever the chip's grid and bumps drop above the straps must fit in the chip's own share, and on VDD the block leaves 0.42 points of its 2% in ``lmf`` and 0.33 points in ``lmf_6400``. In ``shift`` every SRAM clock runs, which adds about 45 mW at 200 MHz.
+Every SRAM clock is gated by its port's accesses, so the SRAM share follows the traffic. At the TT figures the block's own static drop is 1.69% on VDD and 0.93% on VSS in ``lmf_6400`` (run signoff-12), and 1.58% and 1.05% in ``lmf`` on release 1.6's layout (run signoff-11), worst on VDD at the delay lines on the west edge, with the bumps on the block's straps. The delay lines' register files have a denser grid of their own: M5 every 0.9 um and M6 every 1.8 um in ``lmf``, M5 every 0.6 um and M6 every 0.9 um in ``lmf_6400``. The drops of the levels add, so the 2% limit is shared between them: whatever the chip's grid and bumps drop above the straps must fit in the chip's own share, and on VDD the block leaves 0.42 points of its 2% in ``lmf`` and 0.31 points in ``lmf_6400``. In ``shift`` every SRAM clock runs, which adds about 45 mW at 200 MHz.
 
 Known limits
 ------------
 
 * Release 1.6 holds both grades (README). Every SRAM figure rests on the kit's abstracts with a typical timing view, so the GDS holds no SRAM layout and every SRAM timing and power figure is an estimate, the drop among them.
 * The chip-context check gives the partners ideal latencies on leaf buffers and no chip wires. It shows what a chip balanced to the stated latencies sees, not how close a real chip tree comes to them.
-* The block's VDD drop is 1.58% (``lmf``) and 1.67% (``lmf_6400``) at the delay lines, so it keeps 0.42 and 0.33 points of the 2% limit for the chip's grid and bumps.
+* The block's VDD drop is 1.58% (``lmf``) and 1.69% (``lmf_6400``) at the delay lines, so it keeps 0.42 and 0.31 points of the 2% limit for the chip's grid and bumps. ``lmf``'s figure is release 1.6's layout's (run signoff-11), since signoff-12's command run of ``lmf`` has not yet written its drop and TT power.
 * The procedure of a metal-only change (Spare cells) has not been carried out on a real change.
 * Power at SS and FF reads the SRAMs at their typical view, and FF's dynamic power with SS's leakage is an estimate of the worst case, since the kit has no fast and hot corner.
