@@ -28,7 +28,7 @@ All five runs pass at both ``LANES`` values, and the bench now allows ``m_axi_rr
 Run (``LANES`` = 4)         c3ece9d (wb-1)                     a34f5bd (wb-2)
 =========================== ================================== ==================================
 hold, both held             rready low 1,502 edges             longest wait 0; SLOT_FULL 66
-limit                       11 wrong entries 0                 549 at the limit, all right
+limit                       11 errors, entry 0 wrong           549 at the limit, all right
 keep                        stream stops at 84,280 bytes       94,000 bytes; 66 past 65,536
 =========================== ================================== ==================================
 

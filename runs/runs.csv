@@ -144,3 +144,7 @@ ci-13,689a005,4,ci,,,,,,,,,"clean-clone .ci/run with an empty HOME: check-floorp
 fp-1,70bf48b,4,checks,,,,,,,,,"check_floorplan on ci-13's placed lmf: PASS with the core of the freeze's 15,876 um2 at 62% (306.180 x 153.090 um) and the note 63.99%; FAIL with LMF_FREEZE_CELL_AREA at 16,807 (a core of 311.040 x 155.520 um) and FAIL with it unset"
 latency-1,70bf48b,4,bench,,,,,,,,,"make latency, three random streams of 8 jobs of 32,768 beats, every read taken at once: 32,166 anchors, each read matched to its modelled anchor; isolated anchors (none in the 24 beats before) 10 cycles to the AR handshake in a beat's first half and 11 in its second, worst 11; over all anchors worst 12 (169 anchors behind another of their group). The bench's own figure, 10, counts to the edge that loads the AR register. The same probe on a copy of c3ece9d's RTL at LANES 8 read 10 for every isolated anchor"
 ci-14,70bf48b,4,ci,,,,,,,,,"clean-clone .ci/run with an empty HOME, beside signoff-12's views and its lmf run: the sign-off subsets passed (lmf lock, design, bench, coverage and mutants in 22 min; coverage 99.8% and 99.1%, mutants 96.7% and 90.0%, survivors 27, 96 and 106; lmf_6400 lock, design and bench in 2.5 min); stopped at 36 min in the flows' layout checks, with 2 GB of memory left, to keep signoff-12 running"
+power-ss-5,70bf48b,4,signoff,,,,,,,,,"power check alone at SS (signoff/corners/lmf_ss.toml) on lmf's release 1.7 layout (the working build that signoff-12 rebuilt byte for byte): PASS 129.45 mW; its FF run and lmf_6400's SS and FF runs were stopped to give signoff-12 the machine's memory"
+signoff-12,70bf48b,4,signoff,112047,21735,75,3.8,0.0,9.0,,0,"clean checkout; make signoff --record of both grades (251 min): lmf_6400 SIGNOFF PASS (29 passed; setup +3.8 ps, hold +9.0 ps at FF, VDD 1.69% VSS 0.93%, 160.9 mW at TT, frozen 700 added and 467 nets rerouted), own checks pass (chip-context lowest boundary hold +9.5 ps at FF); lmf's command run killed by the memory limit (exit 137) beside ci-14 after lock, size, placement, structure and design passed; its own checks passed but check-chip, which found no command report"
+signoff-12b,70bf48b,4,signoff,,,,18.0,0.0,12.1,,0,"lmf's command run again on signoff-12's build with --record: killed by the memory limit (exit 137) after 45 min, beside lmf_6400's chip-context check; lock, size, placement, design, structure, grid, equiv, frozen, crossings, lvs, rtl, bench, parasitics, electrical, slack, corners and coverage had passed"
+ci-15,5118f4b,4,ci,,,,,,,,,"clean-clone .ci/run with an empty HOME: stopped after 16 min, in the flows' detailed routing, to give signoff-12c the machine"
