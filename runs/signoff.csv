@@ -20,16 +20,16 @@ lmf_6400,bench_anchor_latency_cycles,10
 lmf_6400,bench_bytes_per_kcycle,4000
 lmf_6400,bench_lanes,4
 lmf_6400,bytes_per_lane_kcycle,1000
-lmf_6400,cell_area_um2,20259.2
+lmf_6400,cell_area_um2,21734.9
 lmf_6400,core_area_um2,46873.1
 lmf_6400,core_aspect,2
 lmf_6400,die_area_um2,47869.8
 lmf_6400,excepted_endpoints,0
 lmf_6400,exceptions,2
-lmf_6400,hold_slack_ns,0.007379
+lmf_6400,hold_slack_ns,0.009006
 lmf_6400,period_ns,0.625
-lmf_6400,power_mw,161.237
-lmf_6400,setup_slack_ns,0.001799
-lmf_6400,synth_cells,109436
-lmf_6400,timed_endpoints,111152
-lmf_6400,wire_length_um,1.05717e+06
+lmf_6400,power_mw,160.937
+lmf_6400,setup_slack_ns,0.003826
+lmf_6400,synth_cells,112047
+lmf_6400,timed_endpoints,122198
+lmf_6400,wire_length_um,1.10228e+06
