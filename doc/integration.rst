@@ -108,22 +108,22 @@ Ports             Clock        Budget, ``lmf``              Budget, ``lmf_6400``
 others            clk          360 ps of 714 ps             360 ps of 625 ps
 ================= ============ ============================ ============================
 
-Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``. The latencies below are the late and early arrival at the register that the block's constraints take as the mean, counted from the input of a BUFx4 that drives the block's ``clk`` pin, at each corner, for each grade (the chip-context checks of run signoff-12 for ``lmf``, and of run signoff-11 on release 1.6's layout for ``lmf_6400``, whose signoff-12 figures were not yet written). A chip tree that reaches its partners at these latencies, with its own 5% variation, meets every budget: every output's hold budget already counts from the partner's late latency, and every input's from its early one (the specification, Port hold budgets). A partner's own hold time belongs to the chip's share, and the chip-context check shows the margins that the block leaves for it.
+Port budgets count from the mean clock arrival at the block's registers, so the chip must balance its partner registers to the block's insertion delay. The limits are 380 ps on ``clk`` and 450 ps on ``clk_csr``. The latencies below are the late and early arrival at the register that the block's constraints take as the mean, counted from the input of a BUFx4 that drives the block's ``clk`` pin, at each corner, for each grade (the chip-context checks of run signoff-12). A chip tree that reaches its partners at these latencies, with its own 5% variation, meets every budget: every output's hold budget already counts from the partner's late latency, and every input's from its early one (the specification, Port hold budgets). A partner's own hold time belongs to the chip's share, and the chip-context check shows the margins that the block leaves for it.
 
 ======== ======= ============== ============== ============== ==============
                  ``lmf``                       ``lmf_6400``
 ---------------- ----------------------------- -----------------------------
 Corner   Mode    ``clk``        ``clk_csr``    ``clk``        ``clk_csr``
 ======== ======= ============== ============== ============== ==============
-SS       func    349.7 / 299.9  346.2 / 297.5  354.2 / 301.5  388.1 / 334.9
-FF       func    201.7 / 174.5  199.7 / 173.2  204.5 / 176.5  230.5 / 200.2
-TT       func    255.5 / 219.6  252.6 / 218.3  258.8 / 221.5  287.9 / 249.4
-SS       shift   351.1 / 298.4  (on ``clk``)   353.5 / 303.0  (on ``clk``)
-FF       shift   202.1 / 174.1  (on ``clk``)   204.8 / 176.8  (on ``clk``)
-TT       shift   254.6 / 220.4  (on ``clk``)   258.9 / 222.1  (on ``clk``)
+SS       func    349.7 / 299.9  346.2 / 297.5  361.2 / 315.3  397.3 / 342.5
+FF       func    201.7 / 174.5  199.7 / 173.2  209.0 / 182.9  235.2 / 204.1
+TT       func    255.5 / 219.6  252.6 / 218.3  266.0 / 229.4  293.8 / 254.3
+SS       shift   351.1 / 298.4  (on ``clk``)   365.1 / 312.0  (on ``clk``)
+FF       shift   202.1 / 174.1  (on ``clk``)   209.3 / 183.1  (on ``clk``)
+TT       shift   254.6 / 220.4  (on ``clk``)   266.4 / 229.5  (on ``clk``)
 ======== ======= ============== ============== ============== ==============
 
-(Late / early, ps. In ``lmf_6400`` the CSR partners' latency is later than in ``lmf``, since the grade delays the divider gate's clock pin (Grades).)
+(Late / early, ps. In ``lmf_6400`` the CSR partners' late latency is 35.5 ps (FF) to 51.1 ps (SS) later than in ``lmf``. Most of it comes from the delayed clock pin of the divider gate (Grades), and the rest from the grade's ``clk`` tree, whose functional partners are 7.3 to 11.5 ps later too.)
 
 The outputs' hold budgets count from the partner's late latency: each output's ``-min`` is minus the late less the early arrival at the reference register, which the constraints measure at each corner (the specification, Port hold budgets). The inputs' budget stays 0. The hand-off SDCs of run signoff-12 carry each grade's figures, which Grades lists.
 
@@ -140,7 +140,7 @@ Every port delay in the hand-off SDCs counts from a reference register inside th
 
 OpenSTA does not join a net across an instance's pin. Read under the instance's path, the block's SPEF annotates the block's port nets only up to the port, so the chip's extraction must carry each port net's wire from the block's SPEF, as ``scripts/chip_spef.py`` does for the check.
 
-``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The checks of run signoff-12 (``lmf``) and signoff-11 (``lmf_6400``, release 1.6's layout), with the block sessions under each grade's hand-off SDCs at the grade's period, give over the four engines, which read alike:
+``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The checks of run signoff-12, with the block sessions under each grade's hand-off SDCs at the grade's period, give over the four engines, which read alike:
 
 ``lmf``:
 
@@ -155,20 +155,20 @@ shift FF     +4,663.4 ``s_axil_araddr[11]`` +16.5 ``m_axi_wdata[167]``     +4,48
 shift TT     +4,567.4 ``s_axil_awvalid``    +35.1 ``m_axi_awvalid``        +4,430.4      +19.7
 ===== ====== ============================== ============================== ============= ============= ===========
 
-``lmf_6400`` (run signoff-11, since signoff-12's chip-context figures of this grade were not yet written):
+``lmf_6400``:
 
 ===== ====== ============================== ============================== ============= ============= ===========
 Mode  Corner Worst boundary setup, ps       Worst boundary hold, ps        Inside setup  Inside hold   Model
 ===== ====== ============================== ============================== ============= ============= ===========
-func  SS     +215.6 ``m_axi_arready``       +48.2 ``scan_out[2]``          +13.4         +22.3         +1.0
-func  FF     +396.0 ``m_axi_arready``       +14.2 ``s_axil_rdata[27]``     +152.9        +12.9         +1.0
-func  TT     +335.9 ``m_axi_arready``       +28.3 ``s_axil_rdata[27]``     +112.2        +20.3         +1.0
-shift SS     +4,489.6 ``s_axil_wstrb[3]``   +48.9 ``scan_out[2]``          +4,388.4      +22.3
-shift FF     +4,721.3 ``s_axil_araddr[8]``  +20.0 ``scan_out[10]``         +4,527.9      +12.9
-shift TT     +4,643.7 ``s_axil_araddr[8]``  +31.3 ``scan_out[2]``          +4,487.2      +20.3
+func  SS     +207.1 ``m_axi_arready``       +46.2 ``s_axil_wready``        +4.8          +24.9         +2.2
+func  FF     +391.0 ``m_axi_arready``       +9.5 ``s_axil_wready``         +130.7        +11.6         +2.2
+func  TT     +325.4 ``m_axi_arready``       +24.7 ``s_axil_wready``        +87.8         +20.1         +2.0
+shift SS     +4,492.2 ``s_axil_araddr[7]``  +44.6 ``match_data[7]``        +4,379.8      +24.9
+shift FF     +4,712.3 ``s_axil_araddr[7]``  +15.9 ``m_axi_wdata[140]``     +4,505.7      +11.6
+shift TT     +4,634.7 ``s_axil_araddr[7]``  +29.7 ``m_axi_wdata[140]``     +4,462.8      +20.1
 ===== ====== ============================== ============================== ============= ============= ===========
 
-The inside figures equal the block alone at every corner and mode. In signoff-11 the block alone under each hand-off SDC equaled the sign-off command's slack within 0.04 ps, as the command's report rounds, and signoff-12's ``lmf`` check had no command report to compare with, so that item failed and stays unchecked. The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget, and what remains, at least 16.5 ps at FF in ``lmf`` and 14.2 ps in ``lmf_6400``, is left for the chip's wires and the variation of its own tree beyond the 5% derates.
+The inside figures equal the block alone at every corner and mode. In ``lmf_6400`` the block alone under each hand-off SDC equals the sign-off command's slack within 0.04 ps, as the command's report rounds. The check of ``lmf`` failed on that item alone, because the command's report of signoff-12 was missing, so the comparison stays unchecked for ``lmf``. The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget. What remains is left for the chip's wires and the variation of its own tree beyond the 5% derates. At FF that is 16.5 ps in ``lmf`` (``m_axi_wdata[167]`` in ``shift``) and 9.5 ps in ``lmf_6400`` (``s_axil_wready`` in ``func``).
 
 In ``shift`` the chip times the scan ports flat from the netlist and SPEF; no model of the scan ports is written. The ``shift`` sessions of ``check-chip`` do so at every corner.
 
