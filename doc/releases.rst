@@ -8,7 +8,7 @@ Release 1.7
 
 Version 1.7 releases both grades from commit 70bf48b, ``lmf_6400`` signed off and ``lmf`` with its sign-off run unfinished, with the bucket buffer mended (``runs/bucket.rst``). A dropped bucket no longer waits for the write channel, and a kept bucket is written back with its own anchor's position however long it waits in its slot. The RTL of ``lmf_rank`` changed, so synthesis gives 112,047 cells (16,806.7 um2), and both grades are laid out again with release 1.6's settings, outline, pins, bumps, grid and limits. The locked testbench is unchanged, and the extra bench ``lmf_wb_tb`` joins the coverage and mutant checks.
 
-* Run signoff-12 built both grades from a clean checkout of that commit with an empty build folder and ran ``make signoff SIGNOFF_ARGS=--record``. It ended **SIGNOFF PASS** for ``lmf_6400`` (29 checks passed, the frozen check among them), and every own check of that grade passed. Its layouts equal those of the working builds bucket-1 and bucket-2 byte for byte. Its ``lmf`` command run was killed by the machine's memory limit while a CI run (ci-14) shared the machine, so the command ran again alone on the same build with ``--record`` (signoff-12b) and was killed again beside ``lmf_6400``'s chip-context check. A third run alone (signoff-12c) had not ended when this was written, so ``lmf``'s gatesim, mutants, power, ir, routing, drc, macros, clocks, sdc, constrained, exceptions, goals and record checks and its chip-context check are open for release 1.7; the README lists what passed. The renewed ``runs/signoff.csv`` is in the record commit.
+* Run signoff-12 built both grades from a clean checkout of that commit with an empty build folder and ran ``make signoff SIGNOFF_ARGS=--record``. It ended **SIGNOFF PASS** for ``lmf_6400`` (29 checks passed, the frozen check among them), and every own check of that grade passed. Its layouts equal those of the working builds bucket-1 and bucket-2 byte for byte. Its ``lmf`` command run was killed by the machine's memory limit while a CI run (ci-14) shared the machine, so the command ran again alone on the same build with ``--record`` (signoff-12b) and was killed again beside ``lmf_6400``'s chip-context check. A third run alone (signoff-12c) had, at the stop, also passed macros, power, gatesim, ir, routing, drc and mutants; its sdc, clocks, constrained, exceptions, goals and record checks, its verdict and ``lmf``'s chip-context check are open for release 1.7. The renewed ``runs/signoff.csv`` is in the record commit.
 * No release run (``--release``) and no ``make check-own-fails`` was made for this release; the own checks are release 1.6's but for the floorplan check, whose new item was seen to fail on its bad inputs (fp-1).
 * CI with coverage and mutants: the sign-off subsets passed in about 25 min beside a sign-off run (ci-14); no whole CI run with them has been timed (ci-14 and ci-15 were stopped for memory).
 

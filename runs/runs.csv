@@ -148,3 +148,4 @@ power-ss-5,70bf48b,4,signoff,,,,,,,,,"power check alone at SS (signoff/corners/l
 signoff-12,70bf48b,4,signoff,112047,21735,75,3.8,0.0,9.0,,0,"clean checkout; make signoff --record of both grades (251 min): lmf_6400 SIGNOFF PASS (29 passed; setup +3.8 ps, hold +9.0 ps at FF, VDD 1.69% VSS 0.93%, 160.9 mW at TT, frozen 700 added and 467 nets rerouted), own checks pass (chip-context lowest boundary hold +9.5 ps at FF); lmf's command run killed by the memory limit (exit 137) beside ci-14 after lock, size, placement, structure and design passed; its own checks passed but check-chip, which found no command report"
 signoff-12b,70bf48b,4,signoff,,,,18.0,0.0,12.1,,0,"lmf's command run again on signoff-12's build with --record: killed by the memory limit (exit 137) after 45 min, beside lmf_6400's chip-context check; lock, size, placement, design, structure, grid, equiv, frozen, crossings, lvs, rtl, bench, parasitics, electrical, slack, corners and coverage had passed"
 ci-15,5118f4b,4,ci,,,,,,,,,"clean-clone .ci/run with an empty HOME: stopped after 16 min, in the flows' detailed routing, to give signoff-12c the machine"
+signoff-12c,70bf48b,4,signoff,,,,,,,,,"lmf's command run alone on signoff-12's build with --record (-j 8): at 85 min, when the session had to stop, lock, size, placement, design, structure, grid, bench, equiv, crossings, coverage, frozen, electrical, parasitics, slack, corners, lvs, rtl, macros, power, gatesim, ir, routing, drc and mutants had passed; sdc, clocks, constrained, exceptions, goals and record had not ended; no verdict"

@@ -32,7 +32,7 @@ Vanilla-LMF is the long-range match finder of one DDR5 channel's engine in an ar
 
 ## Sign-off
 
-Release 1.7 (commit 70bf48b) is **signed off for `lmf_6400` only**. The sign-off command's whole run of both grades on a clean checkout with an empty build folder (signoff-12, `make signoff SIGNOFF_ARGS=--record`) ended SIGNOFF PASS for `lmf_6400` with 29 checks passed, and every own check of that grade passed. The command's run of `lmf` was killed by the machine's memory limit twice: in signoff-12 beside a CI run, and on the same build in signoff-12b beside `lmf_6400`'s chip-context check, after lock, size, placement, design, structure, grid, equiv, frozen, crossings, LVS, rtl, bench, parasitics, electrical, slack, corners and coverage had passed. A third run alone (signoff-12c) had not ended when this was written, so gatesim, mutants, power, ir, routing, drc, macros, clocks, sdc, constrained, exceptions, goals and record are unchecked for `lmf`'s release 1.7 layout, and its chip-context check, which compares with the command's report, has not passed. `lmf`'s other own checks passed in signoff-12. `signoff/pending` is empty. No release run (`--release`) and no `make check-own-fails` was made for release 1.7; the last ones are release 1.6's (release-9, release-10, fails-10). `doc/integration.rst` gives what the chip must do for either grade, the spare cells and the procedure of a metal-only change, and the power at every corner; `doc/releases.rst` holds releases 1.0 to 1.7.
+Release 1.7 (commit 70bf48b) is **signed off for `lmf_6400` only**. The sign-off command's whole run of both grades on a clean checkout with an empty build folder (signoff-12, `make signoff SIGNOFF_ARGS=--record`) ended SIGNOFF PASS for `lmf_6400` with 29 checks passed, and every own check of that grade passed. The command's run of `lmf` was killed by the machine's memory limit twice: in signoff-12 beside a CI run, and on the same build in signoff-12b beside `lmf_6400`'s chip-context check, after lock, size, placement, design, structure, grid, equiv, frozen, crossings, LVS, rtl, bench, parasitics, electrical, slack, corners and coverage had passed. A third run alone on the same build (signoff-12c) had, at the stop, passed every check that the earlier runs had passed and also macros, power, gatesim, ir, routing, drc and mutants. Its sdc, clocks, constrained, exceptions, goals and record checks had not ended, so those checks, its verdict, its drop and power figures and `lmf`'s record row are open, and `lmf`'s chip-context check, which compares with the command's report, has not passed. `lmf`'s other own checks passed in signoff-12. `signoff/pending` is empty. No release run (`--release`) and no `make check-own-fails` was made for release 1.7; the last ones are release 1.6's (release-9, release-10, fails-10). `doc/integration.rst` gives what the chip must do for either grade, the spare cells and the procedure of a metal-only change, and the power at every corner; `doc/releases.rst` holds releases 1.0 to 1.7.
 
 ## Open items
 
