@@ -256,6 +256,6 @@ Where requests meet
 * Bucket reads and verifier fetches share AR. A fetch wins over a bucket read when both wait, so the verifier's round trips are not stretched; it enters only an empty AR register, so it waits one cycle after a bucket read drains. Write-backs leave at most one every three cycles. Bucket reads wait in a four-entry queue, and the bank picker only grants a read while that queue has room, so a granted read is never lost.
 * Two anchors whose buckets are the same line may both be in flight. The second read may see the bucket before or after the first one's write; either is allowed.
 * The local window is written by the stream and read by the verifier. A write goes first; the verifier's read waits a cycle, and ``m_axi_rready`` may drop while it waits.
-* The context memory is written by admission and read when a bucket returns. Admission goes first.
+* The context memory is written by admission and read when a bucket returns. Admission goes first. A bucket dropped for want of a slot still reads its context, and ``m_axi_rready`` may drop while more than two such buckets wait for admission's writes.
 * A CSR write and read in the same ``clk_csr`` cycle to the same register: the read returns the old value. A read whose address is taken on a later ``clk_csr`` edge than the write returns the new value.
 * A stream beat and a counter read in the same cycle: the read may or may not include the beat.

@@ -49,7 +49,6 @@ The documents, RTL, bench, constraints, flow and own checks are complete for bot
 - The SRAM views are the kit's placeholders with a typical timing view only, so every SRAM timing and power figure, the drop among them, is an estimate.
 - Three mutants of the draw survive. Survivor 27 changes a position compare in `u_verify` only from byte 4,194,304 on, which no run reaches in the bench's time. Survivor 106 moves the verifier's fetch round-robin pointer in cycles without a pick, changing only the fetch order between engines, which the interface leaves free. Survivor 96, new in this draw, loads `u_hash.hash_position` on every edge instead of only after a term: `term_position` changes only at an edge that sets `term_valid`, so the register already holds it in every other cycle, and by reasoning the mutant is equivalent and no test can catch it. The extra benches are not counted in the release's figure.
 - By reasoning, the bench accepts a match that stops within 64 bytes of the 16 KiB horizon, since the interface gives no cycle-exact window position. No run reaches the high position bits. The check of a job ending part-way into a window row needs a fetch held 3 or 4 cycles, to be retuned if the verifier's pipeline changes. The extra context bench would miss a leak needing a pool state its churn does not reach. `lmf_wb_tb` checks bucket reads, write-backs and counters, not match words.
-- A dropped bucket's context read still yields the context memory's port to admission's writes, so `m_axi_rready` could fall while more than two drops wait. No run showed it.
 - At `LANES` = 8, which is not built, the 16-entry pool fills and the workload and repeat runs miss some findable matches. `lmf_wb_tb` passes at 8 on a copy of the RTL (`tests/bench_lanes.sh`).
 
 ## Building
