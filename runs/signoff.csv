@@ -3,19 +3,19 @@ lmf,bench_anchor_latency_cycles,10
 lmf,bench_bytes_per_kcycle,4000
 lmf,bench_lanes,4
 lmf,bytes_per_lane_kcycle,1000
-lmf,cell_area_um2,20124.9
+lmf,cell_area_um2,21424.9
 lmf,core_area_um2,46873.1
 lmf,core_aspect,2
 lmf,die_area_um2,47869.8
 lmf,excepted_endpoints,0
 lmf,exceptions,2
-lmf,hold_slack_ns,0.010972
+lmf,hold_slack_ns,0.012105
 lmf,period_ns,0.714
-lmf,power_mw,139.426
-lmf,setup_slack_ns,0.025177
-lmf,synth_cells,109436
-lmf,timed_endpoints,111152
-lmf,wire_length_um,1.06609e+06
+lmf,power_mw,139.709
+lmf,setup_slack_ns,0.017968
+lmf,synth_cells,112047
+lmf,timed_endpoints,122198
+lmf,wire_length_um,1.1423e+06
 lmf_6400,bench_anchor_latency_cycles,10
 lmf_6400,bench_bytes_per_kcycle,4000
 lmf_6400,bench_lanes,4
