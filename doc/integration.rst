@@ -129,7 +129,7 @@ The outputs' hold budgets count from the partner's late latency: each output's `
 
 Every SRAM clock pin is gated by its own port's accesses, through a clock gate beside the macro whose clock input hangs on the register tree. The SRAM clock pins therefore lie within the block's skew, and the chip need not treat them apart. In ``shift`` the gates' test enable is ``scan_en``, so every SRAM clock runs and the SRAMs take random accesses; their contents are lost across a scan test.
 
-Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. The repair holds SS and FF in one session and gives the outputs FF's budget there. After routing, an ECO gives every end still under 14 ps at SS or at FF a buffer at its pin, each corner judged with its own output budget, so that SS's outputs meet SS's. In ``lmf`` it also puts a buffer beside each of the 39 inputs that drove more than 12 fF of wire from their pins in release 1.3, so that the timing models stay within 5 ps of flat timing (``lmf_6400``'s models keep within 2.3 ps without them), and beside any port that meets logic with neither a buffer nor a lone repeater. Sign-off reads +9.0 ps at FF in ``lmf_6400`` (run signoff-12). In ``lmf`` the block alone under the hand-off SDC reads +12.1 ps at FF, and the chip-context timing reads the same inside each engine, so a chip that times the block flat keeps that margin inside it. Signoff-12's sign-off figure of ``lmf`` was not yet written.
+Hold inside the block is repaired to a 5 ps margin above the 8 ps uncertainty, and the scan-in pins and the CSR inputs to 14 ps in the layout's estimate. The repair holds SS and FF in one session and gives the outputs FF's budget there. After routing, an ECO gives every end still under 14 ps at SS or at FF a buffer at its pin, each corner judged with its own output budget, so that SS's outputs meet SS's. In ``lmf`` it also puts a buffer beside each of the 39 inputs that drove more than 12 fF of wire from their pins in release 1.3, so that the timing models stay within 5 ps of flat timing (``lmf_6400``'s models keep within 2.3 ps without them), and beside any port that meets logic with neither a buffer nor a lone repeater. Sign-off reads +12.1 ps at FF in ``lmf`` (run signoff-13) and +9.0 ps in ``lmf_6400`` (run signoff-12), and the chip-context timing reads the same inside each engine, so a chip that times the block flat keeps that margin inside it.
 
 Timing in the chip
 ------------------
@@ -140,7 +140,7 @@ Every port delay in the hand-off SDCs counts from a reference register inside th
 
 OpenSTA does not join a net across an instance's pin. Read under the instance's path, the block's SPEF annotates the block's port nets only up to the port, so the chip's extraction must carry each port net's wire from the block's SPEF, as ``scripts/chip_spef.py`` does for the check.
 
-``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The checks of run signoff-12, with the block sessions under each grade's hand-off SDCs at the grade's period, give over the four engines, which read alike:
+``make check-chip`` builds a chip netlist of the four engines, each the block's final netlist with its SPEF under its own path, and a partner register at every port bit, clocked at the latencies above. The chip's clock reaches each engine's ``clk`` pin through a BUFx4 from an ideal clock port, and the partners' latency counts from the same point. A chip tree above the engine's pin adds to both sides alike, so that point is where the balance is judged. Each partner's clock pin hangs on a BUFx12 leaf of at most 16 clock pins, as in a chip tree, and the check fails on a partner clock edge slower than 60 ps: a register's hold time grows with its clock's slew, and partners that shared one clock gate read 109.5 ps of hold where a leaf's edge gives 15 (runs, chip). The checks of runs own-13 (``lmf``) and signoff-12 (``lmf_6400``), with the block sessions under each grade's hand-off SDCs at the grade's period, give over the four engines, which read alike:
 
 ``lmf``:
 
@@ -168,7 +168,7 @@ shift FF     +4,712.3 ``s_axil_araddr[7]``  +15.9 ``m_axi_wdata[140]``     +4,50
 shift TT     +4,634.7 ``s_axil_araddr[7]``  +29.7 ``m_axi_wdata[140]``     +4,462.8      +20.1
 ===== ====== ============================== ============================== ============= ============= ===========
 
-The inside figures equal the block alone at every corner and mode. In ``lmf_6400`` the block alone under each hand-off SDC equals the sign-off command's slack within 0.04 ps, as the command's report rounds. The check of ``lmf`` failed on that item alone, because the command's report of signoff-12 was missing, so the comparison stays unchecked for ``lmf``. The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget. What remains is left for the chip's wires and the variation of its own tree beyond the 5% derates. At FF that is 16.5 ps in ``lmf`` (``m_axi_wdata[167]`` in ``shift``) and 9.5 ps in ``lmf_6400`` (``s_axil_wready`` in ``func``).
+The inside figures equal the block alone at every corner and mode. In both grades the block alone under each hand-off SDC equals the sign-off command's slack within 0.04 ps, as the command's report rounds (signoff-13's report for ``lmf``, signoff-12's for ``lmf_6400``). The model column is the most optimistic that a model reads at any port against flat timing, in ps. The boundary setup figures hold the chip's whole share of each budget, since every partner sits at its port. Every boundary hold is positive with the partners at the latencies above, which the block's constraints already take as the outputs' hold budget, so a chip balanced to them needs no hold repair at the block's ports. The figures include each partner's own hold time, which is the chip's share of the budget. What remains is left for the chip's wires and the variation of its own tree beyond the 5% derates. At FF that is 16.5 ps in ``lmf`` (``m_axi_wdata[167]`` in ``shift``) and 9.5 ps in ``lmf_6400`` (``s_axil_wready`` in ``func``).
 
 In ``shift`` the chip times the scan ports flat from the netlist and SPEF; no model of the scan ports is written. The ``shift`` sessions of ``check-chip`` do so at every corner.
 
@@ -219,37 +219,37 @@ The block's power on the workload at each corner, counting each SRAM at its plac
 Part, mW                             ``lmf`` SS   ``lmf`` TT   ``lmf`` FF   6400 SS      6400 TT      6400 FF
 ==================================== ============ ============ ============ ============ ============ ============
 SRAMs, 42 (estimate, TT views)       78.1         78.1         78.1         88.7         88.7         88.7
-Registers                            17.7         22.0         28.1         20.3         24.5         32.1
-Clock tree and clock gates           14.9         18.3         24.4         17.4         21.8         28.5
-Other cells                          18.4         21.0         27.3         25.1         26.0         33.9
-Total                                129.45       139.4        157.9        151.4        160.9        183.2
-Leakage, included above              6.78         5.60         5.53         8.12         5.80         5.67
-Of it, standard cells                1.37         0.18         0.12         2.71         0.38         0.25
+Registers                            17.7         21.4         28.1         20.3         24.5         32.1
+Clock tree and clock gates           14.9         18.7         24.4         17.4         21.8         28.5
+Other cells                          18.4         21.5         27.3         25.1         26.0         33.9
+Total                                129.45       139.7        157.9        151.4        160.9        183.2
+Leakage, included above              6.78         5.61         5.53         8.12         5.80         5.67
+Of it, standard cells                1.37         0.19         0.12         2.71         0.38         0.25
 ==================================== ============ ============ ============ ============ ============ ============
 
 (SS is 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C.)
 
-In this table and the threshold table below, ``lmf_6400``'s TT figures are run signoff-12's and ``lmf``'s SS total is run power-ss-5's, both on the current layouts, and every other figure is release 1.6's, read on release 1.6's layouts by runs power-ss-3 and power-ff-3 (``lmf``, its SS parts among them), power-ss-4 and power-ff-4 (``lmf_6400``) and signoff-11 (``lmf``'s TT).
+In this table and the threshold table below, the TT figures are runs signoff-13's (``lmf``) and signoff-12's (``lmf_6400``) and ``lmf``'s SS total is run power-ss-5's, all on the current layouts, and every other figure is release 1.6's, read on release 1.6's layouts by runs power-ss-3 and power-ff-3 (``lmf``, its SS parts among them) and power-ss-4 and power-ff-4 (``lmf_6400``).
 
 The kit has no fast and hot corner: its FF views are at 0 C, where cells leak least, and its SS views at 100 C, where they leak most. A chip that budgets the block's worst case should take FF's dynamic power and SS's leakage together, 159.2 mW in ``lmf`` and 185.7 mW in ``lmf_6400`` by release 1.6's figures. The SRAM views are typical only, so the SRAMs' share, 78.1 and 88.7 mW, is the TT figure at every corner and is an estimate. The cells' leakage by threshold voltage, in uW:
 
 ========= ========== ========== ========== ========== ========== ==========
 Threshold ``lmf`` SS ``lmf`` TT ``lmf`` FF 6400 SS    6400 TT    6400 FF
 ========= ========== ========== ========== ========== ========== ==========
-RVT       189.4      14.5       10.2       155.5      13.0       8.3
-LVT       367.9      34.8       18.0       430.5      49.5       22.0
-SLVT      812.5      134.6      86.7       2,122.5    322.0      223.9
+RVT       189.4      15.6       10.2       155.5      13.0       8.3
+LVT       367.9      37.3       18.0       430.5      49.5       22.0
+SLVT      812.5      139.2      86.7       2,122.5    322.0      223.9
 ========= ========== ========== ========== ========== ========== ==========
 
 By kind at SS on release 1.6's layouts, ``lmf``'s cells leak 990 uW in logic, 209 uW in the clock tree and gates, 150 uW in registers, 16 uW in hold buffers, 4.5 uW in port buffers and 0.8 uW in spares, and ``lmf_6400``'s 2,238, 213, 212, 17, 27 and 0.8 uW; the split of every kind and corner is in ``runs/power.rst``. ``lmf`` leaks less than ``lmf_6400`` mostly because it uses fewer than half as many SLVT cells (12,369 against 31,210 in signoff-12's layouts). The sign-off configurations read power at TT, where the drop is judged.
 
-Every SRAM clock is gated by its port's accesses, so the SRAM share follows the traffic. At the TT figures the block's own static drop is 1.69% on VDD and 0.93% on VSS in ``lmf_6400`` (run signoff-12), and 1.58% and 1.05% in ``lmf`` on release 1.6's layout (run signoff-11), worst on VDD at the delay lines on the west edge, with the bumps on the block's straps. The delay lines' register files have a denser grid of their own: M5 every 0.9 um and M6 every 1.8 um in ``lmf``, M5 every 0.6 um and M6 every 0.9 um in ``lmf_6400``. The drops of the levels add, so the 2% limit is shared between them: whatever the chip's grid and bumps drop above the straps must fit in the chip's own share, and on VDD the block leaves 0.42 points of its 2% in ``lmf`` and 0.31 points in ``lmf_6400``. In ``shift`` every SRAM clock runs, which adds about 45 mW at 200 MHz.
+Every SRAM clock is gated by its port's accesses, so the SRAM share follows the traffic. At the TT figures the block's own static drop is 1.59% on VDD and 0.83% on VSS in ``lmf`` (run signoff-13), and 1.69% and 0.93% in ``lmf_6400`` (run signoff-12), worst on VDD at the delay lines on the west edge, with the bumps on the block's straps. The delay lines' register files have a denser grid of their own: M5 every 0.9 um and M6 every 1.8 um in ``lmf``, M5 every 0.6 um and M6 every 0.9 um in ``lmf_6400``. The drops of the levels add, so the 2% limit is shared between them: whatever the chip's grid and bumps drop above the straps must fit in the chip's own share, and on VDD the block leaves 0.41 points of its 2% in ``lmf`` and 0.31 points in ``lmf_6400``. In ``shift`` every SRAM clock runs, which adds about 45 mW at 200 MHz.
 
 Known limits
 ------------
 
-* Release 1.6 holds both grades (README). Every SRAM figure rests on the kit's abstracts with a typical timing view, so the GDS holds no SRAM layout and every SRAM timing and power figure is an estimate, the drop among them.
+* Release 1.7 holds both grades (README). Every SRAM figure rests on the kit's abstracts with a typical timing view, so the GDS holds no SRAM layout and every SRAM timing and power figure is an estimate, the drop among them.
 * The chip-context check gives the partners ideal latencies on leaf buffers and no chip wires. It shows what a chip balanced to the stated latencies sees, not how close a real chip tree comes to them.
-* The block's VDD drop is 1.58% (``lmf``) and 1.69% (``lmf_6400``) at the delay lines, so it keeps 0.42 and 0.31 points of the 2% limit for the chip's grid and bumps. ``lmf``'s figure is release 1.6's layout's (run signoff-11), since signoff-12's command run of ``lmf`` has not yet written its drop and TT power.
+* The block's VDD drop is 1.59% (``lmf``) and 1.69% (``lmf_6400``) at the delay lines, so it keeps 0.41 and 0.31 points of the 2% limit for the chip's grid and bumps.
 * The procedure of a metal-only change (Spare cells) has not been carried out on a real change.
 * Power at SS and FF reads the SRAMs at their typical view, and FF's dynamic power with SS's leakage is an estimate of the worst case, since the kit has no fast and hot corner.

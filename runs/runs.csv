@@ -149,3 +149,8 @@ signoff-12,70bf48b,4,signoff,112047,21735,75,3.8,0.0,9.0,,0,"clean checkout; mak
 signoff-12b,70bf48b,4,signoff,,,,18.0,0.0,12.1,,0,"lmf's command run again on signoff-12's build with --record: killed by the memory limit (exit 137) after 45 min, beside lmf_6400's chip-context check; lock, size, placement, design, structure, grid, equiv, frozen, crossings, lvs, rtl, bench, parasitics, electrical, slack, corners and coverage had passed"
 ci-15,5118f4b,4,ci,,,,,,,,,"clean-clone .ci/run with an empty HOME: stopped after 16 min, in the flows' detailed routing, to give signoff-12c the machine"
 signoff-12c,70bf48b,4,signoff,,,,,,,,,"lmf's command run alone on signoff-12's build with --record (-j 8): at 85 min, when the session had to stop, lock, size, placement, design, structure, grid, bench, equiv, crossings, coverage, frozen, electrical, parasitics, slack, corners, lvs, rtl, macros, power, gatesim, ir, routing, drc and mutants had passed; sdc, clocks, constrained, exceptions, goals and record had not ended; no verdict"
+ci-16,34b062f,4,ci,,,,,,,,,"CI's run of .ci/run on a clean checkout at the session's stop, coverage and mutants under lmf among the sign-off subsets: passed in 3001 s (50 min 1 s); CI reports the whole time only"
+signoff-13,34b062f,4,signoff,112047,21425,74,18.0,0.0,12.1,,0,"lmf's command run alone (-j 8, --record) on signoff-12's build of 70bf48b, in a clean checkout of 34b062f: SIGNOFF PASS (29 passed) in 92 min 17 s; setup +18.0 ps, hold +12.1 ps at FF, VDD 1.59% VSS 0.83%, 139.7 mW at TT, frozen 700 added and 317 nets rerouted, DRC 0; record renewed in c22bd0e"
+fails-11,34b062f,4,checks,,,,,,,,,"make check-own-fails on signoff-12's build, beside signoff-13 and release-12: 19 of 19 bad inputs refused, hold-vt, spare-vt and grade-chip among them, in 78 min 8 s"
+own-13,c22bd0e,4,checks,,,,,,,,,"make check-own-grade GRADE=lmf on signoff-12's build after signoff-13, beside release-12's SDC audits: every own check passes (skew 40.5/29.3/31.4 ps, insertion 329.5 ps, hold buffers 4.20% all RVT, SLVT 9.07%, scan and X checks, abstract, models within 2.5 ps, chip-context lowest boundary hold +50.1/+16.5/+34.2 ps at SS/FF/TT with the block equal to signoff-13's slack within 0.04 ps), in 40 min 55 s"
+release-12,c22bd0e,4,signoff,112047,21735,75,3.8,0.0,9.0,,0,"--release of lmf_6400 (-j 8) on signoff-12's build with the renewed record: SIGNOFF PASS (30 passed, frozen and record among them) in 98 min 51 s"

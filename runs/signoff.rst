@@ -392,6 +392,49 @@ On the signoff-9 build, in the same clean checkout moved on to the renewed ``run
 
 ``signoff/pending`` is empty, so no item is open. The record check finds every figure within its tolerance of ``runs/signoff.csv``. Without the extra context bench the mutants read 28 of 30, as in release-4.
 
+signoff-12 and signoff-13: release 1.7, both grades
+---------------------------------------------------
+
+A clean checkout of commit 70bf48b with an empty build folder ran ``make signoff SIGNOFF_ARGS=--record`` (signoff-12, 251 min): both grades' layouts, spare stages and views side by side, then each grade's command run and own checks. Its layouts equal the working builds bucket-1 and bucket-2 byte for byte. ``lmf_6400`` passed; ``lmf``'s command run was killed by the machine's memory limit (exit 137) beside a CI run, and on the same build again beside ``lmf_6400``'s chip-context check (signoff-12b). A third run alone (signoff-12c) was ended by the stop of the session with 25 checks passed. signoff-13 then ran ``signoff run signoff/lmf.toml -j 8 --record`` alone on signoff-12's build, in a clean checkout of 34b062f, whose design, constraints and flow are 70bf48b's, in 92 min 17 s; the SDC audits at SS took its last 31 minutes alone::
+
+   PASS  frozen       5 of 5 items passed, 777 s
+   PASS  slack        36 of 36 items passed, 1422 s
+   PASS  drc          3 of 3 items passed, 3458 s
+   PASS  ir           2 of 2 items passed, 3478 s
+   PASS  mutants      2 of 2 items passed, 3688 s
+   PASS  sdc          20 of 20 items passed, 5537 s
+   SIGNOFF PASS lmf: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lmf_6400: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+(the last line is signoff-12's). The frozen checks find 700 cells added, none removed, resized or moved, and 317 (``lmf``) and 467 (``lmf_6400``) nets rerouted. ``lmf``'s drop is worst at ``u_delay.u_line256_hi`` on VDD (11.2 mV) and at the bank queue ``u_batcher.g_queue[13]`` on VSS (5.8 mV). ``signoff/pending`` is empty. The renewed record is a0e9d15 (``lmf_6400``) and c22bd0e (``lmf``).
+
+own-13 then ran ``make check-own-grade GRADE=lmf`` on the same build (40 min 55 s, beside release-12's SDC audits), and every own check of ``lmf`` passed, the chip-context check among them, whose block sessions equal signoff-13's slack within 0.04 ps at every corner and mode::
+
+   check-model: PASS
+   0 listed misses
+   check-chip: PASS
+   check-own: lmf PASS
+
+======================== ======================== ======================== ======================== ========================
+Figure                   ``lmf``, signoff-11      ``lmf``, signoff-13      ``lmf_6400``, signoff-11 ``lmf_6400``, signoff-12
+======================== ======================== ======================== ======================== ========================
+Setup at SS              +25.2 ps                 +18.0 ps                 +1.8 ps                  +3.8 ps
+Hold at FF               +11.0 ps                 +12.1 ps                 +7.4 ps                  +9.0 ps
+Hold at TT / SS          +14.8 / +16.5 ps         +19.7 / +24.6 ps         +10.9 / +22.3 ps         +10.5 / +18.4 ps
+Shift setup at SS        +2,443.7 ps              +2,466.2 ps              +2,587.8 ps              +2,581.1 ps
+Power on the workload    139.4 mW                 139.7 mW                 161.2 mW                 160.9 mW
+Static drop VDD / VSS    1.58% / 1.05%            1.59% / 0.83%            1.67% / 0.97%            1.69% / 0.93%
+Skew at SS / FF / TT     46.2 / 30.1 / 35.8 ps    40.5 / 29.3 / 31.4 ps    40.1 / 29.0 / 31.9 ps    38.9 / 31.3 / 33.1 ps
+Insertion at SS, clk     331.7 ps                 329.5 ps                 328.8 ps                 344.2 ps
+Hold buffers, SLVT       4.29%, 9.15%             4.20%, 9.07%             4.44%, 24.40%            4.80%, 22.34%
+Spare cells, reach       728, 35.6 um             728, 34.8 um             728, 35.0 um             728, 38.1 um
+Utilization              71.4%                    74.2%                    71.7%                    74.8%
+Timing models            2.2 ps                   2.5 ps                   1.0 ps                   2.3 ps
+Chip boundary hold       +60.9 / +18.6 / +37.6 ps +50.1 / +16.5 / +34.2 ps +48.2 / +14.2 / +28.3 ps +44.6 / +9.5 / +24.7 ps
+Checks passed            29                       29                       29                       29
+Own checks               pass, none listed        pass, none listed        pass, none listed        pass, none listed
+======================== ======================== ======================== ======================== ========================
+
 signoff-11: release 1.6, both grades
 ------------------------------------
 
