@@ -6,11 +6,11 @@ This file holds the released versions of ``lmf`` (and, from 1.5, of its DDR5-640
 Release 1.7
 -----------
 
-Version 1.7 releases both grades from commit 70bf48b, ``lmf_6400`` signed off and ``lmf`` with its sign-off run unfinished, with the bucket buffer mended (``runs/bucket.rst``). A dropped bucket no longer waits for the write channel, and a kept bucket is written back with its own anchor's position however long it waits in its slot. The RTL of ``lmf_rank`` changed, so synthesis gives 112,047 cells (16,806.7 um2), and both grades are laid out again with release 1.6's settings, outline, pins, bumps, grid and limits. The locked testbench is unchanged, and the extra bench ``lmf_wb_tb`` joins the coverage and mutant checks.
+Version 1.7 releases both grades from commit 70bf48b, both signed off, with the bucket buffer mended (``runs/bucket.rst``). A dropped bucket no longer waits for the write channel, and a kept bucket is written back with its own anchor's position however long it waits in its slot. The RTL of ``lmf_rank`` changed, so synthesis gives 112,047 cells (16,806.7 um2), and both grades are laid out again with release 1.6's settings, outline, pins, bumps, grid and limits. The locked testbench is unchanged, and the extra bench ``lmf_wb_tb`` joins the coverage and mutant checks.
 
-* Run signoff-12 built both grades from a clean checkout of that commit with an empty build folder and ran ``make signoff SIGNOFF_ARGS=--record``. It ended **SIGNOFF PASS** for ``lmf_6400`` (29 checks passed, the frozen check among them), and every own check of that grade passed. Its layouts equal those of the working builds bucket-1 and bucket-2 byte for byte. Its ``lmf`` command run was killed by the machine's memory limit while a CI run (ci-14) shared the machine, so the command ran again alone on the same build with ``--record`` (signoff-12b) and was killed again beside ``lmf_6400``'s chip-context check. A third run alone (signoff-12c) had, at the stop, also passed macros, power, gatesim, ir, routing, drc and mutants; its sdc, clocks, constrained, exceptions, goals and record checks, its verdict and ``lmf``'s chip-context check are open for release 1.7. The renewed ``runs/signoff.csv`` is in the record commit.
-* No release run (``--release``) and no ``make check-own-fails`` was made for this release; the own checks are release 1.6's but for the floorplan check, whose new item was seen to fail on its bad inputs (fp-1).
-* CI with coverage and mutants: the sign-off subsets passed in about 25 min beside a sign-off run (ci-14); no whole CI run with them has been timed (ci-14 and ci-15 were stopped for memory).
+* Run signoff-12 built both grades from a clean checkout of that commit with an empty build folder and ran ``make signoff SIGNOFF_ARGS=--record``. It ended **SIGNOFF PASS** for ``lmf_6400`` (29 checks passed, the frozen check among them), and every own check of that grade passed. Its layouts equal those of the working builds bucket-1 and bucket-2 byte for byte. Its command run of ``lmf`` was killed by the machine's memory limit beside a CI run, so run signoff-13 ran it alone on the same build with ``--record`` (92 min 17 s): **SIGNOFF PASS** with 29 checks passed, the frozen check among them. Run own-13 then passed every own check of ``lmf``, the chip-context check among them. The renewed ``runs/signoff.csv`` is commits a0e9d15 (``lmf_6400``) and c22bd0e (``lmf``).
+* Runs release-11 and release-12 then ran ``signoff run signoff/NAME.toml --release`` on the same build at commit c22bd0e, and ended **SIGNOFF PASS** with 30 checks passed for ``lmf`` (98 min 18 s) and for ``lmf_6400`` (98 min 51 s), the frozen and record checks among them. Run fails-11 saw each of the 19 own checks fail on its bad input on that build, grade-chip, hold-vt and spare-vt among them (78 min 8 s).
+* A whole CI run with coverage and mutants under ``lmf`` passed in 50 min 1 s at commit 34b062f (ci-16), over the 30-minute aim (README).
 
 What changed from 1.6, and why:
 
@@ -22,18 +22,18 @@ What changed from 1.6, and why:
 Before and after (``clk`` first where two figures stand; hold at FF, TT and SS):
 
 ==================================  ==========================================  ==========================================  ==========================================  ==========================================
-Figure                              ``lmf``, release 1.6 (signoff-11)           ``lmf``, release 1.7 (signoff-12)           ``lmf_6400``, release 1.6 (signoff-11)      ``lmf_6400``, release 1.7 (signoff-12)
+Figure                              ``lmf``, release 1.6 (signoff-11)           ``lmf``, release 1.7 (signoff-13)           ``lmf_6400``, release 1.6 (signoff-11)      ``lmf_6400``, release 1.7 (signoff-12)
 ==================================  ==========================================  ==========================================  ==========================================  ==========================================
 Synthesized cells                   109,436 (15,890 um2)                        112,047 (16,806.7 um2)                      109,436                                     112,047
-Setup WNS at SS                     +25.2 ps                                    +18.0 ps (signoff-12b)                      +1.8 ps                                     +3.8 ps
-Hold at FF / TT / SS                +11.0 / +14.8 / +16.5 ps                    +12.1 / +19.7 / +24.6 ps (signoff-12b)      +7.4 / +10.9 / +22.3 ps                     +9.0 / +10.5 / +18.4 ps
+Setup WNS at SS                     +25.2 ps                                    +18.0 ps                                    +1.8 ps                                     +3.8 ps
+Hold at FF / TT / SS                +11.0 / +14.8 / +16.5 ps                    +12.1 / +19.7 / +24.6 ps                    +7.4 / +10.9 / +22.3 ps                     +9.0 / +10.5 / +18.4 ps
 Skew at SS / FF / TT, ``clk``       46.2 / 30.1 / 35.8 ps                       40.5 / 29.3 / 31.4 ps                       40.1 / 29.0 / 31.9 ps                       38.9 / 31.3 / 33.1 ps
 Insertion at SS, clk / clk_csr      331.7 / 306.5 ps                            329.5 / 305.6 ps                            328.8 / 345.3 ps                            344.2 / 356.5 ps
 Hold buffers                        10,588 cells, 4.29%                         11,172 cells, 4.20%                         11,126 cells, 4.44%                         12,874 cells, 4.80%
 SLVT share of cells                 9.15%                                       9.07%                                       24.40%                                      22.34%
-Utilization after routing           71.4%                                       74.0% (bucket-1)                            71.7%                                       74.8%
-Power at TT                         139.4 mW                                    not read                                    161.2 mW                                    160.9 mW
-Drop VDD / VSS                      1.58% / 1.05%                               not read                                    1.67% / 0.97%                               1.69% / 0.93%
+Utilization after routing           71.4%                                       74.2%                                       71.7%                                       74.8%
+Power at TT                         139.4 mW                                    139.7 mW                                    161.2 mW                                    160.9 mW
+Drop VDD / VSS                      1.58% / 1.05%                               1.59% / 0.83%                               1.67% / 0.97%                               1.69% / 0.93%
 Lowest boundary hold in the chip    +60.9 / +18.6 / +37.6 ps at SS / FF / TT    +50.1 / +16.5 / +34.2 ps                    +48.2 / +14.2 / +28.3 ps                    +44.6 / +9.5 / +24.7 ps
 ==================================  ==========================================  ==========================================  ==========================================  ==========================================
 

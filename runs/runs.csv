@@ -154,3 +154,4 @@ signoff-13,34b062f,4,signoff,112047,21425,74,18.0,0.0,12.1,,0,"lmf's command run
 fails-11,34b062f,4,checks,,,,,,,,,"make check-own-fails on signoff-12's build, beside signoff-13 and release-12: 19 of 19 bad inputs refused, hold-vt, spare-vt and grade-chip among them, in 78 min 8 s"
 own-13,c22bd0e,4,checks,,,,,,,,,"make check-own-grade GRADE=lmf on signoff-12's build after signoff-13, beside release-12's SDC audits: every own check passes (skew 40.5/29.3/31.4 ps, insertion 329.5 ps, hold buffers 4.20% all RVT, SLVT 9.07%, scan and X checks, abstract, models within 2.5 ps, chip-context lowest boundary hold +50.1/+16.5/+34.2 ps at SS/FF/TT with the block equal to signoff-13's slack within 0.04 ps), in 40 min 55 s"
 release-12,c22bd0e,4,signoff,112047,21735,75,3.8,0.0,9.0,,0,"--release of lmf_6400 (-j 8) on signoff-12's build with the renewed record: SIGNOFF PASS (30 passed, frozen and record among them) in 98 min 51 s"
+release-11,c22bd0e,4,signoff,112047,21425,74,18.0,0.0,12.1,,0,"--release of lmf (-j 8) on signoff-12's build with the renewed record, after release-12: SIGNOFF PASS (30 passed, frozen and record among them) in 98 min 18 s"

@@ -435,6 +435,19 @@ Checks passed            29                       29                       29   
 Own checks               pass, none listed        pass, none listed        pass, none listed        pass, none listed
 ======================== ======================== ======================== ======================== ========================
 
+release-11 and release-12: release bars on release 1.7
+------------------------------------------------------
+
+On signoff-12's build, in the same clean checkout moved on to the renewed ``runs/signoff.csv`` of commit c22bd0e, ``signoff run signoff/NAME.toml --release -j 8`` ran each grade's whole sign-off again with the release bars and the record check, one grade at a time: release-12 (``lmf_6400``, 98 min 51 s) and then release-11 (``lmf``, 98 min 18 s)::
+
+   PASS  frozen       5 of 5 items passed, 760 s
+   PASS  sdc          20 of 20 items passed, 5898 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lmf: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lmf_6400: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff/pending`` is empty, so no item is open, and the record check finds every figure within 2% of ``runs/signoff.csv``. fails-11 ran ``make check-own-fails`` on the same build, beside signoff-13 and release-12, and each of the 19 own checks failed on its bad input with its expected message (78 min 8 s).
+
 signoff-11: release 1.6, both grades
 ------------------------------------
 

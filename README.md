@@ -6,45 +6,45 @@ Vanilla-LMF is the long-range match finder of one DDR5 channel's engine in an ar
 
 ## Targets and results
 
-`runs/` records each run with its commit. signoff-12 built both grades from a clean checkout of 70bf48b with an empty build folder; its layouts equal the working builds of the mended RTL (bucket-1, bucket-2) byte for byte. The core is frozen at 306.18 x 153.09 um (die 308.34 x 155.25 um, 47,870 um2) from 62% starting utilization at the RTL freeze of release 1.0, for both grades. `runs/grade.rst` records how the DDR5-6400 grade was closed, `runs/spares.rst` how release 1.6 added spare cells, and `runs/bucket.rst` how release 1.7 mended the bucket buffer.
+`runs/` records each run with its commit. signoff-12 built both grades from a clean checkout of 70bf48b with an empty build folder, and its layouts equal the working builds of the mended RTL (bucket-1, bucket-2) byte for byte; `lmf`'s figures are signoff-13's, the command's run of `lmf` on that build. The core is frozen at 306.18 x 153.09 um (die 308.34 x 155.25 um, 47,870 um2) from 62% starting utilization at the RTL freeze of release 1.0, for both grades. `runs/grade.rst` records how the DDR5-6400 grade was closed, `runs/spares.rst` how release 1.6 added spare cells, and `runs/bucket.rst` how release 1.7 mended the bucket buffer.
 
 | Target | Limit | `lmf` (714 ps) | `lmf_6400` (625 ps) | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | the grade's period, 20 ps uncertainty, 5% derates | +18.0 ps WNS; TNS 0 | +3.8 ps WNS; TNS 0 | signoff-12b |
-| Hold at FF, TT and SS | 8 ps uncertainty | +12.1, +19.7, +24.6 ps (`func`; `shift` +12.1, +19.7, +24.6 ps) | +9.0, +10.5, +18.4 ps (`func`; `shift` +9.3, +10.6, +15.2 ps) | signoff-12 |
-| Shift mode | 5 ns | setup +2,466.2 ps at SS | setup +2,581.1 ps at SS | signoff-12 |
-| Port budgets from the mean clock arrival | memory 285, stream 360, match 320, other 360 ps, CSR 785 ps of `clk_csr`, in both grades; output hold from the partner's late latency | sdc, constrained, exceptions and port skew pass; output `-min` -47.2 / -46.2 ps at SS, -25.8 / -25.2 at FF, -34.1 / -32.5 at TT on `clk` / `clk_csr` | the same checks pass; -43.3 / -52.2 ps at SS, -24.7 / -29.8 at FF, -34.8 / -37.7 at TT | signoff-12, `make views` |
-| Skew across flops and SRAM clock pins | 60 ps | 40.5, 29.3, 31.4 ps at SS, FF, TT on `clk`; 4.5 ps on `clk_csr` | 38.9, 31.3, 33.1 ps on `clk`; 11.9 ps on `clk_csr` | signoff-12, check-clock |
-| Insertion delay at SS | 380 ps on `clk`, 450 ps on `clk_csr` | 329.5 ps, 305.6 ps | 344.2 ps, 356.5 ps (the divider gate's clock delayed after the tree) | signoff-12, check-clock |
-| Hold buffers | under 7% of cell area; RVT in `lmf` | 4.20% (11,172 cells), every one RVT | 4.80% (12,874 cells) | signoff-12, check-hold-area |
-| SLVT share | at most 11% of cells in `lmf`, 32% in `lmf_6400`, spares apart | 9.07% | 22.34% | signoff-12, check-slvt |
-| Spare cells | a cluster within 40 um of every core point; RVT; nothing else moved | 28 clusters of 26 cells (728, 83.7 um2); 34.8 um; frozen check passes (signoff-12b), 700 cells added | 28 clusters of 26 cells; 38.1 um; frozen check passes, 700 cells added, 467 nets rerouted | signoff-12, spare stage |
-| Static IR drop per rail | 2%, SRAMs at 1, 2, 3 mW (`lmf_6400`: 1.15, 2.29, 3.43 mW); the release aims at 1.75% | not read in release 1.7 (Sign-off); release 1.6 read VDD 1.58%, VSS 1.05% | VDD 1.69% (11.8 mV), VSS 0.93% (6.5 mV) | signoff-12 |
-| Power on the workload | none | 129.5 mW at SS (power-ss-5); TT not read in release 1.7 (Sign-off) | 160.9 mW at TT; leakage 5.80 mW at TT; SRAMs 88.7 mW (estimate) | signoff-12, power-ss-5 |
-| Cells | one sign-off run fits about 110,000 synthesized | 112,047 synthesized, 64.0% starting utilization in the frozen core; 74.0% after routing, spares in | the same netlist; 74.8% after routing | signoff-12 |
-| Routing, DRC and LVS | M1 to M7, a third of M7 free, no violations | 0 router violations; LVS passes (signoff-12b); DRC not run (Sign-off) | 0 router violations; DRC 0; LVS passes | signoff-12 |
-| Scan, reset, equivalence | 16 chains flushed; no control output unknown; netlist equal to the RTL | pass, spares in | pass, spares in | signoff-12, check-scan, check-xprop |
-| Timing models | within 5 ps of flat timing | at most 2.5 ps optimistic | at most 2.3 ps optimistic | signoff-12, check-model |
-| Flat timing in the chip | four engines at the grade's period | lowest boundary hold +50.1, +16.5, +34.2 ps at SS, FF, TT; no listed miss | lowest boundary hold +44.6, +9.5, +24.7 ps at SS, FF, TT (`s_axil_wready` at FF); no listed miss | signoff-12, check-chip |
-| Abstract | pins by side, M7 stripes open, supply alone on M8 and M9 | pass | pass, pins equal to `lmf`'s | signoff-12, check-lef |
-| Throughput, anchor latency | 1,000 bytes per lane per 1,000 cycles; at most 11 cycles to the AR handshake | 4,000 bytes per 1,000 cycles at 4 lanes; 11 cycles (the bench's own count, to the AR register, 10) | the same at 625 ps | signoff-12, bench; latency-1 |
-| Bench, coverage, mutants | every run; 90% of lines and branches; 85% of 30, 70% of 20 in control | 15 of 15; 99.9% and 99.2%; 96.7 (ci-14)% and 90.0 (ci-14)% | 15 of 15 at 625 ps; 99.9% and 99.2%; 96.7% and 90.0% | signoff-12 |
+| Setup at SS, 0.63 V, 100 C | the grade's period, 20 ps uncertainty, 5% derates | +18.0 ps WNS; TNS 0 | +3.8 ps WNS; TNS 0 | signoff-13, signoff-12 |
+| Hold at FF, TT and SS | 8 ps uncertainty | +12.1, +19.7, +24.6 ps (`func`; `shift` +12.1, +19.7, +24.6 ps) | +9.0, +10.5, +18.4 ps (`func`; `shift` +9.3, +10.6, +15.2 ps) | signoff-13, signoff-12 |
+| Shift mode | 5 ns | setup +2,466.2 ps at SS | setup +2,581.1 ps at SS | signoff-13, signoff-12 |
+| Port budgets from the mean clock arrival | memory 285, stream 360, match 320, other 360 ps, CSR 785 ps of `clk_csr`, in both grades; output hold from the partner's late latency | sdc, constrained, exceptions and port skew pass; output `-min` -47.2 / -46.2 ps at SS, -25.8 / -25.2 at FF, -34.1 / -32.5 at TT on `clk` / `clk_csr` | the same checks pass; -43.3 / -52.2 ps at SS, -24.7 / -29.8 at FF, -34.8 / -37.7 at TT | signoff-13, signoff-12, `make views` |
+| Skew across flops and SRAM clock pins | 60 ps | 40.5, 29.3, 31.4 ps at SS, FF, TT on `clk`; 4.5 ps on `clk_csr` | 38.9, 31.3, 33.1 ps on `clk`; 11.9 ps on `clk_csr` | own-13, signoff-12, check-clock |
+| Insertion delay at SS | 380 ps on `clk`, 450 ps on `clk_csr` | 329.5 ps, 305.6 ps | 344.2 ps, 356.5 ps (the divider gate's clock delayed after the tree) | own-13, signoff-12, check-clock |
+| Hold buffers | under 7% of cell area; RVT in `lmf` | 4.20% (11,172 cells), every one RVT | 4.80% (12,874 cells) | own-13, signoff-12, check-hold-area |
+| SLVT share | at most 11% of cells in `lmf`, 32% in `lmf_6400`, spares apart | 9.07% | 22.34% | own-13, signoff-12, check-slvt |
+| Spare cells | a cluster within 40 um of every core point; RVT; nothing else moved | 28 clusters of 26 cells (728, 83.7 um2); 34.8 um; frozen check passes, 700 cells added, 317 nets rerouted | 28 clusters of 26 cells; 38.1 um; frozen check passes, 700 cells added, 467 nets rerouted | signoff-13, signoff-12, spare stage |
+| Static IR drop per rail | 2%, SRAMs at 1, 2, 3 mW (`lmf_6400`: 1.15, 2.29, 3.43 mW); the release aims at 1.75% | VDD 1.59% (11.2 mV), VSS 0.83% (5.8 mV) | VDD 1.69% (11.8 mV), VSS 0.93% (6.5 mV) | signoff-13, signoff-12 |
+| Power on the workload | none | 139.7 mW at TT; leakage 5.61 mW at TT; SRAMs 78.1 mW (estimate); 129.5 mW at SS | 160.9 mW at TT; leakage 5.80 mW at TT; SRAMs 88.7 mW (estimate) | signoff-13, signoff-12, power-ss-5 |
+| Cells | one sign-off run fits about 110,000 synthesized | 112,047 synthesized, 64.0% starting utilization in the frozen core; 74.2% after routing, spares in | the same netlist; 74.8% after routing | signoff-13, signoff-12 |
+| Routing, DRC and LVS | M1 to M7, a third of M7 free, no violations | 0 router violations; DRC 0; LVS passes | 0 router violations; DRC 0; LVS passes | signoff-13, signoff-12 |
+| Scan, reset, equivalence | 16 chains flushed; no control output unknown; netlist equal to the RTL | pass, spares in | pass, spares in | signoff-13, own-13, signoff-12, check-scan, check-xprop |
+| Timing models | within 5 ps of flat timing | at most 2.5 ps optimistic | at most 2.3 ps optimistic | own-13, signoff-12, check-model |
+| Flat timing in the chip | four engines at the grade's period | lowest boundary hold +50.1, +16.5, +34.2 ps at SS, FF, TT; no listed miss | lowest boundary hold +44.6, +9.5, +24.7 ps at SS, FF, TT (`s_axil_wready` at FF); no listed miss | own-13, signoff-12, check-chip |
+| Abstract | pins by side, M7 stripes open, supply alone on M8 and M9 | pass | pass, pins equal to `lmf`'s | own-13, signoff-12, check-lef |
+| Throughput, anchor latency | 1,000 bytes per lane per 1,000 cycles; at most 11 cycles to the AR handshake | 4,000 bytes per 1,000 cycles at 4 lanes; 11 cycles (the bench's own count, to the AR register, 10) | the same at 625 ps | signoff-13, signoff-12, bench; latency-1 |
+| Bench, coverage, mutants | every run; 90% of lines and branches; 85% of 30, 70% of 20 in control | 15 of 15; 99.9% and 99.2%; 96.7% and 90.0% | 15 of 15 at 625 ps; 99.9% and 99.2%; 96.7% and 90.0% | signoff-13, signoff-12 |
 
 ## Sign-off
 
-Release 1.7 (commit 70bf48b) is **signed off for `lmf_6400` only**. The sign-off command's whole run of both grades on a clean checkout with an empty build folder (signoff-12, `make signoff SIGNOFF_ARGS=--record`) ended SIGNOFF PASS for `lmf_6400` with 29 checks passed, and every own check of that grade passed. The command's run of `lmf` was killed by the machine's memory limit twice: in signoff-12 beside a CI run, and on the same build in signoff-12b beside `lmf_6400`'s chip-context check, after lock, size, placement, design, structure, grid, equiv, frozen, crossings, LVS, rtl, bench, parasitics, electrical, slack, corners and coverage had passed. A third run alone on the same build (signoff-12c) had, at the stop, passed every check that the earlier runs had passed and also macros, power, gatesim, ir, routing, drc and mutants. Its sdc, clocks, constrained, exceptions, goals and record checks had not ended, so those checks, its verdict, its drop and power figures and `lmf`'s record row are open, and `lmf`'s chip-context check, which compares with the command's report, has not passed. `lmf`'s other own checks passed in signoff-12. `signoff/pending` is empty. No release run (`--release`) and no `make check-own-fails` was made for release 1.7; the last ones are release 1.6's (release-9, release-10, fails-10). `doc/integration.rst` gives what the chip must do for either grade, the spare cells and the procedure of a metal-only change, and the power at every corner; `doc/releases.rst` holds releases 1.0 to 1.7.
+Release 1.7 (commit 70bf48b) is **signed off** for both grades. signoff-12 built both grades from a clean checkout with an empty build folder and ran `make signoff SIGNOFF_ARGS=--record`: `lmf_6400` ended SIGNOFF PASS with 29 checks passed and every own check of that grade passed. The sign-off command's run of `lmf` on the same build ended SIGNOFF PASS with 29 checks passed in signoff-13, run alone, and `lmf`'s own checks passed after it, the chip-context check among them (own-13). With the renewed record of both grades (commit c22bd0e), `signoff run signoff/NAME.toml --release` ended SIGNOFF PASS with 30 checks passed for `lmf` (release-11, 98 min 18 s) and for `lmf_6400` (release-12, 98 min 51 s), the record and frozen checks among them, and `make check-own-fails` saw all 19 own checks fail on their bad inputs (fails-11). `signoff/pending` is empty. `doc/integration.rst` gives what the chip must do for either grade, the spare cells and the procedure of a metal-only change, and the power at every corner; `doc/releases.rst` holds releases 1.0 to 1.7.
 
 ## Open items
 
 The documents, RTL, bench, constraints, flow and own checks are complete for both grades, and these items stay open:
 
 - Starting utilization in the frozen core is 64.0% against the 62% that fixed the outline at RTL freeze. The bucket buffer's slot positions added 916 um2 of cells after the freeze, the outline and die area stay as the limits fix them, and the floorplan check now holds the core to the freeze's outline and only reports the present figure (DR-26, `runs/bucket.rst`, fp-1). Utilization after routing rose to 74% and 74.8%.
-- The spare stage reroutes more than the tie nets. Beside the 28 tie nets the router moved 467 nets in all in `lmf_6400` (signoff-12's frozen check; `lmf`'s count is in the unfinished run), by a track or two. Every limit holds, but the plan wanted the tie nets alone (DR-21, `runs/spares.rst`, spare-1 and spare-2).
+- The spare stage reroutes more than the tie nets. Beside the 28 tie nets the router moved 317 nets in all in `lmf` and 467 in `lmf_6400` (the frozen checks of signoff-13 and signoff-12), by a track or two. Every limit holds, but the plan wanted the tie nets alone (DR-21, `runs/spares.rst`, spare-1 and spare-2).
 - The procedure of a metal-only change in the integration notes has not been carried out on a real change, so the sign-off configuration it gives for one is untried. The bucket buffer's mend was laid out anew instead, so no ECO script or patch was written for it.
 - `lmf_6400` closes with little margin: setup +3.8 ps at SS (`s_axis_tdata[7]` into the stream register) and hold +9.0 ps at FF. The divider gate meets only because one buffer delays its clock pin after the tree, and `clk_csr` with it (`runs/grade.rst`, grade-5). Its SLVT share is 22.3%, since its closure rests on its repair's threshold swaps, and no stage recovers threshold voltage by slack (DR-18).
 - Power at SS and FF was read again only for `lmf` at SS (power-ss-5, 129.5 mW). The other SS and FF figures in the integration notes are release 1.6's layouts' (power-ss-3, power-ff-3, power-ss-4, power-ff-4): two further runs beside the sign-off would not fit the machine's memory. The SRAMs are read at their one typical view, and the kit has no fast and hot corner, so the worst case (FF dynamic with SS leakage) is an estimate.
 - The chip-context check clocks the partners at ideal latencies on leaf buffers of at most 16 clock pins, without wire parasitics, so it shows a chip balanced to the stated latencies, not a real clock tree.
-- VDD reads more than VSS at the delay lines' register files in both grades (11.8 mV in `lmf_6400`'s release 1.7 layout against 6.5 mV on VSS, and 11.1 mV against 7.4 mV in `lmf`'s release 1.6 layout), because the column stands by the stream pins, 20 to 30 um from the nearest VDD bumps, with a VSS bump above it (`runs/power.rst`, `runs/grade.rst`).
+- VDD reads more than VSS at the delay lines' register files in both grades (11.2 mV against 5.8 mV on VSS in `lmf`, and 11.8 mV against 6.5 mV in `lmf_6400`), because the column stands by the stream pins, 20 to 30 um from the nearest VDD bumps, with a VSS bump above it (`runs/power.rst`, `runs/grade.rst`).
 - SRAM clock gates stand apart from their pins where legalization found no row beside the pin (up to 22.7 um in release 1.6's layouts; not measured again). They are timed there and skew meets its limit.
 - The SRAM views are the kit's placeholders with a typical timing view only, so every SRAM timing and power figure, the drop among them, is an estimate.
 - Three mutants of the draw survive. Survivor 27 changes a position compare in `u_verify` only from byte 4,194,304 on, which no run reaches in the bench's time. Survivor 106 moves the verifier's fetch round-robin pointer in cycles without a pick, changing only the fetch order between engines, which the interface leaves free. Survivor 96, new in this draw, loads `u_hash.hash_position` on every edge instead of only after a term: `term_position` changes only at an edge that sets `term_valid`, so the register already holds it in every other cycle, and by reasoning the mutant is equivalent and no test can catch it. The extra benches are not counted in the release's figure.
@@ -59,8 +59,8 @@ The project needs the installed `signoff` command (the sign-off), the ASAP7 plat
 
 | Command | Does |
 |---|---|
-| `make test` | the CI test: a dry run of `test` and `signoff` that must start no tool, sign-off's lock, design and bench checks of both grades with coverage and mutants under `lmf` (the RTL and bench are the grades' own), and both grades' flows side by side through the hold ECO and the spare stage, each with its early check, layout and frozen checks and equivalence of the final netlist. No whole CI run with coverage and mutants has been timed yet: in ci-14 the sign-off subsets with them passed in about 25 min beside a sign-off run (`lmf`'s in 22 min, its mutant check the longest part, and `lmf_6400`'s in 2.5 min), and its flows were stopped for memory, as was ci-15. The last whole CI run, ci-12 without them, passed in 24 min 5 s on 15 cores |
-| `make signoff` | both grades to the hand-off views, side by side, then for each grade the sign-off command's whole run and its own checks, 157 minutes from an empty build folder in signoff-11. A whole run does not fit the machine's memory beside a CI run: signoff-12's `lmf` run was killed that way. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make test` | the CI test: a dry run of `test` and `signoff` that must start no tool, sign-off's lock, design and bench checks of both grades with coverage and mutants under `lmf` (the RTL and bench are the grades' own), and both grades' flows side by side through the hold ECO and the spare stage, each with its early check, layout and frozen checks and equivalence of the final netlist. The last whole CI run, ci-16 at commit 34b062f with coverage and mutants, passed in 50 min 1 s, over the 30-minute aim. CI reports only the whole time. Coverage and mutants under `lmf` run beside both grades' flows and share the cores with them: in ci-14 the sign-off subsets took about 25 min beside a sign-off run, `lmf`'s mutant check 22 min of it, and ci-12, the last whole run without them, took 24 min 5 s |
+| `make signoff` | both grades to the hand-off views, side by side, then for each grade the sign-off command's whole run and its own checks, 157 minutes from an empty build folder in signoff-11; the command's run of `lmf` alone takes 92 min (signoff-13). A whole run does not fit the machine's memory beside a CI run or another grade's chip-context check. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make lint` | Verilator's lint of the RTL |
 | `make latency` | each anchor's latency to its AR handshake, from a probe of the RTL in Verilator over three random streams (the bench counts to the edge that loads the AR register) |
 | `make synth` | synthesis into `build/lmf/synth/`, at `lmf`'s period, for both grades |
